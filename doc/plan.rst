@@ -399,8 +399,14 @@ Macros cover 22,472 um2 and cells after scan insertion 2,832 um2.
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as tall, sized so that macros and standard cells after scan insertion fill 52% of the core.
-The floorplan script computes it from the netlist, which gives a core of 312.9 x 155.5 um at ``TIER1_SLOTS`` = 5.
+The outline is fixed at a core of 312.876 x 155.52 um (5,794 sites by 576 rows) inside a die of 317.196 x 159.84 um, twice as wide as tall.
+It was sized so that macros and standard cells after scan insertion fill 52% of the core at ``TIER1_SLOTS`` = 5, and it no longer follows the netlist.
+Lockup latches, buffers from placement and cells from an ECO move the utilisation, never the outline.
+
+The floorplan check measures the utilisation on the placed design, with taps left out, and holds it between 51% and 53%.
+The macros alone fill 46.2% of the core, so one point of utilisation is 487 um2, about a sixth of the standard-cell area.
+Placement buffers and lockup latches add about half a point (52.45% placed against 52.00% after scan insertion), and the tree, hold buffers and ECO about one more by the end of the flow.
+A netlist that grows or shrinks by a sixth, or a flow that adds that much to close timing, leaves the band, and the outline is then no longer the one the design was sized for.
 
 * The 256x128 macros stand in one band along the north edge, 84 um tall, as 7 facing pairs: a macro mirrored MY, an 8 um channel, a macro in R0.
   Pins face the channel.

@@ -11,7 +11,7 @@ check_constraints 1_floorplan
 set db [ord::get_db]
 set block [block]
 
-# CORE SIZE
+# UTILISATION
 # Cells are counted at the area of their scan twins, since the core must hold
 # the design after the flops are swapped.
 set macro_area 0.0
@@ -42,14 +42,14 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($macro_area + $cell_area) / $core_utilisation}]
-set row_step [expr {$core_rows_step * $row_height}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_step) * $row_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "FLOORPLAN macros %.1f um2, cells after scan %.1f um2 (%d flops), core %.3f x %.3f um" \
-  $macro_area $cell_area $flop_count $core_width $core_height]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+set utilisation [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN macros %.1f um2, cells after scan %.1f um2 (%d flops), core %.3f x %.3f um, utilisation %.2f%%" \
+  $macro_area $cell_area $flop_count $core_width $core_height [expr {100 * $utilisation}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,10 +5,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set vt_tags {R L SL}
 
 # FLOORPLAN
-set core_utilisation 0.52          ;# macros and scan-inserted cells over the core
-set core_aspect 2.0                ;# width over height
+# The outline is fixed. It was sized for 52% utilisation by the macros and the
+# scan-inserted cells at an aspect of 2:1, so new cells move the utilisation
+# and never the outline.
+set core_width 312.876             ;# 5794 sites
+set core_height 155.52             ;# 576 rows
 set core_margin 2.16               ;# die edge to core, 8 rows
-set core_rows_step 8               ;# keeps the band's south edge on the M4 pitch
 set macro_channel 8.0              ;# least channel between the macros of a pair
 set macro_name_rule {tier(\d+)\D*?table\D*?(\d+)\D*?slot\D*?(\d+)}
 set band_tier1_limit 8             ;# above this many tier-1 macros, tier 3 leaves the band

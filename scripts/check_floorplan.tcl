@@ -1,10 +1,12 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source $flow_dir/settings.tcl
+set settings_core [list $core_width $core_height]
 set platform $::env(PLATFORM)
 
 # TARGETS
+set target_core {312.876 155.52}   ;# um, the fixed outline
 set target_utilisation 52.0
-set utilisation_tolerance 0.5      ;# points, from rounding the core to whole rows and sites
+set utilisation_band {51.0 53.0}   ;# placed design without taps
 set target_aspect 2.0
 set aspect_tolerance 0.02
 set target_chains 8
@@ -80,8 +82,8 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 
 # FLOW SETTINGS
-check settings_utilisation [expr {abs($core_utilisation * 100 - $target_utilisation) < 1e-6}] "core_utilisation $core_utilisation"
-check settings_aspect [expr {abs($core_aspect - $target_aspect) < 1e-6}] "core_aspect $core_aspect"
+check settings_outline [expr {abs([lindex $settings_core 0] - [lindex $target_core 0]) < 1e-6 && abs([lindex $settings_core 1] - [lindex $target_core 1]) < 1e-6}] \
+  "core_width [lindex $settings_core 0], core_height [lindex $settings_core 1]"
 check settings_chains [expr {$scan_chains == $target_chains && abs($scan_chain_balance - $chain_balance) < 1e-6}] \
   "scan_chains $scan_chains, balance $scan_chain_balance"
 check settings_channel [expr {$macro_channel >= $target_channel}] "macro_channel $macro_channel um"
@@ -101,9 +103,10 @@ check settings_pin_layers [expr {[string range $pin_layer_horizontal 1 end] <= $
 check settings_supply_layers [expr {$supply_pin_layer in $supply_pin_layers}] "supply pins on $supply_pin_layer"
 
 # UTILISATION
-# Measured on the netlist right after the scan flops were swapped in, before
-# placement added buffers: macros and cells, taps left out.
-proc def_component_area {path} {
+# The outline is fixed, so the utilisation follows the cells. It is measured on
+# the placed design, lockup latches and placement buffers in, taps out, and
+# must stay within the band that the plan derives around 52%.
+proc component_area {path skip_taps} {
   set db [ord::get_db]
   set channel [open $path]
   set inside 0
@@ -119,7 +122,7 @@ proc def_component_area {path} {
       if {$master eq "NULL"} {
         error "$path: no LEF cell $name"
       }
-      if {[$master getType] ne "CORE_WELLTAP"} {
+      if {!$skip_taps || [$master getType] ne "CORE_WELLTAP"} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         incr count
       }
@@ -131,15 +134,15 @@ proc def_component_area {path} {
   }
   return $area
 }
-set utilisation [expr {100 * [def_component_area $::env(CHECK_SCAN_DEF)] / ($core_width * $core_height)}]
-check utilisation [expr {abs($utilisation - $target_utilisation) <= $utilisation_tolerance}] \
-  [format "%.2f%% after scan insertion, target %.1f%% +- %.1f" $utilisation $target_utilisation $utilisation_tolerance]
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-puts [format "INFO placed utilisation %.2f%% with taps and placement buffers" [expr {100 * $placed_area / ($core_width * $core_height)}]]
+set core_area [expr {$core_width * $core_height}]
+puts [format "INFO utilisation %.2f%% after scan insertion, before placement" \
+  [expr {100 * [component_area $::env(CHECK_SCAN_DEF) 1] / $core_area}]]
+set utilisation [expr {100 * [component_area $::env(CHECK_DEF) 1] / $core_area}]
+lassign $utilisation_band lowest highest
+check utilisation [expr {$utilisation >= $lowest && $utilisation <= $highest}] \
+  [format "%.2f%% placed, taps left out, planned %.1f%%, band %.1f%% to %.1f%%" $utilisation $target_utilisation $lowest $highest]
+check outline [expr {abs($core_width - [lindex $target_core 0]) < 1e-6 && abs($core_height - [lindex $target_core 1]) < 1e-6}] \
+  [format "core %.3f x %.3f um" $core_width $core_height]
 set aspect [expr {$core_width / $core_height}]
 check aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
   [format "core %.3f x %.3f um, width over height %.3f" $core_width $core_height $aspect]

@@ -11,8 +11,12 @@ top_supply_layer = "M9"            # supply straps on M8 and M9
 
 [power]
 corner = "SS"                      # targets are stated at SS
-macro_mw.fakeram_256x128 = 2.0
-macro_mw.fakeram_256x64 = 1.2
+# SRAM power. The kit's SRAM views give each macro 1.345 pJ on every clock
+# edge, 2.69 mW at 1 GHz before any access, which is more than the 2.0 mW
+# (256x128) and 1.2 mW (256x64) of the specification. Sign-off adds macro_mw
+# on top of that figure, so nothing is added.
+macro_mw.fakeram_256x128 = 0.0
+macro_mw.fakeram_256x64 = 0.0
 
 # CLOCKS
 [[timing.clock]]
@@ -86,3 +90,9 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_mps_moving" # keys offered every cycle, moves pending throughout
 min = 875
+
+# OUTLINE (fixed at RTL freeze: 312.9 x 155.5 um core at 52% utilisation, 2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 50190
+max = 50701
