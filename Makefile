@@ -28,6 +28,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include scripts/checks.mk
 include tb/bench.mk

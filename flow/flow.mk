@@ -111,17 +111,3 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
 readme_picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
-
-# HAND-OFF
-# The views for chip integration, from the routed database. LEF and timing
-# models are not written yet.
-HANDOFF_DIR ?= $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/common.sdc constraints/core_ports.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/

@@ -1,0 +1,49 @@
+# HAND-OFF
+# The views for chip integration, from the routed database and sign-off's
+# outputs. These rules only read the layout and the sign-off run and never
+# remake them, so make signoff comes first. A view is written anew on every
+# call, and a layout or sign-off run older than the database it should follow
+# stops the target.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+SIGNOFF_OUT     ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_DB      ?= $(FLOW_DIR)/final.odb
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) HANDOFF_DB=$(HANDOFF_DB)
+
+# $(1) file, $(2) file it must be newer than
+need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)"; exit 1; }
+
+.PHONY: handoff handoff-views handoff-inputs handoff-copies handoff-sdc handoff-netlists
+
+handoff: handoff-views
+	@ls -l $(HANDOFF_DIR) | grep -v '^total'
+
+handoff-views: handoff-copies handoff-sdc handoff-netlists
+
+handoff-inputs:
+	@$(call need_file,$(HANDOFF_DB),handoff)
+	@$(call need_file,$(FLOW_DIR)/final.gds,handoff)
+	@$(call need_newer,$(FLOW_DIR)/final.gds,$(HANDOFF_DB))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call need_newer,$(SIGNOFF_OUT)/parasitics/$(corner).spef,$(FLOW_DIR)/final.def);)
+	@mkdir -p $(HANDOFF_LOGS)
+
+# GDS, DEF AND SPEF
+# The SPEF of each corner is sign-off's extraction.
+handoff-copies: handoff-inputs
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
+
+# CONSTRAINTS
+# Each mode's constraints in one file, with the project's sourced files
+# inlined.
+handoff-sdc: handoff-inputs
+	$(foreach mode,$(HANDOFF_MODES), \
+	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --out $(HANDOFF_DIR)/$(TOP)_$(mode).sdc &&) true
+
+# NETLISTS
+handoff-netlists: handoff-inputs flow/netlists.tcl
+	$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).v HANDOFF_PHYSICAL_OUT=$(HANDOFF_DIR)/$(TOP)_physical.v \
+	    $(PNR) -log $(HANDOFF_LOGS)/netlists.log flow/netlists.tcl
