@@ -9,20 +9,22 @@ SIGNOFF_OUT     ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_DB      ?= $(FLOW_DIR)/final.odb
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
 HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) HANDOFF_DB=$(HANDOFF_DB)
 
 # $(1) file, $(2) file it must be newer than
 need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)"; exit 1; }
 
-.PHONY: handoff handoff-views handoff-inputs handoff-copies handoff-sdc handoff-lef handoff-netlists \
+.PHONY: handoff handoff-views handoff-inputs handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty \
+        $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
         lef-reservation lef-reservation-fault
 
 handoff: handoff-views
-	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lef-reservation
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lef-reservation handoff-compare
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
-handoff-views: handoff-copies handoff-sdc handoff-lef handoff-netlists
+handoff-views: handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty
 
 handoff-inputs:
 	@$(call need_file,$(HANDOFF_DB),handoff)
@@ -32,7 +34,8 @@ handoff-inputs:
 	@mkdir -p $(HANDOFF_LOGS)
 
 # GDS, DEF AND SPEF
-# The SPEF of each corner is sign-off's extraction.
+# The SPEF of each corner is sign-off's extraction, the one the timing models
+# are written with.
 handoff-copies: handoff-inputs
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
@@ -40,10 +43,13 @@ handoff-copies: handoff-inputs
 
 # CONSTRAINTS
 # Each mode's constraints in one file, with the project's sourced files
-# inlined.
+# inlined. The timing models are written from a second copy without
+# set_driving_cell, which the writer would count into every arc.
 handoff-sdc: handoff-inputs
 	$(foreach mode,$(HANDOFF_MODES), \
-	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --out $(HANDOFF_DIR)/$(TOP)_$(mode).sdc &&) true
+	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --out $(HANDOFF_DIR)/$(TOP)_$(mode).sdc && \
+	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --drop set_driving_cell \
+	        --out $(HANDOFF_LOGS)/$(TOP)_$(mode)_model.sdc &&) true
 
 # ABSTRACT AND NETLISTS
 handoff-lef: handoff-inputs flow/abstract.tcl
@@ -52,6 +58,36 @@ handoff-lef: handoff-inputs flow/abstract.tcl
 handoff-netlists: handoff-inputs flow/netlists.tcl
 	$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP).v HANDOFF_PHYSICAL_OUT=$(HANDOFF_DIR)/$(TOP)_physical.v \
 	    $(PNR) -log $(HANDOFF_LOGS)/netlists.log flow/netlists.tcl
+
+# TIMING MODELS
+# One session for each mode and corner, with sign-off's Liberty list and SPEF.
+handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_MODELS))
+
+$(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-sdc flow/timing_model.tcl
+	$(HANDOFF_ENV) HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	    HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(firstword $(subst _, ,$*))_model.sdc \
+	    HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(lastword $(subst _, ,$*)).spef \
+	    HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    $(PNR) -log $(HANDOFF_LOGS)/timing_model_$*.log flow/timing_model.tcl
+
+# MODELS AGAINST SIGN-OFF
+# Each port's arcs in every model beside the same figures read from sign-off's
+# endpoint slacks at that mode and corner. The table is printed and logged,
+# and the figures of every port go to a TSV among the logs. The bad input is
+# the functional SS model without the arcs of key_valid, which sign-off times.
+handoff-compare:
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP) \
+	    --ports $(HANDOFF_LOGS)/model_ports.tsv $(foreach model,$(HANDOFF_MODELS),--model $(model)=$(HANDOFF_DIR)/$(TOP)_$(model).lib) \
+	    > $(HANDOFF_LOGS)/compare_timing_model.log 2>&1; \
+	status=$$?; cat $(HANDOFF_LOGS)/compare_timing_model.log; exit $$status
+
+handoff-compare-fault:
+	@mkdir -p $(FAULT_DIR)
+	@$(PYTHON_EXE) tests/cases/drop_model_arc.py key_valid < $(HANDOFF_DIR)/$(TOP)_func_SS.lib > $(FAULT_DIR)/dropped_arc.lib
+	@$(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP) \
+	    --model func_SS=$(FAULT_DIR)/dropped_arc.lib > $(FAULT_DIR)/compare_timing_model.log 2>&1; \
+	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model.log)
 
 # RESERVED TRACKS IN THE ABSTRACT
 # The abstract against the layout's M7 track grid. The bad input is a small
