@@ -64,25 +64,40 @@ estimate_parasitics -placement
 # The SRAM tree spans the band and cannot reach the pins before the register
 # tree reaches the flops that launch into them. The register tree is therefore
 # made later as a whole, by buffers between the root buffer and its loads,
-# until the SRAM clock pins lead those flops by the aim at FF.
+# until the leads of every SRAM over each of its launching flops sit in the
+# middle of the window at FF.
 set launch_pins {}
 foreach iterm $macro_iterms {
-  lappend launch_pins {*}[macro_launch_pins [$iterm getInst]]
-}
-set launch_pins [lsort -unique $launch_pins]
-set macro_pins [lmap iterm $macro_iterms {get_pins [[$iterm getInst] getName]/$macro_clock_pin}]
-
-proc sram_clock_lead {} {
-  global launch_pins macro_pins pin_clock
-  set launch [lindex [spread [lmap pin $launch_pins {clock_arrival $pin $pin_clock ff}]] 1]
-  set macros [lindex [spread [lmap pin $macro_pins {clock_arrival $pin $pin_clock ff}]] 1]
-  return [expr {$launch - $macros}]
+  set inst [$iterm getInst]
+  dict set launch_pins [get_pins [$inst getName]/$macro_clock_pin] [macro_launch_pins $inst]
 }
 
-set lead [sram_clock_lead]
+# Least and largest lead of an SRAM clock pin over one of its launching flops.
+proc sram_lead_range {} {
+  global launch_pins pin_clock
+  set least ""
+  set largest ""
+  dict for {macro_pin starts} $launch_pins {
+    set arrival [clock_arrival $macro_pin $pin_clock ff]
+    lassign [spread [lmap pin $starts {clock_arrival $pin $pin_clock ff}]] low mean high
+    set least [expr {$least eq "" ? $low - $arrival : min($least, $low - $arrival)}]
+    set largest [expr {$largest eq "" ? $high - $arrival : max($largest, $high - $arrival)}]
+  }
+  return [list $least $largest]
+}
+
+proc lead_margin {range} {
+  global macro_clock_window
+  lassign $range least largest
+  lassign $macro_clock_window low high
+  return [expr {min($least - $low, $high - $largest)}]
+}
+
+set window_middle [expr {([lindex $macro_clock_window 0] + [lindex $macro_clock_window 1]) / 2.0}]
+set range [sram_lead_range]
 set delay_buffers {}
-puts [format "CTS SRAM clock lead %.1f ps at FF before delay buffers" $lead]
-while {$lead < $macro_clock_lead - $macro_clock_lead_tolerance && [llength $delay_buffers] < $macro_clock_delay_limit} {
+puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF before delay buffers" {*}$range]
+while {[tcl::mathop::+ {*}$range] / 2.0 < $window_middle - $macro_clock_lead_tolerance && [llength $delay_buffers] < $macro_clock_delay_limit} {
   set loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $macro_root} {
@@ -94,8 +109,31 @@ while {$lead < $macro_clock_lead - $macro_clock_lead_tolerance && [llength $dela
     -buffer_name register_clock_delay -net_name register_clock_delay]
   detailed_placement
   estimate_parasitics -placement
-  set lead [sram_clock_lead]
-  puts [format "CTS SRAM clock lead %.1f ps at FF with %d delay buffers" $lead [llength $delay_buffers]]
+  set range [sram_lead_range]
+  puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with %d delay buffers" {*}$range [llength $delay_buffers]]
+}
+
+# One delay buffer moves the leads by about 10 ps, a quarter of the window. The
+# last one is therefore tried in each strength, and the one that leaves the
+# widest margin to both ends of the window is kept.
+if {[llength $delay_buffers]} {
+  set last [lindex $delay_buffers end]
+  set best ""
+  foreach cell $macro_clock_delay_sizes {
+    replace_cell $last $cell
+    detailed_placement
+    estimate_parasitics -placement
+    set range [sram_lead_range]
+    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}$range $cell]
+    if {$best eq "" || [lead_margin $range] > $best_margin} {
+      set best $cell
+      set best_margin [lead_margin $range]
+    }
+  }
+  replace_cell $last $best
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF, last delay buffer %s" {*}[sram_lead_range] $best]
 }
 set_dont_touch [get_cells [$macro_root getName]]
 foreach buffer $delay_buffers {

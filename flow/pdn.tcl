@@ -132,6 +132,81 @@ foreach net {VDD VSS} {
   puts "PDN $net: [dict size $stacks] stacks beside reserved tracks removed"
 }
 
+# EXTRA STACKS ON THE HALF-HEIGHT SRAMS
+# A 256x64 SRAM has half the supply pins of a 256x128 one for about the same
+# current, so each of its stacks is copied to further columns under the same
+# strap, a whole number of reservation periods away. Every copy then stands on
+# a free M7 track, as the original does.
+set column_step [expr {$period * $macro_stack_column_periods}]
+set stack_counts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set columns [expr {[dict exists $macro_stack_columns $master] ? [dict get $macro_stack_columns $master] : 1}]
+  set offsets {}
+  for {set column 1} {$column < $columns} {incr column} {
+    lappend offsets [expr {($column % 2 ? 1 : -1) * (($column + 1) / 2) * $column_step}]
+  }
+  set macro_box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set stacks {}
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] x y
+          if {[$sbox getTechVia] ne "NULL" && $x > [$macro_box xMin] && $x < [$macro_box xMax] && $y > [$macro_box yMin] && $y < [$macro_box yMax]} {
+            dict lappend stacks "$x $y" $sbox
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "M9"} {
+          lappend straps [list [$sbox xMin] [$sbox xMax]]
+        } elseif {[$sbox getWireShapeType] eq "DRCFILL"} {
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          if {$x > [$macro_box xMin] && $x < [$macro_box xMax] && $y > [$macro_box yMin] && $y < [$macro_box yMax]} {
+            dict lappend stacks "$x $y" $sbox
+          }
+        }
+      }
+    }
+    set count 0
+    dict for {centre shapes} $stacks {
+      if {[llength [lsearch -all -inline -not [lmap shape $shapes {$shape isVia}] 0]] < 2} {
+        continue
+      }
+      incr count
+      lassign $centre x y
+      foreach offset $offsets {
+        set inside 0
+        foreach strap $straps {
+          if {$x + $offset - [dbu 0.1] > [lindex $strap 0] && $x + $offset + [dbu 0.1] < [lindex $strap 1]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        foreach shape $shapes {
+          set swire [$shape getSWire]
+          if {[$shape isVia]} {
+            odb::dbSBox_create $swire [$shape getTechVia] [expr {$x + $offset}] $y STRIPE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $offset}] [$shape yMin] \
+              [expr {[$shape xMax] + $offset}] [$shape yMax] DRCFILL
+          }
+        }
+        incr count
+      }
+    }
+    dict lappend stack_counts "$master $net" $count
+  }
+}
+dict for {key counts} $stack_counts {
+  puts "PDN $key: [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] stacks for each of [llength $counts] macros"
+}
+
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {

@@ -46,6 +46,8 @@ set strap_m9_pitch 6.912           ;# 36 reservation periods, a twelfth of the m
 set strap_m8_width 1.6             ;# over the macros only
 set strap_m8_pitch 10.752
 set supply_pin_layer M9
+set macro_stack_columns {fakeram_256x64 3}  ;# stack columns under each strap, one where not named
+set macro_stack_column_periods 2   ;# reservation periods between stack columns
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -75,11 +77,11 @@ set macro_clock_pin clk
 set macro_tree_root BUFx12f_ASAP7_75t_L
 set macro_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_tree_max_skew 20         ;# ps over the SRAM clock pins
-set macro_clock_lead 10.0          ;# ps at FF that the SRAM clocks run ahead of their launching flops
 set macro_clock_window {0.0 40.0}  ;# ps at FF, lead over every launching flop
-set macro_clock_lead_tolerance 5.0 ;# ps, about half the delay of one delay buffer
+set macro_clock_lead_tolerance 5.0 ;# ps off the window's middle, about half the delay of one delay buffer
 set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_delay_limit 8
+set macro_clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_skew_limit 80.0          ;# ps over flops and SRAM clock pins
 set clock_latency_limit 350.0      ;# ps
 
