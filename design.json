@@ -65,7 +65,8 @@
       "+test=apb_errors",
       "+test=sparse",
       "+test=both_resets",
-      "+test=queues"
+      "+test=queues",
+      "+test=clear"
     ],
     "timescale": "1ns/1ps"
   },

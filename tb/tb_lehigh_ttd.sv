@@ -1339,7 +1339,7 @@ module tb_lehigh_ttd;
       void'(software_random());
     end
     if (!(name inside {"workload", "fill", "moving", "commands", "collide", "core_reset",
-                       "apb_reset", "apb_errors", "sparse", "both_resets", "queues"}))
+                       "apb_reset", "apb_errors", "sparse", "both_resets", "queues", "clear"}))
       fail($sformatf("unknown test %s", name));
     check_model();
     started = 1'b1;
@@ -1359,7 +1359,7 @@ module tb_lehigh_ttd;
   initial begin
     wait (started);
     if (errors > 0 || !(test_name inside {"workload", "fill", "moving", "commands", "collide", "core_reset",
-                                          "apb_reset", "apb_errors", "sparse", "both_resets", "queues"}))
+                                          "apb_reset", "apb_errors", "sparse", "both_resets", "queues", "clear"}))
       finish_run();
   end
 
@@ -1447,6 +1447,14 @@ module tb_lehigh_ttd;
     wait (started);
     if (test_name == "both_resets") begin
       run_both_resets();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "clear") begin
+      run_clear();
       end_test();
     end
   end

@@ -2,6 +2,8 @@
 
   // MODEL CHECK
   // check values of the hash table and the LFSR sequence in the design plan
+  // A hash's initial value only renames the buckets of its table, and no port shows a
+  // bucket number, so the check values are checked on the reference alone.
   function automatic void expect_pairs(key_t key, bit [47:0] pairs);
     bit [47:0] seen;
     seen = {table_model::pair_of(1, key), table_model::pair_of(2, key), table_model::pair_of(3, key)};
@@ -943,5 +945,69 @@
     drain();
     pclk_wait(4);
     expect_status(0, 0);
+    sweep_pools();
+  endtask
+
+  // CLEAR OF EVERY BUCKET
+  // One tier-2 entry in every bucket of both tables, then a core reset and a second one
+  // during the clear. Table 1 is reached through table-0 bucket full_bucket, which is made
+  // full first, so that keys on it are placed in table 1 without a walk. Only dst differs
+  // between the keys, to keep the staging writes short.
+  task automatic place_in_bucket(key_t base, int side, bit [7:0] bucket0, bit [7:0] bucket1, ref key_t lookups [$]);
+    key_t placed;
+    if (!table_model::place_key(2, base, bucket0, bucket1, software_random(), placed))
+      fail($sformatf("no tier-2 key on buckets %h and %h", bucket0, bucket1));
+    submit_quiet(random_insert(2, placed));
+    if (last_plan.outcome != INSERTED || last_plan.moves != 0 || last_plan.target.table_id != side[0])
+      fail($sformatf("reference placed the key on buckets %h and %h with outcome %0d and %0d moves in table %0d",
+                     bucket0, bucket1, last_plan.outcome, last_plan.moves, last_plan.target.table_id));
+    lookups.push_back(any_lookup(2, placed));
+  endtask
+
+  task automatic place_every_bucket(key_t base, bit [7:0] full_bucket, ref key_t lookups [$]);
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      place_in_bucket(base, 0, 8'(bucket), software_random(), lookups);
+    place_in_bucket(base, 0, full_bucket, software_random(), lookups);
+    for (int bucket = 0; bucket < BUCKETS; bucket++)
+      place_in_bucket(base, 1, full_bucket, 8'(bucket), lookups);
+    drain();
+  endtask
+
+  task automatic run_clear();
+    key_t      lookups [$];
+    bit [31:0] data;
+    int        empty;
+
+    power_up();
+    traffic = TRAFFIC_FULL;
+    hit_percent = 60;
+    place_every_bucket(staged_key(2, random_key()), software_random(), lookups);
+    empty = 0;
+    for (int side = 0; side < 2; side++)
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        if (!model.slots[2][side][bucket][0].valid)
+          empty++;
+    if (empty != 0)
+      fail($sformatf("%0d tier-2 buckets left empty by the fill", empty));
+    sweep_keys(lookups);
+
+    // core reset, and another during the clear
+    core_reset_pulse(40.3, 1'b0);
+    clk_wait(100);
+    if (core_phase != CORE_CLEAR)
+      fail("the clear was over 100 cycles after rst_n rose");
+    core_reset_pulse(30.3, 1'b0);
+    await_core_run();
+    expect_status(0, 0);
+    expect_irq_status(2'b10);
+    write_register(IRQ_STATUS, 32'h2);
+    pclk_wait(3);
+    expect_irq_status(2'b00);
+    read_register(CMD_FIELDS, data);
+
+    // every entry is gone, and the table fills again
+    sweep_keys(lookups);
+    populate(16);
+    drain();
     sweep_pools();
   endtask
