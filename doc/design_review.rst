@@ -20,7 +20,7 @@ The last column names the test or run that covers the case.
      - The kit's SRAM models OR each write into the old word. An update from VRF 5 to VRF 10 stores 15, a delete leaves the key hitting, a backward move stores the OR of two entries, and a four-state clear stores X.
      - S
      - An overwrite model of each macro with the kit's ports, named to the sign-off configuration and used in every simulation.
-     - testbench runs ``commands``, ``moving`` and ``fill`` on that model
+     - testbench runs ``commands``, ``moving``, ``fill`` and ``clear`` on that model; ``clear`` fails on the kit's model with stale hits after the clear
    * - O2
      - Read data are X after a cycle with chip enable low. With a tier-wide ``R`` enable, a lookup after an engine write to one macro compares X from the seven idle macros.
      - m
