@@ -58,6 +58,31 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
+# UNIT PICTURE
+# Cells coloured by unit, from the routed layout. The log holds the colour
+# legend and the unit table. doc/placement_units.png is made by the second rule
+# and committed.
+UNIT_PICTURE     ?= $(FLOW_DIR)/unit_picture.png
+UNIT_PICTURE_DEF ?= $(FLOW_DIR)/final.def
+
+.PHONY: unit_picture unit_table readme_unit_picture
+
+unit_picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(UNIT_PICTURE_DEF) scripts/unit_picture.tcl scripts/unit_table.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(UNIT_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/unit_picture.tcl > $(FLOW_DIR)/unit_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/unit_picture.log; exit 1; }
+
+readme_unit_picture: $(UNIT_PICTURE)
+	cp $< doc/placement_units.png
+
+unit_table: $(UNIT_PICTURE_DEF) scripts/unit_table.tcl
+	PLATFORM=$(PLATFORM) PICTURE_DEF=$(UNIT_PICTURE_DEF) \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/unit_table.tcl > $(FLOW_DIR)/unit_table.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/unit_table.log; exit 1; }
+	@grep -v '^\[INFO' $(FLOW_DIR)/unit_table.log
+
 # CLOCK TREE, ROUTING AND FINISHING
 # From the tree on, each stage also writes reports/STAGE.summary.rpt. The
 # routing stage writes the SPEF of its own extraction, which the ECO reads.
