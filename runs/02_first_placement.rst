@@ -1,5 +1,5 @@
-Run 02 and 03: first placement at SS
-====================================
+Runs 02 and 03: first placement at SS
+=====================================
 
 Run 02 took the 5-slot netlist through floorplan, scan swap, power grid, global placement, scan stitching and detailed placement.
 It ended at a worst setup slack of -209.5 ps and a total of -106.7 ns at SS, with ideal clocks.

@@ -1,5 +1,5 @@
-Run 04 and 05: first route to GDS and sign-off without the function checks
-=========================================================================
+Runs 04 to 06: first route to GDS and sign-off without the function checks
+==========================================================================
 
 Run 04 took the placed design of run 03 through the clock tree, repair, global and detailed routing, the ECO stage and finishing to a GDS, in about three minutes on 8 threads.
 The SRAM clock pins were taken off ``clk`` before the tree and given a tree of their own, delayed against the register tree until they led their launching flops at FF.

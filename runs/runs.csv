@@ -1,11 +1,11 @@
-run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,cell_area_um2,cells,note
-01,0605653,synthesis,3,+18,0,,,,2187,11729,trial synthesis; slack is the synthesis estimate
-01,0605653,synthesis,4,0,0,,,,2316,12442,trial synthesis; slack is the synthesis estimate
-01,0605653,synthesis,5,+2,0,,,,2444,13187,trial synthesis; slack is the synthesis estimate; chosen
-02,3fa93b8,detailed placement,5,-209.5,-106.7,-11.5,,,2832,,scan_en timed at 1 GHz in the flow constraints
-03,a5395b4,detailed placement,5,+79.8,0,-11.5,,,3026,,scan_en given the shift mode's budget
-04,909ea27,routed (flow extraction),5,+109.5,0,+4.6,0,0,3251,18354,first route to GDS; flow's own extraction
-05,909ea27,sign-off without function checks,5,+129.2,0,+4.0,0,0,3251,18354,sign-off extraction; 13 checks pass; net and cell name clash and unbuffered ports fail
-06,1b487d4,sign-off logic timing electrical,5,+107.6,0,+7.8,0,0,,,port buffers and distinct SRAM clock root names; logic, parasitics, electrical, slack, crossings, clocks pass
-07,1b487d4,sign-off power and IR,5,,,,,,,,power 91.3 mW; IR drop 2.155% on VDD at a tier-3 SRAM (limit 2%)
-08,f7f1c4c,whole sign-off from a clean rebuild,5,+107.6,0,+7.8,0,0,3309,19433,SIGNOFF OPEN: 27 checks pass; ir open at 2.155%
+run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,cell_area_um2,cells,note,record
+01,0605653,synthesis,3,+18,0,,,,2187,11729,trial synthesis; slack is the synthesis estimate,01_trial_synthesis.rst
+01,0605653,synthesis,4,0,0,,,,2316,12442,trial synthesis; slack is the synthesis estimate,01_trial_synthesis.rst
+01,0605653,synthesis,5,+2,0,,,,2444,13187,trial synthesis; slack is the synthesis estimate; chosen,01_trial_synthesis.rst
+02,3fa93b8,detailed placement,5,-209.5,-106.7,-11.5,,,2832,,scan_en timed at 1 GHz in the flow constraints,02_first_placement.rst
+03,a5395b4,detailed placement,5,+79.8,0,-11.5,,,3026,,scan_en given the shift mode's budget,02_first_placement.rst
+04,909ea27,routed (flow extraction),5,+109.5,0,+4.6,0,0,3251,18354,first route to GDS; flow's own extraction,04_first_route_and_signoff.rst
+05,909ea27,sign-off without function checks,5,+129.2,0,+4.0,0,0,3251,18354,sign-off extraction; 13 checks pass; net and cell name clash and unbuffered ports fail,04_first_route_and_signoff.rst
+06,1b487d4,sign-off logic timing electrical,5,+107.6,0,+7.8,0,0,,,port buffers and distinct SRAM clock root names; logic, parasitics, electrical, slack, crossings, clocks pass,04_first_route_and_signoff.rst
+07,1b487d4,sign-off power and IR,5,,,,,,,,power 91.3 mW; IR drop 2.155% on VDD at a tier-3 SRAM (limit 2%),07_power_and_ir.rst
+08,f7f1c4c,whole sign-off from a clean rebuild,5,+107.6,0,+7.8,0,0,3309,19433,SIGNOFF OPEN: 27 checks pass; ir open at 2.155%,08_clean_signoff.rst
