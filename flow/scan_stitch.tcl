@@ -83,83 +83,217 @@ if {[llength $unclocked]} {
   error "[llength $unclocked] scan flops reach no scan clock port: [lrange $unclocked 0 9]"
 }
 
-# CHAINS PER DOMAIN
-# Chains are given out one at a time to the domain whose chains are longest,
-# which splits them in proportion to the flop counts.
+# CHAIN PLAN
+# Chain lengths differ by one flop at most. Each clock fills as many whole
+# chains as it can, and the flops left over from every clock share the
+# remaining chains, which change clock through lockup latches.
 set total 0
-set chain_counts {}
 dict for {port flops} $domains {
-  dict set chain_counts $port 1
   incr total [llength $flops]
 }
-for {set chains [dict size $domains]} {$chains < $scan_chains} {incr chains} {
-  set longest ""
-  dict for {port flops} $domains {
-    set length [expr {double([llength $flops]) / [dict get $chain_counts $port]}]
-    if {$longest eq "" || $length > $longest_length} {
-      set longest $port
-      set longest_length $length
-    }
-  }
-  dict incr chain_counts $longest
-}
-
+set base [expr {$total / $scan_chains}]
 set mean [expr {double($total) / $scan_chains}]
-dict for {port count} $chain_counts {
-  set flops [llength [dict get $domains $port]]
-  foreach length [list [expr {$flops / $count}] [expr {($flops + $count - 1) / $count}]] {
-    # The floorplan check judges the balance, against the list of open items.
-    if {abs($length - $mean) > $scan_chain_balance * $mean} {
-      puts [format "Warning: %s chains of %d flops are more than %.0f%% from the mean of %.1f" $port $length [expr {100 * $scan_chain_balance}] $mean]
-    }
+set whole_count 0
+set whole {}
+set leftover {}
+dict for {port flops} $domains {
+  set count [expr {int(floor([llength $flops] / $mean))}]
+  dict set whole $port $count
+  dict set leftover $port [expr {[llength $flops] - $count * $base}]
+  incr whole_count $count
+}
+set mixed_count [expr {$scan_chains - $whole_count}]
+if {$mixed_count == 0} {
+  dict for {port flops} $domains {
+    dict set leftover $port 0
   }
 }
 
-# ORDER BY LOCATION
-# Each domain's flops are cut into vertical stripes of equal count, one per
-# chain, and each stripe is read in a serpentine of horizontal bands.
+proc split_evenly {items count} {
+  set pieces {}
+  set size [llength $items]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend pieces [lrange $items [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]]
+  }
+  return $pieces
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set band [dbu $scan_band_height]
-set chains {}
-dict for {port flops} $domains {
-  set count [dict get $chain_counts $port]
-  set placed [lmap inst $flops {list $inst {*}[centre $inst]}]
-  set placed [lsort -integer -index 1 $placed]
-  set size [llength $placed]
-  for {set i 0} {$i < $count} {incr i} {
-    set stripe [lrange $placed [expr {$i * $size / $count}] [expr {($i + 1) * $size / $count - 1}]]
-    set keyed {}
-    foreach entry $stripe {
-      lassign $entry inst x y
-      set row [expr {$y / $band}]
-      lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-    }
-    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
-
-    # A chain that ends on a synchroniser's first stage would make that flop
-    # drive a scan output, which the crossing checks refuse.
-    set last [expr {[llength $order] - 1}]
-    set swap $last
-    while {$swap >= 0 && [regexp $scan_sync_first_stage [[lindex $order $swap] getName]]} {
-      incr swap -1
-    }
-    if {$swap < 0} {
-      error "every flop of a $port chain is a synchroniser first stage"
-    }
-    set end [lindex $order $swap]
-    set order [lreplace $order $swap $swap [lindex $order $last]]
-    lset order $last $end
-
-    set x_sum 0
-    foreach entry $stripe {
-      incr x_sum [lindex $entry 1]
-    }
-    lappend chains [list [expr {$x_sum / [llength $stripe]}] $port $order]
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
   }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc by_x {insts} {
+  return [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [centre $inst] 0]}]] {lindex $entry 0}]
+}
+
+proc by_distance {insts point} {
+  lassign $point x y
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] inst_x inst_y
+    lappend keyed [list $inst [expr {hypot($inst_x - $x, $inst_y - $y)}]]
+  }
+  return [lmap entry [lsort -real -index 1 $keyed] {lindex $entry 0}]
+}
+
+# LEFTOVER FLOPS
+# The clock with the most flops left over takes them from its east end. The
+# other clocks give the flops nearest to those, so that each mixed chain stays
+# in one area.
+set home_port ""
+dict for {port count} $leftover {
+  if {$count > 0 && ($home_port eq "" || $count > [dict get $leftover $home_port])} {
+    set home_port $port
+  }
+}
+set pools {}
+set spare {}
+if {$home_port ne ""} {
+  set flops [by_x [dict get $domains $home_port]]
+  set cut [expr {[llength $flops] - [dict get $leftover $home_port]}]
+  dict set pools $home_port [lrange $flops 0 [expr {$cut - 1}]]
+  dict set spare $home_port [lrange $flops $cut end]
+  set mixing_point [centroid [dict get $spare $home_port]]
+}
+dict for {port flops} $domains {
+  if {$port eq $home_port} {
+    continue
+  }
+  set count [dict get $leftover $port]
+  if {$count > 0} {
+    set flops [by_distance $flops $mixing_point]
+  }
+  dict set spare $port [lrange $flops 0 [expr {$count - 1}]]
+  dict set pools $port [by_x [lrange $flops $count end]]
+}
+
+# PIECES
+# A piece is one clock's flops within one chain. Whole chains are vertical
+# stripes of a clock's flops. Mixed chains take the leftovers in clock order.
+set plans {}
+dict for {port flops} $pools {
+  if {[dict get $whole $port] > 0} {
+    foreach stripe [split_evenly $flops [dict get $whole $port]] {
+      lappend plans [list $port $stripe]
+    }
+  }
+}
+set queue {}
+foreach port $scan_clocks {
+  if {[dict exists $spare $port]} {
+    foreach inst [dict get $spare $port] {
+      lappend queue [list $port $inst]
+    }
+  }
+}
+foreach part [split_evenly $queue $mixed_count] {
+  set pieces {}
+  foreach entry $part {
+    lassign $entry port inst
+    dict lappend pieces $port $inst
+  }
+  lappend plans [dict get $pieces]
+}
+
+foreach plan $plans {
+  set length 0
+  foreach {port flops} $plan {
+    incr length [llength $flops]
+  }
+  # The floorplan check judges the balance, against the list of open items.
+  if {abs($length - $mean) > $scan_chain_balance * $mean} {
+    puts [format "Warning: a chain of %d flops is more than %.0f%% from the mean of %.1f" $length [expr {100 * $scan_chain_balance}] $mean]
+  }
+}
+
+# ORDER BY LOCATION
+# Each piece is read in a serpentine of horizontal bands.
+set band [dbu $scan_band_height]
+proc serpentine {insts} {
+  global band
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# A segment that ends on a synchroniser's first stage would make that flop
+# drive a scan output or a lockup latch into the other clock, which the
+# crossing checks refuse. A queue word there would put the lockup path under
+# the word's crossing exceptions. Such flops are moved off the end.
+proc end_on_plain_flop {order pattern} {
+  set last [expr {[llength $order] - 1}]
+  set swap $last
+  while {$swap >= 0 && [regexp $pattern [[lindex $order $swap] getName]]} {
+    incr swap -1
+  }
+  if {$swap < 0} {
+    error "no flop of a chain segment may end it: [[lindex $order 0] getName] and [llength $order] more"
+  }
+  set end [lindex $order $swap]
+  set order [lreplace $order $swap $swap [lindex $order $last]]
+  lset order $last $end
+  return $order
+}
+
+# Segments: lists of {port flops} in chain order. The clock with the most
+# flops in a chain holds both of its ends, so that each scan port keeps one
+# clock. Other clocks' pieces go in at the home flop nearest to them.
+set chains {}
+foreach plan $plans {
+  set home ""
+  foreach {port flops} $plan {
+    if {$home eq "" || [llength $flops] > [llength [dict get $plan $home]]} {
+      set home $port
+    }
+  }
+  set home_order [serpentine [dict get $plan $home]]
+  set guests {}
+  foreach {port flops} $plan {
+    if {$port ne $home} {
+      lappend guests $port $flops
+    }
+  }
+  if {[llength $guests] == 0} {
+    set segments [list $home [end_on_plain_flop $home_order $scan_sync_first_stage]]
+  } else {
+    set guest_flops [concat {*}[dict values $guests]]
+    set entry_flop [lindex [by_distance [lrange $home_order 0 end-1] [centroid $guest_flops]] 0]
+    set split [lsearch -exact $home_order $entry_flop]
+    set head [end_on_plain_flop [lrange $home_order 0 $split] $scan_lockup_avoid]
+    set segments [list $home $head]
+    set previous [lindex $head end]
+    foreach {port flops} $guests {
+      set order [serpentine $flops]
+      lassign [centre $previous] x y
+      lassign [centre [lindex $order 0]] first_x first_y
+      lassign [centre [lindex $order end]] last_x last_y
+      if {hypot($last_x - $x, $last_y - $y) < hypot($first_x - $x, $first_y - $y)} {
+        set order [lreverse $order]
+      }
+      set order [end_on_plain_flop $order $scan_lockup_avoid]
+      lappend segments $port $order
+      set previous [lindex $order end]
+    }
+    lappend segments $home [end_on_plain_flop [lrange $home_order [expr {$split + 1}] end] $scan_sync_first_stage]
+  }
+  set all [concat {*}[lmap {port flops} $segments {set flops}]]
+  lappend chains [list [lindex [centroid $all] 0] $home $segments]
 }
 
 # STITCH
@@ -206,30 +340,78 @@ proc attach_scan_output {bterm net} {
   $sink connect $net
 }
 
+# LOCKUP LATCHES
+# Where a chain changes clock, a latch that is open while the launching clock
+# is low holds the last flop's value through the high half of the cycle, so
+# that the capturing clock may arrive up to half a period late. It takes the
+# launching flop's clock net and stands between the two flops.
+proc add_lockup {name launch net} {
+  global scan_lockup_cell
+  set db [ord::get_db]
+  if {![regexp {_(ASAP7_75t_\w+)$} [[$launch getMaster] getName] -> suffix]} {
+    error "[$launch getName]: no cell suffix in [[$launch getMaster] getName]"
+  }
+  set master [$db findMaster ${scan_lockup_cell}_$suffix]
+  if {$master eq "NULL"} {
+    error "no lockup cell ${scan_lockup_cell}_$suffix"
+  }
+  set latch [odb::dbInst_create [block] $master $name]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set output [odb::dbNet_create [block] "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return [list $latch $output]
+}
+
 set enable [port_net scan_en]
 set report [open $reports/5_scan_stitch.chains.rpt w]
 set index 0
+set lockups 0
 foreach chain $ordered {
-  lassign $chain x port order
+  lassign $chain x home segments
   set net [port_net "scan_in\[$index\]"]
-  foreach inst $order {
-    [$inst findITerm SI] connect $net
-    [$inst findITerm SE] connect $enable
-    set output [$inst findITerm QN]
-    if {[set net [$output getNet]] eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $net
+  set previous ""
+  set previous_port ""
+  set length 0
+  set clocks {}
+  set change 0
+  foreach {port order} $segments {
+    foreach inst $order {
+      if {$previous ne "" && $port ne $previous_port} {
+        set name "scan_lockup_${index}_$change"
+        lassign [add_lockup $name $previous $net] latch net
+        lassign [centre $previous] x1 y1
+        lassign [centre $inst] x2 y2
+        $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+        $latch setPlacementStatus PLACED
+        puts "SCAN $name on $previous_port between [$previous getName] and [$inst getName]"
+        incr change
+        incr lockups
+      }
+      [$inst findITerm SI] connect $net
+      [$inst findITerm SE] connect $enable
+      set output [$inst findITerm QN]
+      if {[set net [$output getNet]] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+      }
+      set previous $inst
+      set previous_port $port
+      incr length
     }
+    lappend clocks $port
   }
   if {[set bterm [$block findBTerm "scan_out\[$index\]"]] eq "NULL"} {
     error "the design has no port scan_out\[$index\]"
   }
   attach_scan_output $bterm $net
-  puts $report [format "scan_in\[%d\] %s %s %d %s %s" $index [$bterm getName] $port [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  set first [lindex $segments 1 0]
+  puts $report [format "scan_in\[%d\] %s %s %d %s %s" $index [$bterm getName] [join $clocks ,] $length \
+    [$first getName] [$previous getName]]
   incr index
 }
 close $report
+puts "SCAN $index chains, $lockups lockup latches"
 if {$index != $scan_chains} {
   error "stitched $index chains, not $scan_chains"
 }

@@ -64,6 +64,9 @@ set scan_chain_balance 0.10        ;# each chain within this share of the mean l
 set scan_band_height 10.8          ;# serpentine band of the chain order
 set scan_enable_fanout 64          ;# most pins on scan_en itself once it is buffered
 set scan_sync_first_stage {\.meta_q}
+set scan_lockup_cell DLLx1         ;# open while its clock is low
+# Flops whose paths carry crossing exceptions launch no lockup path.
+set scan_lockup_avoid {\.meta_q|_queue\.g_word}
 
 # DETAILED PLACEMENT
 set detail_max_displacement {40 20}
