@@ -3,10 +3,11 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
-  localparam int CORE_CHAINS = 6;      // chains 0 to 5 shift on clk, 6 and 7 on pclk
+  localparam int CORE_CHAINS = 6;      // chains 0 to 5 start and end on clk, 6 and 7 on pclk
   localparam real PERIOD = 10.0;       // 100 MHz shift on both clocks
   localparam int MARGIN = 64;          // bits compared beyond the longest chain
   localparam int HOLD_CYCLES = 64;     // one clock stopped, the other shifting
+  localparam real SKEW = PERIOD / 4.0; // one clock late, within the lockup latches' half period
 
   // PORTS
   logic        clk = 1'b0;
@@ -57,8 +58,12 @@ module scan_shift_tb;
   );
 
   // EXPECTED CHAINS
+  // The report gives each chain's clocks in chain order, such as pclk,clk,pclk
+  // for a chain that runs through clk flops between two lockup latches.
   int expected [CHAINS];
   string clock_of [CHAINS];
+  string port_clock [CHAINS];
+  bit mixed [CHAINS];
   int failures = 0;
 
   task automatic fail(string text);
@@ -100,9 +105,26 @@ module scan_shift_tb;
     if (count != CHAINS) begin
       $fatal(1, "%s lists %0d chains, not %0d", path, count, CHAINS);
     end
-    for (int i = 0; i < CHAINS; i++)
-      if (clock_of[i] != (i < CORE_CHAINS ? "clk" : "pclk"))
-        fail($sformatf("chain %0d is listed on %s", i, clock_of[i]));
+    for (int i = 0; i < CHAINS; i++) begin
+      string first_clock;
+      string last_clock;
+      int start;
+      first_clock = "";
+      start = 0;
+      mixed[i] = 1'b0;
+      for (int c = 0; c <= clock_of[i].len(); c++)
+        if (c == clock_of[i].len() || clock_of[i][c] == ",") begin
+          last_clock = clock_of[i].substr(start, c - 1);
+          if (first_clock == "")
+            first_clock = last_clock;
+          else
+            mixed[i] = 1'b1;
+          start = c + 1;
+        end
+      port_clock[i] = i < CORE_CHAINS ? "clk" : "pclk";
+      if (first_clock != port_clock[i] || last_clock != port_clock[i])
+        fail($sformatf("chain %0d is listed on %s, its ports on %s", i, clock_of[i], port_clock[i]));
+    end
     if (total != flops)
       fail($sformatf("the chains list %0d flops, the netlist has %0d scan flops", total, flops));
   endtask
@@ -118,9 +140,10 @@ module scan_shift_tb;
     return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
   endfunction
 
-  // The inputs change and the outputs are sampled at the falling edge of the
-  // shifting clock, half a period away from the capturing edge.
-  task automatic shift(int cycles, bit core_clock, bit apb_clock);
+  // The tester drives clk and pclk from one tester clock, in phase. The inputs
+  // change and the outputs are sampled half a period ahead of the rising
+  // edge. A delay makes one clock rise later than the other.
+  task automatic shift(int cycles, bit core_clock, bit apb_clock, real core_delay = 0.0, real apb_delay = 0.0);
     for (int n = 0; n < cycles; n++) begin
       for (int i = 0; i < CHAINS; i++) begin
         observed[i].push_back(scan_out[i]);
@@ -129,11 +152,20 @@ module scan_shift_tb;
         pattern[i].push_back(lfsr[i][0]);
       end
       #(PERIOD / 2.0);
-      clk = core_clock;
-      pclk = apb_clock;
-      #(PERIOD / 2.0);
-      clk = 1'b0;
-      pclk = 1'b0;
+      fork
+        begin
+          #(core_delay);
+          clk = core_clock;
+          #(PERIOD / 2.0);
+          clk = 1'b0;
+        end
+        begin
+          #(apb_delay);
+          pclk = apb_clock;
+          #(PERIOD / 2.0);
+          pclk = 1'b0;
+        end
+      join
     end
   endtask
 
@@ -152,6 +184,7 @@ module scan_shift_tb;
     int flops;
     int longest;
     int cycles;
+    int hold_from;
     int measured [CHAINS];
     bit measured_inverted [CHAINS];
     int passed;
@@ -166,12 +199,20 @@ module scan_shift_tb;
       lfsr[i] = 16'hACE1 ^ (16'(i + 1) * 16'h1F35);
     end
 
-    // Both clocks flush and fill every chain.
+    // Both clocks, as the tester drives them, flush and fill every chain.
     cycles = longest + MARGIN;
     #(PERIOD);
     shift(cycles, 1'b1, 1'b1);
 
-    // Each clock alone: the other clock's chains hold their bits.
+    // Either clock a quarter period late. A lockup latch holds its value
+    // through the high half of the launching clock, so every chain must go on
+    // giving the pattern.
+    shift(cycles, 1'b1, 1'b1, SKEW, 0.0);
+    shift(cycles, 1'b1, 1'b1, 0.0, SKEW);
+    hold_from = 3 * cycles;
+
+    // Each clock alone: the other clock's chains hold their bits. A chain
+    // through both clocks is judged with both clocks only.
     shift(HOLD_CYCLES, 1'b1, 1'b0);
     shift(HOLD_CYCLES, 1'b0, 1'b1);
     for (int i = 0; i < CHAINS; i++)
@@ -199,16 +240,26 @@ module scan_shift_tb;
         fail($sformatf("chain %0d: %0d flops but the pattern comes out %s", i, measured[i],
                        measured_inverted[i] ? "inverted" : "unchanged"));
 
+      if (!follows(i, measured[i], measured_inverted[i], cycles, 2 * cycles + 1))
+        fail($sformatf("chain %0d: wrong data with clk %.1f ns late", i, SKEW));
+      if (!follows(i, measured[i], measured_inverted[i], 2 * cycles, hold_from + 1))
+        fail($sformatf("chain %0d: wrong data with pclk %.1f ns late", i, SKEW));
+
       // The stopped clock's chains must not move. The shifting clock's chains
       // must go on giving the pattern.
+      if (mixed[i]) begin
+        $display("chain %0d: %s, %0d flops (report %0d), output %s", i, clock_of[i], measured[i], expected[i],
+                 measured_inverted[i] ? "inverted" : "unchanged");
+        continue;
+      end
       if (i < CORE_CHAINS) begin
-        stopped_from = cycles + HOLD_CYCLES;
-        stopped_to = cycles + 2 * HOLD_CYCLES;
-        if (!follows(i, measured[i], measured_inverted[i], cycles, stopped_from + 1))
+        stopped_from = hold_from + HOLD_CYCLES;
+        stopped_to = hold_from + 2 * HOLD_CYCLES;
+        if (!follows(i, measured[i], measured_inverted[i], hold_from, stopped_from + 1))
           fail($sformatf("chain %0d: wrong data while shifting on clk alone", i));
       end else begin
-        stopped_from = cycles;
-        stopped_to = cycles + HOLD_CYCLES;
+        stopped_from = hold_from;
+        stopped_to = hold_from + HOLD_CYCLES;
       end
       for (int n = stopped_from + 1; n <= stopped_to; n++)
         if (observed[i][n] !== observed[i][stopped_from]) begin
@@ -218,8 +269,8 @@ module scan_shift_tb;
         end
       if ($isunknown(observed[i][stopped_from]))
         fail($sformatf("chain %0d: scan_out[%0d] unknown after the flush", i, i));
-      $display("chain %0d: %s, %0d flops (report %0d), output %s", i, i < CORE_CHAINS ? "clk" : "pclk",
-               measured[i], expected[i], measured_inverted[i] ? "inverted" : "unchanged");
+      $display("chain %0d: %s, %0d flops (report %0d), output %s", i, clock_of[i], measured[i], expected[i],
+               measured_inverted[i] ? "inverted" : "unchanged");
     end
 
     for (int i = 0; i < CHAINS; i++)
