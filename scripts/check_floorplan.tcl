@@ -11,6 +11,7 @@ set target_aspect 2.0
 set aspect_tolerance 0.02
 set target_chains 8
 set chain_balance 0.10
+set lockup_cells {^DLLx\d+_ASAP7_75t_}   ;# open while the clock is low
 set target_band_height 84.0
 set target_channel 8.0
 set target_orients {R0 MY}
@@ -431,8 +432,13 @@ proc is_scan_flop {inst} {
   return [expr {[regexp {^([^_]+)_} [[$inst getMaster] getName] -> base] && $base in $scan_masters}]
 }
 
-# Next stage of a chain from a net: scan inputs and scan output ports reached
-# through buffers and inverters.
+proc is_lockup {inst} {
+  global lockup_cells
+  return [regexp $lockup_cells [[$inst getMaster] getName]]
+}
+
+# Next stage of a chain from a net: scan inputs, lockup latches and scan
+# output ports reached through buffers and inverters.
 proc chain_sinks {net depth} {
   set sinks {}
   foreach bterm [$net getBTerms] {
@@ -445,9 +451,14 @@ proc chain_sinks {net depth} {
       continue
     }
     set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $inst]} {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {$pin eq "SI"} {
         lappend sinks [list flop $inst]
+      }
+    } elseif {[is_lockup $inst]} {
+      if {$pin eq "D"} {
+        lappend sinks [list lockup $inst]
       }
     } elseif {$depth < 16 && [single_input $inst] ne ""} {
       foreach output [$inst getITerms] {
@@ -460,47 +471,56 @@ proc chain_sinks {net depth} {
   return $sinks
 }
 
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+# Clock port of a clock pin and the inverters on the way, through buffers,
+# inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $inversions]
       }
     }
     set driver [output_iterm $net]
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     if {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[set input [single_input $inst]] ne ""} {
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        incr inversions
+      }
       set net [$input getNet]
     } else {
-      return ""
-    }
-    if {$net eq "NULL"} {
-      return ""
+      break
     }
   }
-  return ""
+  return [list "" $inversions]
 }
 
-set plain_masters [dict keys $scan_flop_map]
-set plain_flops 0
+proc clock_port {inst} {
+  return [lindex [clock_source [$inst findITerm CLK]] 0]
+}
+
 set scan_total 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
   if {[is_scan_flop $inst]} {
     incr scan_total
-  } elseif {[regexp $scan_unmapped_sequential $master] || [lindex [split $master _] 0] in $plain_masters} {
-    incr plain_flops
   }
 }
-check full_scan [expr {$plain_flops == 0 && $scan_total > 0}] "$scan_total scan flops, $plain_flops flops without scan"
 
+# Each chain is traced from its scan input. Where two flops in a row have
+# different clocks, exactly one lockup latch must stand between them, on the
+# launching flop's clock and with its polarity, so that it is open while that
+# clock is low and holds the value through the high half. A lockup latch
+# anywhere else is a fault.
 set chains {}
 set chain_faults {}
+set lockup_faults {}
+set lockups_found {}
 set chained 0
 for {set i 0} {$i < $target_chains} {incr i} {
   set bterm [$block findBTerm "scan_in\[$i\]"]
@@ -510,8 +530,11 @@ for {set i 0} {$i < $target_chains} {incr i} {
   }
   set net [$bterm getNet]
   set length 0
-  set domains {}
+  set segments {}
+  set between {}
+  set first ""
   set last ""
+  set last_port ""
   set end ""
   while {1} {
     set sinks [chain_sinks $net 0]
@@ -524,11 +547,49 @@ for {set i 0} {$i < $target_chains} {incr i} {
       set end $object
       break
     }
+    if {$kind eq "lockup"} {
+      lappend between $object
+      lappend lockups_found [$object getName]
+      set net [[$object findITerm Q] getNet]
+      if {$net eq "NULL" || [llength $between] > 16} {
+        lappend lockup_faults "chain $i: [$object getName] leads nowhere"
+        break
+      }
+      continue
+    }
     incr length
+    set port [clock_port $object]
+    if {$port ni $scan_clocks} {
+      lappend chain_faults "chain $i: [$object getName] clocked from '$port'"
+    }
+    if {$last eq ""} {
+      set first $object
+      if {[llength $between]} {
+        lappend lockup_faults "chain $i: [llength $between] lockups before the first flop"
+      }
+      lappend segments $port 1
+    } elseif {$port ne $last_port} {
+      if {[llength $between] != 1} {
+        lappend lockup_faults "chain $i: [llength $between] lockups from $last_port to $port after [$last getName]"
+      } else {
+        set latch [lindex $between 0]
+        lassign [clock_source [$latch findITerm CLK]] latch_port latch_inversions
+        lassign [clock_source [$last findITerm CLK]] launch_port launch_inversions
+        if {$latch_port ne $launch_port || ($latch_inversions - $launch_inversions) % 2} {
+          lappend lockup_faults "chain $i: [$latch getName] clocked from '$latch_port' behind $latch_inversions inverters, launching flop from '$launch_port' behind $launch_inversions"
+        }
+      }
+      lappend segments $port 1
+    } else {
+      if {[llength $between]} {
+        lappend lockup_faults "chain $i: [[lindex $between 0] getName] inside the $port segment after [$last getName]"
+      }
+      lset segments end [expr {[lindex $segments end] + 1}]
+    }
+    set between {}
     set last $object
-    dict set domains [clock_port [[$object findITerm CLK] getNet]] 1
-    set se_net [[$object findITerm SE] getNet]
-    if {$se_net eq "NULL"} {
+    set last_port $port
+    if {[[$object findITerm SE] getNet] eq "NULL"} {
       lappend chain_faults "chain $i: [$object getName] has no scan enable"
     }
     set net [[$object findITerm QN] getNet]
@@ -537,35 +598,100 @@ for {set i 0} {$i < $target_chains} {incr i} {
       break
     }
   }
+  if {[llength $between]} {
+    lappend lockup_faults "chain $i: [llength $between] lockups after the last flop"
+  }
   incr chained $length
   if {$end ne "scan_out\[$i\]"} {
     lappend chain_faults "chain $i ends at '$end'"
   }
-  if {[dict size $domains] != 1 || [lindex [dict keys $domains] 0] ni $scan_clocks} {
-    lappend chain_faults "chain $i clocks: [dict keys $domains]"
-  }
   if {$last ne "" && [regexp $scan_sync_first_stage [$last getName]]} {
     lappend chain_faults "chain $i ends on synchroniser first stage [$last getName]"
   }
-  lappend chains [list $i [lindex [dict keys $domains] 0] $length]
-  puts "INFO chain $i: [lindex [dict keys $domains] 0], $length flops, last [expr {$last eq "" ? "none" : [$last getName]}]"
+  set clocks [join [lmap {port count} $segments {set port}] ,]
+  set home [expr {$first eq "" ? "" : [clock_port $first]}]
+  lappend chains [list $i $home $length $clocks [expr {$last eq "" ? "" : [clock_port $last]}]]
+  puts "INFO chain $i: [join [lmap {port count} $segments {format "%s %d" $port $count}] {, }] flops,\
+    last [expr {$last eq "" ? "none" : [$last getName]}]"
 }
 check chain_structure [expr {[llength $chain_faults] == 0 && $chained == $scan_total}] \
   "$chained of $scan_total scan flops in chains; [lrange $chain_faults 0 3]"
 
+# No plain flop, and no latch but the lockups found in the chains.
+set plain_masters [dict keys $scan_flop_map]
+set plain_flops 0
+set stray_latches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_scan_flop $inst]} {
+    continue
+  } elseif {[is_lockup $inst] && [$inst getName] in $lockups_found} {
+    continue
+  } elseif {[regexp $scan_unmapped_sequential $master] || [lindex [split $master _] 0] in $plain_masters} {
+    if {[regexp {^(DHL|DLL)} $master]} {
+      lappend stray_latches [$inst getName]
+    } else {
+      incr plain_flops
+    }
+  }
+}
+check full_scan [expr {$plain_flops == 0 && [llength $stray_latches] == 0 && $scan_total > 0}] \
+  "$scan_total scan flops, $plain_flops flops without scan, [llength $lockups_found] lockup latches in chains,\
+  [llength $stray_latches] other latches [lrange $stray_latches 0 3]"
+
+set changes 0
+foreach chain $chains {
+  incr changes [expr {[llength [split [lindex $chain 3] ,]] - 1}]
+}
+check chain_lockups [expr {[llength $lockup_faults] == 0 && [llength $lockups_found] == $changes}] \
+  "$changes clock changes, [llength $lockups_found] lockup latches [lrange $lockups_found 0 3]; [lrange $lockup_faults 0 3]"
+
 set mean [expr {double($chained) / $target_chains}]
 set worst 0.0
-set per_domain {}
+set lengths {}
 foreach chain $chains {
-  lassign $chain i domain length
+  lassign $chain i home length
   set worst [expr {max($worst, abs($length - $mean) / $mean)}]
-  dict incr per_domain $domain
-  dict incr domain_flops $domain $length
+  lappend lengths $length
 }
-check chain_balance [expr {$worst <= $chain_balance}] [format "mean %.1f flops, worst %.1f%% from it" $mean [expr {100 * $worst}]]
+check chain_balance [expr {$worst <= $chain_balance}] \
+  [format "mean %.1f flops, worst %.1f%% from it, lengths %s" $mean [expr {100 * $worst}] [join $lengths /]]
+
+# CLOCK SPLIT
+# Both ends of a chain lie on one clock, its port clock, so each scan port
+# keeps the budget of one clock. A clock's chains, counted by their ends,
+# follow its share of the flops within one chain, and the chains of the
+# first scan clock take the lowest numbers.
 set split_ok 1
 set split {}
+set per_domain {}
+set previous_rank -1
+foreach chain $chains {
+  lassign $chain i home length clocks tail
+  if {$home ne $tail} {
+    set split_ok 0
+    lappend split "chain $i starts on $home and ends on $tail"
+  }
+  set rank [lsearch -exact $scan_clocks $home]
+  if {$rank < $previous_rank} {
+    set split_ok 0
+    lappend split "chain $i on $home out of clock order"
+  }
+  set previous_rank $rank
+  dict incr per_domain $home
+}
+set domain_flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    dict incr domain_flops [clock_port $inst]
+  }
+}
 dict for {domain count} $per_domain {
+  if {![dict exists $domain_flops $domain]} {
+    set split_ok 0
+    lappend split "$count chains on '$domain'"
+    continue
+  }
   set share [expr {$target_chains * double([dict get $domain_flops $domain]) / $chained}]
   if {abs($count - $share) >= 1.0} {
     set split_ok 0

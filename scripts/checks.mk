@@ -120,7 +120,7 @@ macro-table:
 FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
-                  m7-reservation-fault macro-table-fault
+                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault
 
 .PHONY: $(FAULTS)
 
@@ -149,6 +149,17 @@ scan-shift-fault: $(CELL_MODELS)
 	$(call four_state_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $(FAULT_DIR)/broken_chain.v scripts/scan_shift_tb.sv,+chains=$(CHECK_CHAINS) +flops=$$flops) \
 	    > $(FAULT_DIR)/scan_shift.log 2>&1; \
 	$(call expect_failure,scan_shift,$(FAULT_DIR)/scan_shift.log)
+
+# Every lockup latch turned into a buffer. In phase the chains may still shift,
+# but with either clock a quarter period late a chain that changes clock must
+# lose or repeat a bit.
+scan-shift-lockup-fault: $(CELL_MODELS)
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/bypass_lockups.py < $(CHECK_NETLIST) > $(FAULT_DIR)/bypassed_lockups.v
+	@flops=$$(grep -cE '^\s+SDFH\w+ ' $(CHECK_NETLIST)); \
+	$(call four_state_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $(FAULT_DIR)/bypassed_lockups.v scripts/scan_shift_tb.sv,+chains=$(CHECK_CHAINS) +flops=$$flops) \
+	    > $(FAULT_DIR)/scan_shift_lockups.log 2>&1; \
+	$(call expect_failure,scan_shift,$(FAULT_DIR)/scan_shift_lockups.log)
 
 # An unknown value forced into the flop behind dec_valid. The reset is made
 # long enough for the unchanged netlist to pass first, so that the failure
@@ -192,3 +203,32 @@ macro-table-fault:
 	@python3 scripts/macro_table.py $(FAULT_DIR)/macro_table $(FAULT_DIR)/signoff_offset/report.json $(FAULT_DIR)/macro/*.tsv \
 	    > $(FAULT_DIR)/macro_table.log 2>&1; \
 	$(call expect_failure,macro_table,$(FAULT_DIR)/macro_table.log)
+
+# Copies of the placed layout: chains 0 and 1 trade a piece of 300 flops for
+# one of 10, a lockup latch on the capturing clock, a latch outside the chains,
+# and unconnected buffers that lift the utilisation by 1.5 points. Each copy
+# must fail its own check and pass every other.
+FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups stray_latch:full_scan \
+                    crowded_core:utilisation
+
+check-floorplan-fault:
+	@mkdir -p $(FAULT_DIR)
+	@$(call need_file,$(PLACED_DEF),check_floorplan)
+	@$(call need_file,$(FLOW_DIR)/2_scan_swap.def,check_floorplan)
+	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) FAULT_DIR=$(FAULT_DIR) $(CHECK_PNR) tests/cases/floorplan_faults.tcl \
+	    > $(FAULT_DIR)/floorplan_faults.log 2>&1 || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/floorplan_faults.log"; exit 1; }
+	@missed=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
+	    $(CHECK_ENV) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
+	    others=$$(grep '^FAIL ' $$log | grep -vc "^FAIL $$check: "); \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$check: " $$log && [ $$others -eq 0 ]; then \
+	        echo "fault seen: $$check failed on $$layout.def"; \
+	    else \
+	        echo "fault missed: $$check on $$layout.def, exit $$status, $$others other failures"; missed=1; \
+	    fi; \
+	done; \
+	exit $$missed
