@@ -64,8 +64,9 @@ estimate_parasitics -placement
 # The SRAM tree spans the band and cannot reach the pins before the register
 # tree reaches the flops that launch into them. The register tree is therefore
 # made later as a whole, by buffers between the root buffer and its loads,
-# until the leads of every SRAM over each of its launching flops sit in the
-# middle of the window at FF.
+# until every SRAM clock pin leads each of its launching flops at FF by the
+# floor. Any lead beyond that counts against the skew budget at SS, so the
+# lead is kept as near the floor as the delay steps allow.
 set launch_pins {}
 foreach iterm $macro_iterms {
   set inst [$iterm getInst]
@@ -86,18 +87,10 @@ proc sram_lead_range {} {
   return [list $least $largest]
 }
 
-proc lead_margin {range} {
-  global macro_clock_window
-  lassign $range least largest
-  lassign $macro_clock_window low high
-  return [expr {min($least - $low, $high - $largest)}]
-}
-
-set window_middle [expr {([lindex $macro_clock_window 0] + [lindex $macro_clock_window 1]) / 2.0}]
 set range [sram_lead_range]
 set delay_buffers {}
 puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF before delay buffers" {*}$range]
-while {[tcl::mathop::+ {*}$range] / 2.0 < $window_middle - $macro_clock_lead_tolerance && [llength $delay_buffers] < $macro_clock_delay_limit} {
+while {[lindex $range 0] < $macro_clock_lead_floor && [llength $delay_buffers] < $macro_clock_delay_limit} {
   set loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $macro_root} {
@@ -113,9 +106,9 @@ while {[tcl::mathop::+ {*}$range] / 2.0 < $window_middle - $macro_clock_lead_tol
   puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with %d delay buffers" {*}$range [llength $delay_buffers]]
 }
 
-# One delay buffer moves the leads by about 10 ps, a quarter of the window. The
-# last one is therefore tried in each strength, and the one that leaves the
-# widest margin to both ends of the window is kept.
+# One delay buffer moves the leads by about 10 ps. The last one is therefore
+# tried in each strength, and the one with the least lead nearest above the
+# floor is kept.
 if {[llength $delay_buffers]} {
   set last [lindex $delay_buffers end]
   set best ""
@@ -123,11 +116,13 @@ if {[llength $delay_buffers]} {
     replace_cell $last $cell
     detailed_placement
     estimate_parasitics -placement
-    set range [sram_lead_range]
-    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}$range $cell]
-    if {$best eq "" || [lead_margin $range] > $best_margin} {
+    set least [lindex [sram_lead_range] 0]
+    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}[sram_lead_range] $cell]
+    set above [expr {$least >= $macro_clock_lead_floor}]
+    if {$best eq "" || ($above && (!$best_above || $least < $best_least)) || (!$above && !$best_above && $least > $best_least)} {
       set best $cell
-      set best_margin [lead_margin $range]
+      set best_least $least
+      set best_above $above
     }
   }
   replace_cell $last $best

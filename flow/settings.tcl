@@ -75,13 +75,13 @@ set detail_max_displacement {40 20}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5              ;# clock trunks are estimated on M5
-set cts_max_skew 40                ;# ps over the flops alone, routing reserve included
+set cts_max_skew 20                ;# ps over the flops alone, which leaves the rest of the budget to the SRAM lead
 set macro_clock_pin clk
 set macro_tree_root BUFx12f_ASAP7_75t_L
 set macro_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_tree_max_skew 20         ;# ps over the SRAM clock pins
 set macro_clock_window {0.0 40.0}  ;# ps at FF, lead over every launching flop
-set macro_clock_lead_tolerance 5.0 ;# ps off the window's middle, about half the delay of one delay buffer
+set macro_clock_lead_floor 2.0     ;# ps at FF on estimated wires, least lead over any launching flop
 set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_delay_limit 8
 set macro_clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

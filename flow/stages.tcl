@@ -273,10 +273,19 @@ proc summary_value {key} {
 # Targets that every stage from the tree on holds: skew and insertion delay
 # over flops and SRAM clock pins, the SRAM clock lead, hold cell area and the
 # SLVT share. On estimated wires the lead is held over the mean of each SRAM's
-# launching flops; on extracted wires over every one of them.
-proc check_clock_and_cells {name {lead_over mean}} {
+# launching flops; on extracted wires over every one of them. The clock
+# figures can be left unjudged at a stage whose estimates are known to be off,
+# and are then only reported.
+proc check_clock_and_cells {name {lead_over mean} {judge_clock 1}} {
   global clock_skew_limit clock_latency_limit macro_clock_window hold_area_limit slvt_limit
   set checks {}
+  if {!$judge_clock} {
+    puts "$name: clock skew, insertion delay and SRAM clock lead reported, not judged at this stage"
+    lappend checks "hold cell area (% of cells)" [summary_value hold_cell_area_pct] $hold_area_limit
+    lappend checks "SLVT share (% of cells)" [summary_value slvt_share_pct] $slvt_limit
+    check_limits $name $checks
+    return
+  }
   foreach scene {ss ff} {
     lappend checks "clk skew over flops and SRAM clock pins at [string toupper $scene] (ps)" \
       [summary_value clk_${scene}_skew_with_macros_ps] $clock_skew_limit
