@@ -1,4 +1,7 @@
 # CLOCKS
+# In shift the tester drives clk and pclk from one tester clock, in phase, at the 10 ns shift period. The two
+# clocks are timed together with no exception between them, so the lockup paths where a chain changes clock keep
+# their setup and hold checks.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -9,7 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/common.sdc
 
 # SCAN PORTS
-# Chains 0 to 5 shift on clk and chains 6 and 7 on pclk.
+# Chains 0 to 5 start and end on clk flops and chains 6 and 7 on pclk flops, so each scan port has one clock. A
+# chain that runs through flops of the other clock has a lockup latch at each clock change. The flop ahead of a
+# lockup is never a synchroniser's first stage or a queue word, so no crossing exception reaches a lockup path.
 set core_clock [at_mean_arrival clk]
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]

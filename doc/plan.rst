@@ -378,11 +378,18 @@ The clock tree therefore brings the macro clock pins 0 to 40 ps ahead of the flo
 Hold repair may use the kit's HB delay cells.
 
 Scan is muxed-D, 8 chains, every flop included.
-The chains are split between the clocks in proportion to their flops (6 on ``clk`` and 2 on ``pclk``), each within 10% of the mean length.
-With 4,121 and 1,184 flops the ``pclk`` chains come out 10.7% short of the mean, so that target is open.
+The chains are split between the clocks in proportion to their flops (6 start and end on ``clk`` and 2 on ``pclk``), each within 10% of the mean length.
+Chains of one clock each would leave the ``pclk`` chains 10.7% short of the mean, so one ``pclk`` chain carries the 143 ``clk`` flops left over from the other six, in its middle.
+Every chain then holds 663 or 664 flops.
+At each clock change a lockup latch (``DLLx1``) takes the clock of the flop before it and is open while that clock is low.
+It holds that flop's value through the high half of the cycle, so the next flop's clock may arrive up to half a period late.
 ASAP7 scan flops have only QN, so chains invert.
 Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, and no chain ends on a synchroniser's first stage.
 ``scan_in``, ``scan_en`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+In shift the tester drives ``clk`` and ``pclk`` from one tester clock, in phase, at 10 ns, with ``test_mode`` and ``scan_en`` at 1.
+The scan inputs change and the scan outputs are sampled half a period from the rising edge.
+The ``shift`` constraints time the two clocks together, so the paths into and out of each lockup latch have real setup and hold checks.
 
 The sign-off constraints of the ``shift`` mode hold ``scan_en`` at 1, and those of ``func`` hold ``test_mode`` and ``scan_en`` at 0.
 The flow's own constraints leave both free, because the timer passes no edge through an ASAP7 ICG whose test enable is held at 1 and would leave most registers untimed.

@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains in the layout flow"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the stitching puts where a scan chain changes clock. Each is open while its launching clock is low and holds the last flop's value through the high half of the shift cycle"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
