@@ -8,7 +8,8 @@
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout
 # make ci           what CI runs
-# make signoff      every stage to GDS, then the whole sign-off run and the own checks
+# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run and the own checks
+# make handoff      the hand-off views and their checks, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -61,9 +62,17 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
+# The whole run compares the committed hand-off views with views built from
+# sign-off's own extraction, so a run of the extraction alone and the views
+# come first. The views' own checks read the whole run's timing.
+EXTRACTION_OUT := $(BUILD)/signoff/extraction
+
 signoff: layout
+	signoff run $(CONFIG) -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
+	$(MAKE) --no-print-directory handoff-views SIGNOFF_OUT=$(EXTRACTION_OUT)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	exit $$status
 
 clean:

@@ -16,13 +16,16 @@ HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) 
 # $(1) file, $(2) file it must be newer than
 need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)"; exit 1; }
 
-.PHONY: handoff handoff-views handoff-inputs handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty \
+.PHONY: handoff handoff-checks handoff-views handoff-inputs handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty \
         $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
         lef-reservation lef-reservation-fault
 
 handoff: handoff-views
-	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) lef-reservation handoff-compare
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-checks
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
+
+# Each check of the views, then each on its bad input, where it must fail.
+handoff-checks: lef-reservation handoff-compare lef-reservation-fault handoff-compare-fault
 
 handoff-views: handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty
 
