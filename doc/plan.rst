@@ -424,9 +424,79 @@ A netlist that grows or shrinks by a sixth, or a flow that adds that much to clo
   ``K``, the hashes and ``H`` go below it, with the key pins on the lower part of the west edge.
   At 3 or 4 slots the script stacks tier 3 two high in the band's west pair instead, and those two lower macros get their own branch of the clock tree.
 * Each channel holds its two macros' ``R`` flops, slot compare and hold buffers.
-* The south strip holds, from west to east: ``K``, hashing and ``H`` next to the key pins; the engine, queues and APB block next to the south pins; the resolver and ``D`` next to the decision pins.
 * Keys enter on the west edge and decisions leave on the east.
   APB, scan, reset and clock pins sit on the south edge, the clock in the middle.
+* The logic of the south strip is placed by the timing-driven placer, with no region or fence.
+
+Placement against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: placement_units.png
+   :width: 100%
+
+The picture shows the routed cells of run 09 coloured by unit.
+Cells keep their RTL names only for registers, clock gates and macros, so every other cell is counted with the unit of the registers it connects to, and the borders between units are approximate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - colour
+     - cells
+     - area (um2)
+     - middle 80% of cells, x and y (um)
+   * - ``K``, hashing, ``H`` and ``M``
+     - green
+     - 2,514
+     - 447
+     - 108-144, 36-73
+   * - tier 1 ``R`` flops, key copy and compare
+     - magenta
+     - 3,471
+     - 736
+     - 147-242, 62-90
+   * - tier 2 ``R`` flops, key copy and compare
+     - dark magenta
+     - 1,213
+     - 239
+     - 47-106, 64-142
+   * - tier 3 ``R`` flops, key copy and compare
+     - dark green
+     - 638
+     - 132
+     - 29-90, 28-68
+   * - ``R`` control, resolver and ``D``
+     - red
+     - 662
+     - 120
+     - 129-243, 24-67
+   * - engine
+     - blue
+     - 2,501
+     - 567
+     - 108-159, 33-56
+   * - queues, APB and reset control
+     - cyan
+     - 2,665
+     - 637
+     - 109-142, 6-30
+   * - clock tree, hold and repair buffers
+     - yellow
+     - 5,703
+     - 447
+     - 89-202, 19-117
+
+The logic gathers in the middle of the south strip, below the tier 2 and tier 1 boundary of the band, and the east half holds little but the decision flops and the foot of tier 1's compare logic.
+We read the paths of run 08 and kept this placement.
+
+* ``K`` and ``H`` sit between the engine, which loads ``K`` on its cycles, and the 18 SRAMs that ``H`` addresses, about 100 um east of the key pins.
+  The key port paths have 159 ps or more of setup slack, while the hash cycle (``K`` to ``H``, +130 ps) and the engine's path into ``K`` (+159 ps) are tighter, so moving ``K`` to the pins would trade slack the wrong way.
+  The key inputs' hold slack at FF is 15 ps over the present 100 um, and would need more hold buffers if ``K`` stood at the pins.
+* ``D`` sits beside the compare logic that feeds it, not at the east edge.
+  Its inputs are the tightest lookup cycle (tier 1 compare to ``dec_vrf``, +138 ps), and its output paths to the decision pins have +178 ps over 184 um against the 500 ps output budget.
+  Moving ``D`` 150 um east would add that wire to the tighter side.
+* The engine and the queues stand at the APB pins and the clock pin, and the engine's victim choice is the worst path of the block (+107.6 ps at SS in run 08), a logic-depth path 14 um long.
+* The only path that crosses the block and is near the top of the list is ``key_valid`` to the engine's state (+128 ps over 163 um), and it is mostly logic.
 
 Signals route on M1 to M7.
 Supplies use M1 and M2 for rails and M8 and M9 for straps, with via stacks between.
