@@ -16,7 +16,7 @@ PERIOD_NS  ?= 1.0
 
 tb-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
 
-$(TB_BUILD)/verilator/tb_lehigh_ttd: $(TB_RTL) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh
+$(TB_BUILD)/verilator/tb_lehigh_ttd: $(TB_RTL) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh
 	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Itb --top-module tb_lehigh_ttd -Mdir $(TB_BUILD)/verilator/obj -o ../tb_lehigh_ttd \

@@ -1,3 +1,5 @@
+`include "tb/ttd_macro_writes.svh"
+
 module fakeram_256x64
 (
    rd_out,
@@ -37,6 +39,7 @@ module fakeram_256x64
          else if (we_in)
          begin
             mem[addr_in] <= wd_in;
+            ttd_macro_writes::note($sformatf("%m"), addr_in, wd_in);
          end
          rd_out <= mem[addr_in];
       end

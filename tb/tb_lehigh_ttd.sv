@@ -504,6 +504,65 @@ module tb_lehigh_ttd;
     endcase
   endfunction
 
+  // SRAM WRITE CHECK
+  // Every valid slot word that an SRAM model stores must sit in the bucket that the
+  // reference hash gives for its key. Tier and table come from the macro's path, which
+  // reads u_tier1.g_table[0] in the RTL and inside one escaped name in a netlist.
+  // Writes before the first release of rst_n are dropped, because a netlist started
+  // from random flops can write anything until reset has acted.
+  bit writes_checked = 1'b0;
+  int slot_writes = 0;
+
+  always @(posedge rst_n)
+    writes_checked = 1'b1;
+
+  function automatic int digit_after(string path, string label);
+    int last;
+    last = path.len() - label.len() - 1;
+    for (int i = 0; i <= last; i++)
+      if (path.substr(i, i + label.len() - 1) == label && path[i + label.len()] inside {["0":"9"]})
+        return path[i + label.len()] - "0";
+    return -1;
+  endfunction
+
+  function automatic void check_write(ttd_macro_writes::write_t entry);
+    int        tier;
+    int        side;
+    int        width;
+    tier_key_t tkey;
+    bit [7:0]  bucket;
+    if (entry.word === '0)
+      return;
+    if ($isunknown(entry.word)) begin
+      fail($sformatf("%s: word %h with unknown bits written to %h", entry.path, entry.word, entry.address));
+      return;
+    end
+    tier = digit_after(entry.path, "u_tier");
+    side = digit_after(entry.path, "g_table[");
+    if (!(tier inside {[1:3]}) || !(side inside {[0:1]})) begin
+      fail($sformatf("no tier and table in the SRAM path %s", entry.path));
+      return;
+    end
+    width = key_width(tier);
+    if (entry.word >> (width + 15) != '0)
+      fail($sformatf("%s: spare bits set in word %h at %h", entry.path, entry.word, entry.address));
+    if (!entry.word[width + 14])
+      return;
+    tkey = tier_key_t'(entry.word) & ((tier_key_t'(1) << width) - 1);
+    bucket = bucket_of(tier, side, tkey);
+    slot_writes++;
+    if (entry.address != bucket)
+      fail($sformatf("tier %0d table %0d: key %h written to bucket %h, its hash gives %h (%s)",
+                     tier, side, tkey, entry.address, bucket, entry.path));
+  endfunction
+
+  always @(negedge clk)
+    while (ttd_macro_writes::writes.size() > 0) begin
+      if (writes_checked)
+        check_write(ttd_macro_writes::writes[0]);
+      void'(ttd_macro_writes::writes.pop_front());
+    end
+
   // NEXT KEY
   function automatic key_t pick_lookup();
     key_t key;
@@ -1352,6 +1411,7 @@ module tb_lehigh_ttd;
     if (expected.size() != 0)
       fail($sformatf("%0d decisions still due at the end", expected.size()));
     $display("%s: %0d lookups checked, %0d clk cycles", test_name, lookups_checked, cycle);
+    $display("%s: %0d valid slot writes checked against the hash", test_name, slot_writes);
     finish_run();
   endtask
 

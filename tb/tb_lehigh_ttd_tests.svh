@@ -3,7 +3,8 @@
   // MODEL CHECK
   // check values of the hash table and the LFSR sequence in the design plan
   // A hash's initial value only renames the buckets of its table, and no port shows a
-  // bucket number, so the check values are checked on the reference alone.
+  // bucket number, so the check values are checked on the reference here. The design's
+  // buckets are held to the reference by the SRAM write check.
   function automatic void expect_pairs(key_t key, bit [47:0] pairs);
     bit [47:0] seen;
     seen = {table_model::pair_of(1, key), table_model::pair_of(2, key), table_model::pair_of(3, key)};
