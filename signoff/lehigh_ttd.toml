@@ -63,3 +63,14 @@ reason = "insertion queue words, written on pclk and read on clk only behind the
 scheme = "qualified"
 from = ["u_control.u_result_queue.g_word[*].word_q"]
 reason = "result queue records, written on clk and read on pclk only behind the synchronised write pointer"
+
+# HAND-OFF VIEWS
+# Written by make handoff (flow/abstract.tcl and flow/timing_model.tcl) from
+# the routed database and sign-off's extraction, and committed.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
