@@ -1,0 +1,264 @@
+Lehigh-TTD integration notes
+============================
+
+Lehigh-TTD is the tunnel termination lookup of one ingress pipeline, a flat ASAP7 block that closes at 1.0 GHz in the SS corner.
+Keys come from the parser on the west edge, decisions go to the match-action stage on the east edge, and software reaches the block over APB on the south edge.
+Function, ports and registers are given in the Lehigh-TTD design plan and the Lehigh-TTD interface specification.
+
+The figures below come from run 09, the layout of commit ``f8ca255`` rebuilt by ``make signoff``, unless another source is named.
+The LEF and the timing models of run 09 are committed in ``views/``.
+
+Outline and pins
+----------------
+
+The die is 317.196 x 159.84 um (50,701 um2) with its origin at the lower left corner, and the LEF macro has exactly that size, with ``FOREIGN lehigh_ttd 0 0`` and ``CLASS BLOCK``.
+The core is 312.876 x 155.52 um (5,794 sites by 576 rows) and starts at (2.16, 2.16), and the outline is fixed (Lehigh-TTD design plan, Floorplan).
+
+.. table:: Signal pins in the LEF of run 09, centres in um from the block origin
+
+   ===============================  ====  =====  =====  ======================  ===========
+   ports                            pins  side   layer  position                least pitch
+   ===============================  ====  =====  =====  ======================  ===========
+   ``key_*``, ``key_ready``         116   west   M4     y 15.420 to 26.460      0.096
+   ``dec_*``                        33    east   M4     y 22.236 to 67.356      0.096
+   ``apb_*``, ``irq``               82    south  M5     x 109.500 to 135.420    0.096
+   ``pclk``                         1     south  M5     x 122.268
+   ``presetn``                      1     south  M5     x 131.484
+   ``rst_n``                        1     south  M5     x 134.268
+   ``test_mode``                    1     south  M5     x 136.188
+   ``clk``                          1     south  M5     x 158.604
+   ``scan_out[7:0]``                8     south  M5     x 155.772 to 161.340    0.096
+   ``scan_en``, ``scan_in[5:0]``    7     south  M5     x 3.036 to 3.612        0.096
+   ``scan_in[7:6]``                 2     south  M5     x 313.980 and 314.076   0.096
+   ===============================  ====  =====  =====  ======================  ===========
+
+Each pin is a 24 by 84 nm rectangle at the die edge, centred on a track of the block's M4 or M5 grid (offset 0.012 um, step 0.048 um).
+The pin placer put each pin next to its logic, so the bits of a bus are not in order and the chip connects them by name.
+The key pins fill 11.04 um without a gap, the other groups lie in clusters, and the clock pin is at the middle of the south edge.
+
+If the chip's M4, M5 and M7 grids have the same offsets from the chip origin as the block's from its own, the block placed in R0 with x a multiple of 0.192 um and y a multiple of 0.048 um puts every pin on a chip track and every reserved M7 track on a reserved chip track.
+A mirrored placement moves the grids and must be checked again.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+The specification's budget is 350 ps of insertion delay and 80 ps of skew, over flops and SRAM clock pins together.
+
+.. table:: Clock trees of run 09 from the flow's final report, in ps
+
+   ===============================  =======================  =======================
+   figure                           SS                       FF
+   ===============================  =======================  =======================
+   ``clk`` flops, min, mean, max    255.2, 267.4, 278.8      149.4, 156.1, 164.0
+   ``clk`` flop skew                23.5                     14.6
+   SRAM clock pins (estimate)       205.5, 211.6, 222.1      125.1, 131.7, 141.9
+   skew with SRAMs (estimate)       73.2                     38.9
+   ``pclk`` flops, min, mean, max   131.1, 134.2, 136.1      71.8, 75.5, 79.7
+   ``pclk`` skew                    5.0                      7.9
+   ===============================  =======================  =======================
+
+The flow reports no TT tree, and sign-off's timing of run 09 puts the ``clk`` registers between 189.3 and 206.5 ps at TT and the ``pclk`` registers between 92.9 and 99.3 ps, with its derate included.
+The SRAM clock pins arrive 10.6 to 34.4 ps ahead of their launching flops at FF, inside the plan's window of 0 to 40 ps, so that the SRAM inputs get their 50 ps of hold.
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
+The chip's tree therefore balances the block's registers, not its pins, against the parser, the match-action stage and the APB master.
+In practice ``clk`` is a sink with an insertion delay of 267.4 ps at SS and 156.1 ps at FF, and ``pclk`` one of 134.2 and 75.5 ps.
+The models give ``clk`` 8.64 fF and ``pclk`` 4.40 fF of pin capacitance at SS, and the block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model carries the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at ``clk`` and ``pclk``, the same in ``func`` and ``shift``.
+At zero input slew the ``clk`` arcs are 182.3 and 268.3 ps at SS, 139.8 and 200.1 ps at TT and 116.0 and 161.3 ps at FF, and the ``pclk`` arcs 111.0 and 129.5, 80.6 and 94.4, and 63.4 and 76.0 ps.
+The max arc is 12.0 ps under sign-off's latest ``clk`` register at SS (268.3 against 280.3 ps), since it has no derate.
+The min arc lies below every register's latency (182.3 against 255.2 ps at SS), so it is no insertion delay to balance against, and we have not traced which clock pin sets it.
+
+The models hold no OCV derate, and ``compare_timing_model.log`` sets each port group's arcs beside the same figures from sign-off's endpoint slacks, for every mode and corner.
+In run 09 the models' data arcs are 0.3 to 35.8 ps more optimistic than sign-off, and only the APB input hold arcs at TT and FF come out a little pessimistic (0.3 to 0.4 ps).
+The chip applies its own 5% derate to the block's arcs (late 1.05, early 0.95), as sign-off does to the cells.
+
+That derate covers every clock-to-output arc of run 09, for example the decisions at SS with 536.7 x 1.05 = 563.5 ps against sign-off's 559.1 ps.
+It does not cover the input checks, whose gap comes from the derate on both the clock and the data path inside the block.
+The chip adds the rest of the gap below as margin on those inputs, or times them from the netlist and SPEF.
+
+.. table:: Input checks of the run 09 models against sign-off at SS, the worst corner, in ps
+
+   ===========================  =====  ========  ==========  ===================
+   ports, check                 model  sign-off  5% of arc   gap left after 5%
+   ===========================  =====  ========  ==========  ===================
+   key inputs, setup            151.3  168.6     7.6         9.7
+   key inputs, hold             179.4  214.5     9.0         26.1
+   core chain inputs, setup     -0.6   13.4      0.0         14.0
+   core chain inputs, hold      175.2  211.0     8.8         27.0
+   APB chain inputs, setup      83.8   94.8      4.2         6.8
+   APB chain inputs, hold       36.2   56.7      1.8         18.7
+   ===========================  =====  ========  ==========  ===================
+
+The chain inputs count in ``shift`` only, and the APB inputs are covered by the derate.
+
+Port budgets
+------------
+
+Budgets are in ps from the mean register clock arrival, with 0 as every minimum delay.
+Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, and every input is driven by a ``BUFx4_ASAP7_75t_L``.
+
+.. table:: Port budgets (the specification's limits, and the block's constraints)
+
+   ==============================  ===========  ============  =====  ============
+   ports                           input delay  output delay  load   modes
+   ==============================  ===========  ============  =====  ============
+   ``key_*`` inputs                400                               func
+   ``key_ready``                                400           4 fF   func
+   ``dec_*``                                    500           10 fF  func
+   ``apb_*``, ``irq``              5,000        5,000         10 fF  func, shift
+   ``scan_in``, ``scan_out``       5,000        5,000         10 fF  shift
+   ==============================  ===========  ============  =====  ============
+
+In ``shift`` the key and decision ports are static, bounded at 1 ns with no hold check.
+In ``func`` the chain inputs are static in the same way and nothing samples the chain outputs.
+Each reset is bounded at 1 ns from its pin to the first stages of its synchronisers, with no hold check.
+
+The parser abuts the west edge in both directions.
+The block expects the key inputs to settle 400 ps after the clock edge at its registers, launched from a flop behind a driver like ``BUFx4``.
+It drives ``key_ready`` from a flop into about 4 fF, and the parser captures it within the 400 ps left.
+A key is taken at an edge where ``key_valid`` and ``key_ready`` are both high, and the parser may offer a key whatever ``key_ready`` is.
+``key_ready`` is decided a cycle ahead and is low during a core reset and the clear that follows it, and for one cycle whenever the insertion engine has waited 7 cycles, so keys are taken in at least 7 cycles of 8 while maintenance is pending.
+
+The match-action stage is one block away, with about 10 fF on each decision port and 500 ps of the cycle for the wire and its setup.
+A decision appears 4 cycles after its key was taken, with ``dec_valid`` high for one cycle.
+There is no ready, so the stage must accept a decision in every cycle.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+Every timing item of the run 09 sign-off passed, with the worst slacks below, port paths included.
+
+.. table:: Worst setup and hold slack of the run 09 sign-off, in ps
+
+   =====  ==============  ==============  ==============
+   mode   SS              TT              FF
+   =====  ==============  ==============  ==============
+   func   +93.1, +21.1    +266.8, +13.0   +317.1, +8.3
+   shift  +425.7, +21.1   +625.6, +13.0   +736.1, +8.3
+   =====  ==============  ==============  ==============
+
+The worst setup path at SS ends in the engine's victim choice, and the worst output path at SS (``dec_vrf[7]``) has +178.4 ps within its 500 ps budget.
+The whole run ends FAIL with 26 checks passed, because power and IR cannot run (see Supply), so the power figure recorded in run 08 was not measured again.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side, both active low and asynchronous.
+Each is synchronised into both clock domains on assertion and on release, and every flop has a synchronous reset, so the clocks must run during reset.
+Either reset can be asserted alone, and each must be held for at least 3 ``pclk`` cycles (30 ns).
+
+* A core reset alone stops lookups, flushes the queues and sets ``IRQ_STATUS.core_reset``.
+  The engine then clears all 256 buckets of every SRAM, and ``key_ready`` rises within 400 ``clk`` cycles of ``rst_n`` rising, with ``pclk`` at 100 MHz.
+  The APB registers other than the queues keep their values.
+* An APB reset alone holds ``apb_ready`` low, flushes both queues and returns the APB registers to their reset values, while lookups go on.
+
+At power-up the chip follows this order:
+
+#. Start ``clk`` and ``pclk``.
+#. Assert ``rst_n`` and ``presetn`` together and hold both for at least 8 ``pclk`` cycles (80 ns).
+   The two domains need that long to reach a known state from power-up, and a shorter first reset leaves ``key_ready`` unknown for a few cycles in a four-state simulation.
+#. Release both, in either order.
+#. Wait for ``key_ready``, then clear ``IRQ_STATUS.core_reset``, which is set or not depending on which reset was released first.
+
+The own reset check of run 09 simulated the routed netlist with an 80 ns reset and saw no unknown control output.
+The edge-by-edge behaviour of each reset is in the design plan (Lehigh-TTD design plan, Resets and initialisation).
+
+Scan and shift mode
+-------------------
+
+Scan is muxed-D with every flop on one of 8 chains.
+Chains 0 to 5 start and end on ``clk`` flops and chains 6 and 7 on ``pclk`` flops, with 663 flops on each chain but chain 7, which has 664 (run 09, 5,305 flops).
+Chain 7 carries ``clk`` flops in its middle between two ``DLLx1`` lockup latches, each open while the clock of the flop before it is low.
+ASAP7 scan flops have only an inverted output, so the chains invert and the pattern generator takes the polarity from the netlist.
+
+In shift the tester drives ``clk`` and ``pclk`` from one tester clock, in phase, with a 10 ns period, and holds ``test_mode`` and ``scan_en`` at 1.
+The scan inputs change, and the scan outputs are sampled, half a period after the rising edge.
+The ``shift`` constraints time both clocks together at 10 ns, so the paths through the lockup latches have real setup and hold checks.
+Run 09 timed shift with both clocks in phase at the pins.
+A lockup latch lets the next flop's clock arrive up to half a period late, so a difference between the chip's two clock paths well inside that keeps the chains working, though it was not timed.
+
+``test_mode`` forces every clock gate open and is 0 in functional use, as is ``scan_en``.
+Sign-off holds ``scan_en`` constant in each mode, and the layout sized the ``test_mode`` and ``scan_en`` trees for 5 ns from their pins.
+The tester therefore changes ``scan_en`` at least 5 ns, plus the chip's own delay to the pin, before the next edge of either clock.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are LEF pins on M9 straps, 1.6 um wide at a pitch of 6.912 um for each rail (36 periods of the M7 reservation), the rails alternating 3.456 um apart.
+There are 45 ``VDD`` and 46 ``VSS`` straps, running north to south from y = 2.14 to 157.70 um.
+Over the SRAMs the block adds M8 straps, 1.6 um wide at 10.752 um, which the LEF shows as pin shapes too, with the M8 pads of the via stacks under the M9 straps.
+M8 and M9 carry nothing but the supply, and the chip feeds the block through the M9 straps, as the block's own drop analysis does.
+
+Sign-off's power and IR checks cannot run on this configuration, because they refuse the SRAM power of 0 mW that the configuration sets to avoid counting it twice.
+The project's own check ``make ir-drop`` gives the power at SS and the static drop in their place.
+
+POWER-FIGURES-PENDING
+
+The specification allows a static drop of 2% per rail at SS, 12.6 mV of 0.63 V, for the block and the chip together.
+The chip's grid drop and the block's own drop add, so on each rail the chip's drop at the block's supply pins must satisfy ``V_chip <= 12.6 mV - V_block``, with ``V_block`` the block's own figure above.
+
+M7 reservation
+--------------
+
+The chip owns one M7 track in three over the whole block for its pipeline-to-traffic-manager buses.
+M7 is vertical with a pitch of 0.064 um and an offset of 0.016 um, and the reserved tracks are those with k mod 3 = 0.
+Over the block these are the 1,652 tracks at x = 0.016 + 0.192 j um for j = 0 to 1651, from x = 0.016 to 317.008 um, of 4,956 M7 tracks.
+
+The LEF obstructs M1 to M7 and the threshold-voltage layers over the whole die.
+On M7 the obstruction is 1,652 stripes that leave a 96 nm opening centred on each reserved track, its half width of 16 nm plus the layer spacing of 32 nm on either side.
+The opening of track 0 is cut to 64 nm by the west die edge.
+No block wire, via, pin or power via stack stands on a reserved track or within spacing of it.
+Two own checks hold this, and both passed in run 09, where ``m7-reservation`` found no shape on the 1,652 reserved tracks of the routed layout, among 4,484 wires, 8,698 vias and 50,154 supply shapes on M7.
+``lef-reservation`` found no obstruction or pin of the LEF in an opening, and found M1 to M6 obstructed everywhere.
+Each check fails on its bad input in ``tests/cases/``.
+
+SRAMs
+-----
+
+The block holds 18 SRAMs, 14 ``fakeram_256x128`` in the band along the north edge and 4 ``fakeram_256x64`` at the west end of the south strip.
+The generated table *SRAM clock arrival and slack* gives, for each SRAM and mode, the clock arrival at SS and FF and the worst setup and hold slack over its data pins at SS and FF, from sign-off's SPEF.
+The own check ``macro-table`` writes it with ``scripts/macro_table.py``, and the committed table is from run 08.
+In run 09 the worst SRAM setup slack is 247.8 ps (tier 1, table 1, slot 4, ``func`` SS) and the worst hold slack 12.4 ps (tier 1, table 0, slot 2, ``func`` FF), both estimates.
+
+Estimates
+---------
+
+The SRAM views in the kit are abstract and typical only, so every figure that rests on them is an estimate.
+
+* The views have no internal clock delay, so the SRAM clock arrival, the skew with the SRAMs and the SRAM clock lead above leave that delay out.
+* One typical view serves every corner, and sign-off and the flow apply a 10% derate to it (0.90 early, 1.10 late) in place of corners, twice the cells' 5%.
+  Every path into or out of an SRAM and every SRAM pin slack rests on that derate.
+* The views give each SRAM 1.345 pJ on every clock edge, 2.69 mW at 1 GHz before any access, where the specification gives 2.0 mW for a ``fakeram_256x128`` and 1.2 mW for a ``fakeram_256x64``.
+  The power at SS above rests on that figure.
+
+Hand-off files
+--------------
+
+``make signoff`` writes the views from sign-off's extraction before the whole sign-off run and checks them after it, and ``make handoff`` writes them again from the whole run and runs the same checks.
+Every file is in ``build/handoff/``, and the LEF and the timing models are also committed in ``views/``.
+
+.. table:: Hand-off files
+
+   ==========================================  =====================================================  ===================
+   file                                        contents                                               make target
+   ==========================================  =====================================================  ===================
+   ``lehigh_ttd.lef``                          pins, supply straps, obstructions and M7 openings      ``handoff-lef``
+   ``lehigh_ttd_{func,shift}_{SS,TT,FF}.lib``  timing model of each mode and corner                   ``handoff-liberty``
+   ``lehigh_ttd_{func,shift}.sdc``             constraints of each mode in one file                   ``handoff-sdc``
+   ``lehigh_ttd.v``                            netlist without taps and fillers                       ``handoff-netlists``
+   ``lehigh_ttd_physical.v``                   netlist with every physical cell                       ``handoff-netlists``
+   ``lehigh_ttd.def``                          routed layout                                          ``handoff-copies``
+   ``lehigh_ttd.gds``                          layout with the kit's cells, SRAMs as empty cells      ``handoff-copies``
+   ``lehigh_ttd_{SS,TT,FF}.spef``              sign-off's extraction of each corner                   ``handoff-copies``
+   ``logs/compare_timing_model.log``           model arcs against sign-off per port group             ``handoff-compare``
+   ``logs/lef_reservation.log``                M7 openings of the abstract against the layout         ``lef-reservation``
+   ==========================================  =====================================================  ===================
+
+The three SPEF files are identical, because sign-off uses one set of RC rules for every corner.
+The SDC files source the sign-off command's helper for the mean clock arrival, so they serve to time the block on its own netlist and SPEF, and the chip times the block through the models.
