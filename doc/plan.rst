@@ -375,6 +375,9 @@ Clock gates are the kit's ICG behind a wrapper, one per register group: ``K``, `
 
 The SRAM inputs need 50 ps of hold (+10%) at FF, more than a flop's clock-to-Q.
 The clock tree therefore brings the macro clock pins 0 to 40 ps ahead of the flops that drive them at FF, inside the 80 ps skew budget, and the address and write paths have about 600 ps of setup slack to pay for it.
+The lead is made by delay buffers between the clock root and the register tree, and the last of them is sized among six strengths for a step of a few ps.
+Every ps of lead at FF is about 1.7 ps of skew at SS, so the tree stage stops at the least lead that clears 2 ps over every launching flop, and the register tree itself is held to 20 ps of skew.
+Run 09 routed with leads of 10.6 to 34.4 ps at FF and 73.2 ps of skew at SS over flops and SRAM clock pins.
 Hold repair may use the kit's HB delay cells.
 
 Scan is muxed-D, 8 chains, every flop included.
