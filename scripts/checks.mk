@@ -178,7 +178,7 @@ ir-drop: $(IR_ACTIVITY_RUN)
 FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
-                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault
+                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault ir-drop-fault
 
 .PHONY: $(FAULTS)
 
@@ -291,3 +291,11 @@ check-floorplan-fault:
 	done; \
 	exit $$missed
 
+# The VDD and VSS block pins west of x = 25 um taken out of the layout, so
+# that the straps over the westmost SRAM are fed only through the grid.
+ir-drop-fault: $(IR_ACTIVITY_RUN)
+	@mkdir -p $(FAULT_DIR)/ir
+	@$(call need_file,$(CHECK_DEF),ir_drop)
+	@python3 tests/cases/remove_west_feeds.py 25 < $(CHECK_DEF) > $(FAULT_DIR)/ir/west_unfed.def
+	@$(call ir_drop,$(FAULT_DIR)/ir/west_unfed.def,$(FAULT_DIR)/ir); \
+	$(call expect_failure,ir_drop,$(FAULT_DIR)/ir/ir_drop.log)
