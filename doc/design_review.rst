@@ -70,7 +70,7 @@ The last column names the test or run that covers the case.
      - With the macro clocks 80 ps late at FF, 1,584 SRAM inputs need about four hold buffers each, 13% of cell area against the 10% cap.
      - m
      - The macro clock pins arrive 0 to 40 ps ahead of their driving flops at FF, and hold repair may use the HB delay cells.
-     - the hold-buffer check (6.0% of cell area), the per-macro slack table and the SRAM clock lead of the flow report (10.4 to 29.0 ps at FF), run 06
+     - the hold-buffer check (5.6% of cell area), the per-macro slack table and the SRAM clock lead of the flow report (10.6 to 34.4 ps at FF), run 10
    * - B3
      - Read data pins at the north end put tier 3's ``R`` 350 to 380 um from ``D``, 890 ps in RVT.
      - m
@@ -80,17 +80,17 @@ The last column names the test or run that covers the case.
      - In the stacked tier-3 column one macro's clock pin is 42 um from the others, about 20 ps of extra branch.
      - m
      - Those two pins get their own branch of the clock tree.
-     - at five tier-1 slots tier 3 stands unstacked in the south strip, so the case does not arise; the clock-tree check over flops and SRAM clock pins (58 ps at SS), run 06
+     - at five tier-1 slots tier 3 stands unstacked in the south strip, so the case does not arise; the clock-tree check over flops and SRAM clock pins (73.2 ps at SS), run 10
    * - B5
      - The IR limit was taken at 0.7 V and TT leakage.
      - m
      - Power and drop are taken at SS, 12.6 mV.
-     - sign-off ``ir`` check at SS, run 07 (2.155%, open)
+     - the own IR check at SS, which stands in for sign-off's ``ir`` while that check refuses the SRAM power of 0 mW: 1.05% on VSS, run 10
    * - B6
      - One ``pclk`` chain would be twice as long as the others.
      - m
-     - Chains split between the clocks in proportion, each within 10% of the mean.
-     - the floorplan and scan check in CI
+     - Each clock fills whole chains, and one ``pclk`` chain carries the ``clk`` flops left over between two lockup latches; every chain holds 663 or 664 flops.
+     - the floorplan and scan check in CI, with its bad inputs; sign-off timing of the lockup paths in ``shift``; the scan shift simulation with both clocks in phase and with either one late, run 10
    * - R1
      - The ``shift`` sign-off constraints held ``test_mode`` at 1, so the gated scan flops had no clock in the timer and no hold check in either mode.
      - S

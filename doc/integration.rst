@@ -6,7 +6,7 @@ Keys come from the parser on the west edge, decisions go to the match-action sta
 Function, ports and registers are given in the Lehigh-TTD design plan and the Lehigh-TTD interface specification.
 
 The figures below come from run 09, the layout of commit ``f8ca255`` rebuilt by ``make signoff``, unless another source is named.
-The LEF and the timing models of run 09 are committed in ``views/``.
+Run 10, the release run of commit ``d34ed6c``, rebuilt the same layout with the same figures, and its committed views in ``views/`` equal those of run 09.
 
 Outline and pins
 ----------------
@@ -198,10 +198,14 @@ M8 and M9 carry nothing but the supply, and the chip feeds the block through the
 Sign-off's power and IR checks cannot run on this configuration, because they refuse the SRAM power of 0 mW that the configuration sets to avoid counting it twice.
 The project's own check ``make ir-drop`` gives the power at SS and the static drop in their place.
 
-POWER-FIGURES-PENDING
+In run 10 the block draws 58.6 mW at SS on the testbench's workload, 50.8 mW of it in the 18 SRAMs and 2.5 mW of leakage (estimates, since the SRAM power is the kit's abstract view).
+Fed over all its M9 straps, its own static drop is 5.98 mV (0.95%) on VDD and 6.58 mV (1.05%) on VSS, both in standard cells of the macro channels.
+The SRAMs drop 3.1 to 4.8 mV on VDD.
 
 The specification allows a static drop of 2% per rail at SS, 12.6 mV of 0.63 V, for the block and the chip together.
 The chip's grid drop and the block's own drop add, so on each rail the chip's drop at the block's supply pins must satisfy ``V_chip <= 12.6 mV - V_block``, with ``V_block`` the block's own figure above.
+That leaves the chip 6.6 mV on VDD and 6.0 mV on VSS at the block's straps, about half of the budget.
+The block feeds its channels through the straps in their middle only, and more stack columns there are the plan's next step if the chip needs a larger share.
 
 M7 reservation
 --------------
@@ -223,8 +227,8 @@ SRAMs
 
 The block holds 18 SRAMs, 14 ``fakeram_256x128`` in the band along the north edge and 4 ``fakeram_256x64`` at the west end of the south strip.
 The generated table *SRAM clock arrival and slack* gives, for each SRAM and mode, the clock arrival at SS and FF and the worst setup and hold slack over its data pins at SS and FF, from sign-off's SPEF.
-The own check ``macro-table`` writes it with ``scripts/macro_table.py``, and the committed table is from run 08.
-In run 09 the worst SRAM setup slack is 247.8 ps (tier 1, table 1, slot 4, ``func`` SS) and the worst hold slack 12.4 ps (tier 1, table 0, slot 2, ``func`` FF), both estimates.
+The own check ``macro-table`` writes it with ``scripts/macro_table.py``, and the committed table is from run 10, where it agreed with sign-off's endpoint slacks on 112 SRAM pins within 5 ps.
+The worst SRAM setup slack is 247.8 ps (tier 1, table 1, slot 4, ``func`` SS) and the worst hold slack 12.4 ps (tier 1, table 0, slot 2, ``func`` FF), both estimates.
 
 Estimates
 ---------
