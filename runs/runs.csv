@@ -9,3 +9,5 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 06,1b487d4,sign-off logic timing electrical,5,+107.6,0,+7.8,0,0,,,port buffers and distinct SRAM clock root names; logic, parasitics, electrical, slack, crossings, clocks pass,04_first_route_and_signoff.rst
 07,1b487d4,sign-off power and IR,5,,,,,,,,power 91.3 mW; IR drop 2.155% on VDD at a tier-3 SRAM (limit 2%),07_power_and_ir.rst
 08,f7f1c4c,whole sign-off from a clean rebuild,5,+107.6,0,+7.8,0,0,3309,19433,SIGNOFF OPEN: 27 checks pass; ir open at 2.155%,08_clean_signoff.rst
+09,f8ca255,whole sign-off from a clean rebuild,5,+93.1,0,+8.3,0,0,3324,19377,three stack columns on the 256x64 SRAMs; SRAM lead at a floor; balanced chains with lockup latches; SIGNOFF FAIL: record (power figure no longer measured); power and ir cannot run,09_closure_layout.rst
+10,d34ed6c,whole sign-off from a clean rebuild with hand-off views and the release run,5,+93.1,0,+8.3,0,0,3324,19377,SIGNOFF OPEN: 27 checks pass; power and ir cannot run (tool); own IR check 1.045% on VSS; release run SIGNOFF FAIL on power and ir alone, 28 checks pass,10_release.rst
