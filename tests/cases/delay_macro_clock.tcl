@@ -30,10 +30,19 @@ if {$net eq "NULL"} {
 }
 $pin disconnect
 
+# The new stages have no wires, and extraction refuses a layout with open
+# nets, so the copy loses all its signal wires and the check estimates every
+# net from placement. The stages stand in a row beside the SRAM.
+foreach net [[block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set box [$macro getBBox]
+set step [expr {2 * [$master getWidth]}]
 for {set i 0} {$i < $stages} {incr i} {
   set stage [odb::dbInst_create [block] $master delayed_macro_clock_$i]
-  $stage setLocation [$box xMin] [$box yMin]
+  $stage setLocation [expr {[$box xMin] + $i * $step}] [expr {[$box yMin] - 2 * [$master getHeight]}]
   $stage setPlacementStatus PLACED
   [$stage findITerm A] connect $net
   set net [odb::dbNet_create [block] delayed_macro_clock_net_$i]
