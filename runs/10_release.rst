@@ -51,7 +51,13 @@ All ten own checks passed::
     ir_drop: PASS 1.045 % (6.58 mV) on VSS at u_lookup.u_tier2.g_table[0].g_slot[1].r_word[18]$_DFF_P_ (67.6890, 71.8200), limit 2.0 % of 0.63 V; power at SS 58.56 mW, SRAMs 50.77 mW
     lef_reservation: PASS 0 faults in lehigh_ttd.lef; 1652 reserved tracks of 4956 on M7, 1652 obstructions and 0 pin shapes there
 
-The check faults (``make own-checks-faults`` and the two of the views) were each seen to fail on their bad input when they were written; this run repeated only the two of the views.
+``make handoff`` ran the two checks of the views on their bad inputs, and both failed there as they must.
+``make own-checks-faults`` on this run's build then saw every own check fail on its bad input but one: the clock-tree bad input stopped in extraction, which refuses the open nets of the delay stages it inserts into a routed database, so the target reported the fault as missed.
+The bad input now drops the copy's signal wires so that the check estimates from placement, and on this build the check then failed on it with 828.5 ps of skew at SS (commit ``f73d31a``, after the release commit)::
+
+    fault seen: clock_tree failed on its bad input
+    fault seen: ir_drop failed on its bad input
+    fault seen: utilisation failed on crowded_core.def
 
 Static IR drop and power
 ------------------------
