@@ -205,7 +205,7 @@ The SRAMs drop 3.1 to 4.8 mV on VDD.
 The specification allows a static drop of 2% per rail at SS, 12.6 mV of 0.63 V, for the block and the chip together.
 The chip's grid drop and the block's own drop add, so on each rail the chip's drop at the block's supply pins must satisfy ``V_chip <= 12.6 mV - V_block``, with ``V_block`` the block's own figure above.
 That leaves the chip 6.6 mV on VDD and 6.0 mV on VSS at the block's straps, about half of the budget.
-The block feeds its channels through the straps in their middle only, and more stack columns there are the plan's next step if the chip needs a larger share.
+The worst drops sit at the block's strongest clock buffers, and a stronger rail-to-strap connection over the core is the plan's next step if the chip needs a larger share.
 
 M7 reservation
 --------------

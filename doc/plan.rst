@@ -518,8 +518,9 @@ With the corrected SRAM power their VDD drop fell from 6.7-9.5 mV (the grid of r
 
 The worst drops of run 10 are now in the standard cells of the macro channels: 6.58 mV (1.05%) on VSS at a tier-2 ``R`` flop at the foot of the band, and 5.98 mV (0.95%) on VDD at an SRAM clock buffer at the north end of a channel.
 The rails in a channel reach M9 only through the single-cut stacks under the one VDD and one VSS strap in its middle.
-They are the next part of the grid to strengthen, with more stack columns under the channel straps as on the 256x64 macros, because the block's own drop is what the chip must leave room for at the block's pins.
-We have not made that change, since the block meets its limit by almost a full point and every grid change moves the SRAM clock lead, which is then placed and checked again.
+Run 11 tried three stack columns under the channel straps, as on the 256x64 macros, and the worst drop simply moved to a strong clock buffer in the south strip (7.28 mV on VDD), so that change was not kept.
+The worst drops follow the strongest clock buffers, fed along their rails from single-cut stacks up to 3.456 um away, and the rail-to-strap connection over the whole core is the next thing to strengthen, because the block's own drop is what the chip must leave room for at the block's pins.
+We have not made it yet, since the block meets its limit by almost a full point and every grid change moves placement and the SRAM clock lead, which then need a whole sign-off run.
 
 Timing budgets
 --------------
