@@ -116,8 +116,9 @@ if {[llength $delay_buffers]} {
     replace_cell $last $cell
     detailed_placement
     estimate_parasitics -placement
-    set least [lindex [sram_lead_range] 0]
-    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}[sram_lead_range] $cell]
+    set range [sram_lead_range]
+    set least [lindex $range 0]
+    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}$range $cell]
     set above [expr {$least >= $macro_clock_lead_floor}]
     if {$best eq "" || ($above && (!$best_above || $least < $best_least)) || (!$above && !$best_above && $least > $best_least)} {
       set best $cell

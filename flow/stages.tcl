@@ -279,23 +279,20 @@ proc summary_value {key} {
 proc check_clock_and_cells {name {lead_over mean} {judge_clock 1}} {
   global clock_skew_limit clock_latency_limit macro_clock_window hold_area_limit slvt_limit
   set checks {}
-  if {!$judge_clock} {
+  if {$judge_clock} {
+    foreach scene {ss ff} {
+      lappend checks "clk skew over flops and SRAM clock pins at [string toupper $scene] (ps)" \
+        [summary_value clk_${scene}_skew_with_macros_ps] $clock_skew_limit
+      lappend checks "clk insertion delay at [string toupper $scene] (ps)" [summary_value clk_${scene}_insertion_delay_ps] $clock_latency_limit
+    }
+    set lead_min [summary_value macro_clock_lead_${lead_over}_min_ps]
+    lappend checks "least SRAM clock lead over the $lead_over launching flop at FF, negated (ps)" \
+      [expr {$lead_min eq "" ? "" : -$lead_min}] [expr {-[lindex $macro_clock_window 0]}]
+    lappend checks "largest SRAM clock lead over the $lead_over launching flop at FF (ps)" \
+      [summary_value macro_clock_lead_${lead_over}_max_ps] [lindex $macro_clock_window 1]
+  } else {
     puts "$name: clock skew, insertion delay and SRAM clock lead reported, not judged at this stage"
-    lappend checks "hold cell area (% of cells)" [summary_value hold_cell_area_pct] $hold_area_limit
-    lappend checks "SLVT share (% of cells)" [summary_value slvt_share_pct] $slvt_limit
-    check_limits $name $checks
-    return
   }
-  foreach scene {ss ff} {
-    lappend checks "clk skew over flops and SRAM clock pins at [string toupper $scene] (ps)" \
-      [summary_value clk_${scene}_skew_with_macros_ps] $clock_skew_limit
-    lappend checks "clk insertion delay at [string toupper $scene] (ps)" [summary_value clk_${scene}_insertion_delay_ps] $clock_latency_limit
-  }
-  set lead_min [summary_value macro_clock_lead_${lead_over}_min_ps]
-  lappend checks "least SRAM clock lead over the $lead_over launching flop at FF, negated (ps)" \
-    [expr {$lead_min eq "" ? "" : -$lead_min}] [expr {-[lindex $macro_clock_window 0]}]
-  lappend checks "largest SRAM clock lead over the $lead_over launching flop at FF (ps)" \
-    [summary_value macro_clock_lead_${lead_over}_max_ps] [lindex $macro_clock_window 1]
   lappend checks "hold cell area (% of cells)" [summary_value hold_cell_area_pct] $hold_area_limit
   lappend checks "SLVT share (% of cells)" [summary_value slvt_share_pct] $slvt_limit
   check_limits $name $checks
