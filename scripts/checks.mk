@@ -128,7 +128,7 @@ CHECK_SPEF     ?=
 CHECK_ACTIVITY ?= $(IR_SAIF)
 LIMITS         := signoff/$(TOP).limits.toml
 CHECK_IR_LIMIT ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
-CHECK_MACRO_MW ?= $(shell python3 -c 'import tomllib; print(" ".join(f"{m}={p}" for m, p in tomllib.load(open("$(LIMITS)", "rb"))["power"]["macro_mw"].items()))')
+CHECK_MACRO_MW ?= $(shell python3 -c 'import tomllib; print(" ".join(f"{m}={p}" for m, p in tomllib.load(open("$(LIMITS)", "rb")).get("power", {}).get("macro_mw", {}).items()))')
 CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 IR_BENCH_FILES  = $(TB_FILES)
 IR_BENCH_INPUTS = $(CHECK_NETLIST) $(IR_BENCH_FILES) $(wildcard tb/*.svh) scripts/ir_drop_bench.sv scripts/ir_drop_bench.vlt

@@ -13,10 +13,10 @@ top_supply_layer = "M9"            # supply straps on M8 and M9
 corner = "SS"                      # targets are stated at SS
 # SRAM power. The kit's SRAM views give each macro 1.345 pJ on every clock
 # edge, 2.69 mW at 1 GHz before any access, which is more than the 2.0 mW
-# (256x128) and 1.2 mW (256x64) of the specification. Sign-off adds macro_mw
-# on top of that figure, so nothing is added.
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram_256x64 = 0.0
+# (256x128) and 1.2 mW (256x64) of the specification. Sign-off adds any
+# macro_mw on top of the Liberty power and accepts no zero, so macro_mw is
+# left out: each SRAM counts with its Liberty power alone, at least the
+# specified figure while the SRAM clocks run every cycle.
 
 # CLOCKS
 [[timing.clock]]
