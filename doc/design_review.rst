@@ -85,7 +85,7 @@ The last column names the test or run that covers the case.
      - The IR limit was taken at 0.7 V and TT leakage.
      - m
      - Power and drop are taken at SS, 12.6 mV.
-     - the own IR check at SS, which stands in for sign-off's ``ir`` while that check refuses the SRAM power of 0 mW: 1.05% on VSS, run 10
+     - sign-off's ``power`` and ``ir`` checks at SS: 1.05% on VSS, run 12
    * - B6
      - One ``pclk`` chain would be twice as long as the others.
      - m

@@ -193,13 +193,10 @@ Supply
 ``VDD`` and ``VSS`` are LEF pins on M9 straps, 1.6 um wide at a pitch of 6.912 um for each rail (36 periods of the M7 reservation), the rails alternating 3.456 um apart.
 There are 45 ``VDD`` and 46 ``VSS`` straps, running north to south from y = 2.14 to 157.70 um.
 Over the SRAMs the block adds M8 straps, 1.6 um wide at 10.752 um, which the LEF shows as pin shapes too, with the M8 pads of the via stacks under the M9 straps.
-M8 and M9 carry nothing but the supply, and the chip feeds the block through the M9 straps, as the block's own drop analysis does.
+M8 and M9 carry nothing but the supply, and the chip feeds the block through the M9 straps, as sign-off's drop analysis of the block does.
 
-Sign-off's power and IR checks cannot run on this configuration, because they refuse the SRAM power of 0 mW that the configuration sets to avoid counting it twice.
-The project's own check ``make ir-drop`` gives the power at SS and the static drop in their place.
-
-In run 10 the block draws 58.6 mW at SS on the testbench's workload, 50.8 mW of it in the 18 SRAMs and 2.5 mW of leakage (estimates, since the SRAM power is the kit's abstract view).
-Fed over all its M9 straps, its own static drop is 5.98 mV (0.95%) on VDD and 6.58 mV (1.05%) on VSS, both in standard cells of the macro channels.
+In run 12 sign-off's power check gives 58.75 mW at SS on the testbench's workload, 50.93 mW of it in the 18 SRAMs and 2.51 mW of leakage (estimates, since the SRAM power is the kit's abstract view).
+Fed over all its M9 straps, the block's own static drop in sign-off's IR check is 5.98 mV (0.95%) on VDD and 6.60 mV (1.05%) on VSS, both in standard cells of the macro channels.
 The SRAMs drop 3.1 to 4.8 mV on VDD.
 
 The specification allows a static drop of 2% per rail at SS, 12.6 mV of 0.63 V, for the block and the chip together.

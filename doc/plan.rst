@@ -506,17 +506,21 @@ Supplies use M1 and M2 for rails and M8 and M9 for straps, with via stacks betwe
 The chip reserves one M7 track in three over the whole block for its pipeline-to-traffic-manager buses, so our wires, vias and power via stacks stay off those tracks.
 Long buses (addresses, write data, compare keys, hits) run on M5 and M6, over the macros where needed, since the macros block only M1 to M4.
 
-The requirements give 2.0 mW for each 256x128 macro and 1.2 mW for each 256x64, but the kit's SRAM view charges every macro 1.345 pJ on each clock edge, 2.69 mW at 1 GHz, whether it is accessed or not.
-The SRAM clocks run in every cycle and are never gated, so every figure below counts the SRAMs at that view, about 2.8 mW each, and adds nothing for them.
-Run 10 came to 58.6 mW at SS on the workload run, 50.8 mW of it in the SRAMs (estimates).
+The requirements give 2.0 mW for each 256x128 macro and 1.2 mW for each 256x64.
+Sign-off counts each SRAM at the kit's view alone, with nothing added, and that view charges 1.345 pJ on every clock edge whether the macro is accessed or not.
+At 1 GHz and SS each macro of either size therefore counts 2.69 mW of internal power, 0.13 mW of leakage and up to 0.05 mW on its output nets, 2.82 to 2.87 mW in all.
+That is above the specified figure for both types, by about 0.8 mW for a 256x128 macro and 1.6 mW for a 256x64, so the check is the more pessimistic of the two.
+It holds because the SRAM clocks run in every cycle and are never gated. A gated SRAM clock would need the specified figures back in the check.
+In run 12 sign-off's power check gave 58.75 mW at SS on the workload run, 50.93 mW of it in the 18 SRAMs (39.63 mW in the 14 of 256x128, 11.30 mW in the 4 of 256x64), all estimates.
 The static drop must stay within 2% on each rail at SS, 12.6 mV of 0.63 V, with SS power, whose leakage is about seven times that at TT.
 
 Each macro's M4 supply pins reach the M9 straps through single-cut via stacks under each strap that crosses them in full, one stack per pin and strap.
 A 256x64 macro has half the pins of a 256x128 one for about the same current, so its stacks are copied to two more columns under the same strap, two reservation periods (0.384 um) to either side, where they still stand on free M7 tracks.
 That gives each 256x128 macro 62 to 93 VDD and 94 to 141 VSS stacks, and each 256x64 macro 90 to 135 VDD and 138 to 207 VSS stacks, so the smaller macros now have more stacks per milliampere than the larger.
-With the corrected SRAM power their VDD drop fell from 6.7-9.5 mV (the grid of run 08) to 3.1-4.8 mV in run 10, level with the 256x128 macros at 3.2-4.6 mV.
+With that grid their VDD drop fell from 6.7-9.5 mV (run 08) to 3.1-4.8 mV, level with the 256x128 macros, and sign-off's IR check of run 12 gives 3.09 to 4.78 mV on VDD and 1.98 to 3.13 mV on VSS at the 18 SRAMs.
 
-The worst drops of run 10 are now in the standard cells of the macro channels: 6.58 mV (1.05%) on VSS at a tier-2 ``R`` flop at the foot of the band, and 5.98 mV (0.95%) on VDD at an SRAM clock buffer at the north end of a channel.
+The worst drops of run 12 are in the standard cells of the macro channels: 6.60 mV (1.05%) on VSS at a tier-2 ``R`` flop at the foot of the band, and 5.98 mV (0.95%) on VDD at an SRAM clock buffer at the north end of a channel.
+Sign-off's IR check writes the voltage at every instance's supply pin, the SRAMs' included, so the project keeps no drop analysis of its own.
 The rails in a channel reach M9 only through the single-cut stacks under the one VDD and one VSS strap in its middle.
 Run 11 tried three stack columns under the channel straps, as on the 256x64 macros, and the worst drop simply moved to a strong clock buffer in the south strip (7.28 mV on VDD), so that change was not kept.
 The worst drops follow the strongest clock buffers, fed along their rails from single-cut stacks up to 3.456 um away, and the rail-to-strap connection over the whole core is the next thing to strengthen, because the block's own drop is what the chip must leave room for at the block's pins.

@@ -23,6 +23,7 @@ The whole run ended OPEN with 27 checks passing::
 
 The command refuses the locked SRAM power of 0 mW, so its power and IR checks cannot run.
 They stand in ``signoff/pending`` with reasons that start with ``tool:``, and the project's own ``make ir-drop`` stands in for them.
+Later finding: the cause lay in the limits, which gave ``macro_mw`` = 0 where the command takes a figure on top of the SRAM Liberty's power or none; the corrected limits leave it out (commit ``55790b2``), and both checks run from then on.
 That check reproduced sign-off's power and drop on the layout of run 08 (91.12 against 91.30 mW, 13.57 against 13.58 mV, every pin within 0.1 mV) before it was used here.
 
 The release run, in which nothing may be open, ended FAIL on the same two checks and passed the other 28, the record check among them::

@@ -18,7 +18,7 @@ TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
 OWN_CHECKS      := scan-shift reset-x-netlist reset-x-rtl $(addprefix clock-tree-,$(CORNERS_CHECKED)) \
-                   hold-buffers slvt-share m7-reservation macro-table ir-drop
+                   hold-buffers slvt-share m7-reservation macro-table
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
@@ -114,71 +114,13 @@ macro-table:
 	@$(call macro_rows,$(MACRO_LAYOUT),$(SIGNOFF_RUN)/parasitics,$(CHECK_DIR)/macro)
 	@python3 scripts/macro_table.py $(CHECK_DIR)/macro_table $(SIGNOFF_RUN)/report.json $(MACRO_ROWS)
 
-# IR DROP
-# Static drop on VDD and VSS at SS, each net fed over its M9 block pins, with
-# the power of the testbench's workload run on the routed netlist. OpenROAD
-# solves the grid, because the layout tool's own solver gave 1.8 times
-# sign-off's SRAM drop on the layout of run 08. CHECK_NETLIST must be the
-# netlist of CHECK_DEF. CHECK_ACTIVITY=none takes a stated input activity in
-# place of the workload run.
-IR_DIR         := $(CHECK_DIR)/ir
-IR_SAIF        := $(IR_DIR)/workload.saif
-CHECK_DEF      ?= $(FLOW_DIR)/final.def
-CHECK_SPEF     ?=
-CHECK_ACTIVITY ?= $(IR_SAIF)
-LIMITS         := signoff/$(TOP).limits.toml
-CHECK_IR_LIMIT ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(LIMITS)", "rb"))["limits"]["ir_drop_pct"])')
-CHECK_MACRO_MW ?= $(shell python3 -c 'import tomllib; print(" ".join(f"{m}={p}" for m, p in tomllib.load(open("$(LIMITS)", "rb")).get("power", {}).get("macro_mw", {}).items()))')
-CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
-IR_BENCH_FILES  = $(TB_FILES)
-IR_BENCH_INPUTS = $(CHECK_NETLIST) $(IR_BENCH_FILES) $(wildcard tb/*.svh) scripts/ir_drop_bench.sv scripts/ir_drop_bench.vlt
-IR_ACTIVITY_RUN = $(if $(filter $(IR_SAIF),$(CHECK_ACTIVITY)),ir-activity)
-
-.PHONY: ir-activity
-
-# $(1) layout, $(2) output folder. Right after it: the tool's status and log.
-define ir_drop
-mkdir -p $(2); \
-$(CHECK_ENV) CHECK_DEF=$(1) CHECK_SPEF=$(CHECK_SPEF) CHECK_ACTIVITY=$(CHECK_ACTIVITY) \
-    CHECK_ACTIVITY_SCOPE=ir_drop_bench/bench/dut CHECK_MACRO_MW="$(CHECK_MACRO_MW)" \
-    CHECK_IR_LIMIT=$(CHECK_IR_LIMIT) CHECK_OUT=$(2) $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(2)/ir_drop.log 2>&1
-endef
-
-# The testbench's workload run in Verilator on the routed netlist, the run
-# that sign-off takes its power from.
-# The netlist is no prerequisite, which would start the layout flow, so the
-# run is kept with a hash of its inputs and repeated when they change.
-ir-activity: $(CELL_MODELS)
-	@$(call need_file,$(CHECK_NETLIST),ir_drop)
-	@mkdir -p $(IR_DIR)/bench
-	@inputs=$$(cat $(IR_BENCH_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(IR_SAIF) ] && [ "$$(cat $(IR_SAIF).inputs 2>/dev/null)" = "$$inputs" ]; then exit 0; fi; \
-	rm -f $(IR_SAIF) $(IR_SAIF).inputs; \
-	verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --x-initial unique --x-assign unique --trace-saif --trace-underscore --no-trace-params \
-	    -Itb --top-module ir_drop_bench -Mdir $(IR_DIR)/bench/obj -o ../workload scripts/ir_drop_bench.vlt \
-	    $(CELL_MODELS) $(CHECK_NETLIST) $(IR_BENCH_FILES) scripts/ir_drop_bench.sv > $(IR_DIR)/bench/build.log 2>&1 \
-	    || { echo "ir_drop: FAIL the workload bench did not build, see $(IR_DIR)/bench/build.log"; exit 1; }; \
-	$(IR_DIR)/bench/workload +test=workload +verilator+rand+reset+2 +saif=$(IR_SAIF).part > $(IR_DIR)/bench/workload.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(IR_DIR)/bench/workload.log || grep -q 'BENCH FAIL' $(IR_DIR)/bench/workload.log; then \
-	    echo "ir_drop: FAIL the workload run did not pass, see $(IR_DIR)/bench/workload.log"; rm -f $(IR_SAIF).part; exit 1; \
-	fi; \
-	mv $(IR_SAIF).part $(IR_SAIF); \
-	echo $$inputs > $(IR_SAIF).inputs
-
-ir-drop: $(IR_ACTIVITY_RUN)
-	@$(call need_file,$(CHECK_DEF),ir_drop)
-	@$(call ir_drop,$(CHECK_DEF),$(IR_DIR)); \
-	$(call check_result,ir_drop,$(IR_DIR)/ir_drop.log)
-
 # BAD INPUTS
 # Each check on an input with one known fault. A fault target passes only when
 # the check runs to its result line and that line says FAIL.
 FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
-                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault ir-drop-fault
+                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault
 
 .PHONY: $(FAULTS)
 
@@ -290,12 +232,3 @@ check-floorplan-fault:
 	    fi; \
 	done; \
 	exit $$missed
-
-# The VDD and VSS block pins west of x = 25 um taken out of the layout, so
-# that the straps over the westmost SRAM are fed only through the grid.
-ir-drop-fault: $(IR_ACTIVITY_RUN)
-	@mkdir -p $(FAULT_DIR)/ir
-	@$(call need_file,$(CHECK_DEF),ir_drop)
-	@python3 tests/cases/remove_west_feeds.py 25 < $(CHECK_DEF) > $(FAULT_DIR)/ir/west_unfed.def
-	@$(call ir_drop,$(FAULT_DIR)/ir/west_unfed.def,$(FAULT_DIR)/ir); \
-	$(call expect_failure,ir_drop,$(FAULT_DIR)/ir/ir_drop.log)
