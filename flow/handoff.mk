@@ -63,34 +63,58 @@ handoff-netlists: handoff-inputs flow/netlists.tcl
 	    $(PNR) -log $(HANDOFF_LOGS)/netlists.log flow/netlists.tcl
 
 # TIMING MODELS
-# One session for each mode and corner, with sign-off's Liberty list and SPEF.
+# One model for each mode and corner, with sign-off's Liberty list and SPEF,
+# in three steps. The model is written from the copy of the SDC without
+# set_driving_cell, and kept among the logs as written. A second session
+# times every port flat with the committed SDC, as sign-off does. The margin
+# step then moves each arc that is kinder than that flat timing onto it.
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_session = $(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_CORNER=$(call handoff_corner,$(1)) \
+    HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(call handoff_corner,$(1)).spef HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing
+
 handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_MODELS))
 
-$(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-sdc flow/timing_model.tcl
-	$(HANDOFF_ENV) HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
-	    HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(firstword $(subst _, ,$*))_model.sdc \
-	    HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$(lastword $(subst _, ,$*)).spef \
-	    HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$*.lib \
+$(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-sdc flow/handoff_timing.tcl flow/timing_model.tcl \
+        flow/port_timing.tcl scripts/model_margins.py scripts/liberty_model.py scripts/port_figures.py
+	rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_LOGS)/port_timing_$*.tsv $(HANDOFF_LOGS)/register_latency_$*.tsv
+	$(call handoff_session,$*) HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(call handoff_mode,$*)_model.sdc \
+	    HANDOFF_OUT=$(HANDOFF_LOGS)/$(TOP)_$*_written.lib HANDOFF_SINKS=$(HANDOFF_LOGS)/register_latency_$*.tsv \
 	    $(PNR) -log $(HANDOFF_LOGS)/timing_model_$*.log flow/timing_model.tcl
+	$(call handoff_session,$*) HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_PORTS=$(HANDOFF_LOGS)/port_timing_$*.tsv \
+	    $(PNR) -log $(HANDOFF_LOGS)/port_timing_$*.log flow/port_timing.tcl
+	$(PYTHON_EXE) scripts/model_margins.py --written $(HANDOFF_LOGS)/$(TOP)_$*_written.lib --flat $(HANDOFF_LOGS)/port_timing_$*.tsv \
+	    --sinks $(HANDOFF_LOGS)/register_latency_$*.tsv --top $(TOP) --out $(HANDOFF_DIR)/$(TOP)_$*.lib \
+	    --margins $(HANDOFF_LOGS)/model_margins_$*.tsv > $(HANDOFF_LOGS)/model_margins_$*.log 2>&1; \
+	status=$$?; cat $(HANDOFF_LOGS)/model_margins_$*.log; exit $$status
 
 # MODELS AGAINST SIGN-OFF
 # Each port's arcs in every model beside the same figures read from sign-off's
-# endpoint slacks at that mode and corner. The table is printed and logged,
-# and the figures of every port go to a TSV among the logs. The bad input is
-# the functional SS model without the arcs of key_valid, which sign-off times.
+# endpoint slacks at that mode and corner, through the flat timing of the
+# model step. An arc kinder than sign-off by more than 2 ps fails, as does a
+# port that sign-off times and the model or the flat timing lacks. The table
+# is printed and logged, and the figures of every port go to a TSV among the
+# logs. The bad inputs are the functional SS model without the arcs of
+# key_valid, and the same model with the hold arcs of key_valid 3 ps lower.
+HANDOFF_COMPARE = $(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP)
+
 handoff-compare:
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP) \
-	    --ports $(HANDOFF_LOGS)/model_ports.tsv $(foreach model,$(HANDOFF_MODELS),--model $(model)=$(HANDOFF_DIR)/$(TOP)_$(model).lib) \
+	@$(HANDOFF_COMPARE) --ports $(HANDOFF_LOGS)/model_ports.tsv \
+	    $(foreach model,$(HANDOFF_MODELS),--model $(model)=$(HANDOFF_DIR)/$(TOP)_$(model).lib --flat $(model)=$(HANDOFF_LOGS)/port_timing_$(model).tsv) \
 	    > $(HANDOFF_LOGS)/compare_timing_model.log 2>&1; \
 	status=$$?; cat $(HANDOFF_LOGS)/compare_timing_model.log; exit $$status
 
 handoff-compare-fault:
 	@mkdir -p $(FAULT_DIR)
 	@$(PYTHON_EXE) tests/cases/drop_model_arc.py key_valid < $(HANDOFF_DIR)/$(TOP)_func_SS.lib > $(FAULT_DIR)/dropped_arc.lib
-	@$(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP) \
-	    --model func_SS=$(FAULT_DIR)/dropped_arc.lib > $(FAULT_DIR)/compare_timing_model.log 2>&1; \
+	@$(HANDOFF_COMPARE) --model func_SS=$(FAULT_DIR)/dropped_arc.lib --flat func_SS=$(HANDOFF_LOGS)/port_timing_func_SS.tsv \
+	    > $(FAULT_DIR)/compare_timing_model.log 2>&1; \
 	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model.log)
+	@$(PYTHON_EXE) tests/cases/lower_model_arc.py key_valid hold_rising 3 < $(HANDOFF_DIR)/$(TOP)_func_SS.lib > $(FAULT_DIR)/lowered_arc.lib
+	@$(HANDOFF_COMPARE) --model func_SS=$(FAULT_DIR)/lowered_arc.lib --flat func_SS=$(HANDOFF_LOGS)/port_timing_func_SS.tsv \
+	    > $(FAULT_DIR)/compare_timing_model_lowered.log 2>&1; \
+	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model_lowered.log)
 
 # RESERVED TRACKS IN THE ABSTRACT
 # The abstract against the layout's M7 track grid. The bad input is a small

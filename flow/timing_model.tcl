@@ -1,57 +1,7 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] handoff_timing.tcl]
 
-set mode $::env(HANDOFF_MODE)
-set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_OUT)
-set top $::env(TOP)
-
-# LIBRARIES
-# Sign-off's own list for the corner, with its run-time copies of some kit
-# views (the clock gates' arcs without their conditions). One corner a
-# session: with several loaded, the fast model takes the slow corner's
-# clock-to-output times.
-set signoff_script $::env(HANDOFF_SIGNOFF_TIMING)/$mode/$corner/sta.tcl
-set channel [open $signoff_script]
-set libraries ""
-foreach line [split [read $channel] \n] {
-  if {[regexp {^set ::so::libs \[list (.*)\]$} $line -> libraries]} {
-    break
-  }
-}
-close $channel
-if {![string is list $libraries] || [llength $libraries] == 0} {
-  error "no list of Liberty files in $signoff_script"
-}
-foreach library $libraries {
-  set name [file tail $library]
-  if {![string match *_${corner}_* $name] && [file rootname $name] ni $macro_masters} {
-    error "$library in the list for $corner is no view of that corner"
-  }
-  read_liberty $library
-}
-
-read_db $::env(HANDOFF_DB)
-
-# PARASITICS AND CONSTRAINTS
-# The SPEF is read ahead of the constraints, whose port budgets count from the
-# mean clock arrival, and once more after them, as sign-off does, so that no
-# net keeps a model reduced before the loads were set.
-set spef $::env(HANDOFF_SPEF)
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef
-
-# Sign-off's analysis: on-chip variation, with recovery, removal and clock
-# gating checks. The worst slacks below differ from sign-off's because the
-# ports have no driving cell here.
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
+set sinks_out $::env(HANDOFF_SINKS)
 
 # MODEL
 write_timing_model -library_name ${top}_${mode}_${corner} -cell_name $top $output
@@ -68,3 +18,38 @@ set channel [open $output w]
 puts -nonewline $channel $text
 close $channel
 puts "timing_model: $output, mode $mode, corner $corner, parasitics [file tail $spef]"
+
+# REGISTER LATENCIES
+# The writer's clock tree arcs carry no derate and include the SRAM clock pins,
+# which sit on their own earlier tree and reach no port. The least and
+# greatest latency over the registers alone, in the same terms, lets the
+# margin step replace the least one.
+unset_timing_derate
+set channel [open $sinks_out w]
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+  set source [get_full_name [lindex [[get_clocks $clock] sources] 0]]
+  set fall_edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 1]]
+  set rows {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell ref_name] in $macro_masters} continue
+    set gate 0
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set gate 1 }
+    }
+    if {$gate} continue
+    lappend rows [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+      [expr {[get_property $pin arrival_min_fall] - $fall_edge}] [expr {[get_property $pin arrival_max_fall] - $fall_edge}]]
+  }
+  if {![llength $rows]} {
+    error "no register clock pins on $clock"
+  }
+  set rows [lsort -index 0 $rows]
+  foreach {kind column order} {least_rise 1 -increasing greatest_rise 2 -decreasing least_fall 3 -increasing greatest_fall 4 -decreasing} {
+    set first [lindex [lsort -real $order -index $column $rows] 0]
+    puts $channel [join [list sink $clock $source $kind [format %.4f [lindex $first $column]] [lindex $first 0]] \t]
+  }
+  puts "timing_model: $clock, [llength $rows] registers"
+}
+puts $channel end
+close $channel

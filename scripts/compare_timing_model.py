@@ -1,10 +1,12 @@
 """Holds the port arcs of the block's timing models against sign-off's endpoint slacks."""
 
 import argparse
-import bisect
 import re
 import sys
 from pathlib import Path
+
+from liberty_model import Model, Unreadable
+from port_figures import FlatTiming, model_figure, pessimism
 
 # PORT GROUPS
 # Every port of the block falls in exactly one group.
@@ -24,188 +26,11 @@ GROUPS = [
 ]
 
 
-class Unreadable(Exception):
-    pass
-
-
 def group_of(port):
     found = [name for name, pattern in GROUPS if re.fullmatch(pattern, port)]
     if len(found) != 1:
         raise Unreadable(f"port {port} falls in {len(found)} groups")
     return found[0]
-
-
-# LIBERTY
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attrs = {}
-        self.groups = []
-
-    def attr(self, name, default=None):
-        return self.attrs.get(name, [default])[0]
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s(){}:;,"]+|[(){}:;,]')
-
-
-def unquote(word):
-    return word[1:-1] if word.startswith('"') else word
-
-
-def parse_liberty(path):
-    text = Path(path).read_text()
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
-    tokens = TOKEN.findall(text)
-    position = 0
-
-    def body(group):
-        nonlocal position
-        while position < len(tokens) and tokens[position] != "}":
-            name = tokens[position]
-            position += 1
-            if tokens[position] == ":":
-                position += 1
-                value = []
-                while tokens[position] != ";":
-                    value.append(unquote(tokens[position]))
-                    position += 1
-                position += 1
-                group.attrs.setdefault(name, []).append(" ".join(value))
-            elif tokens[position] == "(":
-                position += 1
-                args = []
-                while tokens[position] != ")":
-                    if tokens[position] != ",":
-                        args.append(unquote(tokens[position]))
-                    position += 1
-                position += 1
-                if position < len(tokens) and tokens[position] == "{":
-                    position += 1
-                    child = Group(name, args)
-                    body(child)
-                    position += 1
-                    group.groups.append(child)
-                else:
-                    if position < len(tokens) and tokens[position] == ";":
-                        position += 1
-                    group.attrs.setdefault(name, []).append(args)
-            else:
-                raise Unreadable(f"{path}: unexpected '{tokens[position]}' after {name}")
-
-    top = Group("file", [])
-    try:
-        body(top)
-    except IndexError:
-        raise Unreadable(f"{path}: the file ends inside a group")
-    libraries = top.find("library")
-    if len(libraries) != 1:
-        raise Unreadable(f"{path}: {len(libraries)} libraries")
-    return libraries[0]
-
-
-def numbers(text):
-    return [float(value) for value in text.replace(" ", "").split(",") if value]
-
-
-class Model:
-    """One cell's arcs: figures at ideal edges on the ports, in ps."""
-
-    def __init__(self, path, top):
-        self.path = path
-        library = parse_liberty(path)
-        if library.attr("time_unit") not in ("1ps", "1.0ps"):
-            raise Unreadable(f"{path}: time unit {library.attr('time_unit')}, not 1ps")
-        self.templates = {}
-        for template in library.find("lu_table_template"):
-            axes = []
-            for number in (1, 2, 3):
-                variable = template.attr(f"variable_{number}")
-                if variable is None:
-                    break
-                index = template.attrs.get(f"index_{number}")
-                if not index:
-                    raise Unreadable(f"{path}: template {template.args[0]} has no index_{number}")
-                axes.append((variable, numbers(index[0][0])))
-            self.templates[template.args[0]] = axes
-        cells = [cell for cell in library.find("cell") if cell.args[0] == top]
-        if len(cells) != 1:
-            raise Unreadable(f"{path}: no cell {top}")
-        self.pins = {}
-
-        def collect(group):
-            for child in group.groups:
-                if child.kind == "pin":
-                    self.pins[child.args[0]] = child
-                elif child.kind == "bus":
-                    collect(child)
-
-        collect(cells[0])
-
-    def table(self, group, load=0.0):
-        """The table's value with every transition at 0 ps and the load in fF."""
-        values = group.attrs.get("values")
-        if not values:
-            raise Unreadable(f"{self.path}: a {group.kind} table without values")
-        rows = [numbers(row) for row in values[0]]
-        axes = self.templates.get(group.args[0], []) if group.args[0] != "scalar" else []
-        if not axes:
-            return rows[0][0]
-        points = []
-        for variable, index in axes:
-            if variable.endswith("transition"):
-                if index[0] != 0:
-                    raise Unreadable(f"{self.path}: {variable} of {group.args[0]} starts at {index[0]}, not 0")
-                points.append([(0, 1.0)])
-            elif variable == "total_output_net_capacitance":
-                at = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
-                low, high = index[at - 1], index[at]
-                share = (load - low) / (high - low)
-                points.append([(at - 1, 1 - share), (at, share)])
-            else:
-                raise Unreadable(f"{self.path}: unknown axis {variable}")
-        if len(points) == 1:
-            flat = rows[0] if len(rows) == 1 else [row[0] for row in rows]
-            return sum(weight * flat[at] for at, weight in points[0])
-        return sum(w1 * w2 * rows[a1][a2] for a1, w1 in points[0] for a2, w2 in points[1])
-
-    def arcs(self, port, kind, clock):
-        pin = self.pins.get(port)
-        if pin is None:
-            raise Unreadable(f"{self.path}: no pin {port}")
-        return [timing for timing in pin.find("timing")
-                if timing.attr("timing_type") == kind and (clock is None or timing.attr("related_pin") == clock)]
-
-    def check(self, port, kind, clock):
-        """Largest setup or hold requirement of the port against the clock, rise or fall."""
-        found = [self.table(table) for timing in self.arcs(port, kind, clock)
-                 for table in timing.groups if table.kind in ("rise_constraint", "fall_constraint")]
-        return max(found) if found else None
-
-    def clock_to_output(self, port, clock, load):
-        """Early and late clock-to-output time at the given external load."""
-        own = float(self.pins[port].attr("capacitance", "0"))
-        groups = []
-        for timing in self.arcs(port, "rising_edge", clock):
-            delays = [self.table(table, own + load) for table in timing.groups if table.kind in ("cell_rise", "cell_fall")]
-            if delays:
-                groups.append((min(delays), max(delays)))
-        if not groups:
-            return None, None
-        return min(early for early, _ in groups), max(late for _, late in groups)
-
-    def clock_tree(self, port):
-        """Least and greatest latency from the clock port's rising edge to a register."""
-        found = {}
-        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-            values = [self.table(table) for timing in self.arcs(port, kind, None)
-                      for table in timing.groups if table.kind == "cell_rise"]
-            found[kind] = (min(values) if kind.startswith("min") else max(values)) if values else None
-        return found["min_clock_tree_path"], found["max_clock_tree_path"]
 
 
 # SIGN-OFF
@@ -251,7 +76,7 @@ class Signoff:
         if kind == "sdc":
             self.constraint(fields[1], fields[2:])
         elif kind == "reference":
-            self.references[fields[2]] = float(fields[3]) * 1000
+            self.references[fields[2]] = (fields[1], float(fields[3]) * 1000)
         elif kind == "sink":
             self.sinks[fields[2]] = (fields[1], float(fields[3]) * 1000)
         elif kind == "port":
@@ -317,31 +142,28 @@ class Signoff:
             return entry
         return None
 
-    def latency(self, delay):
-        clock, value, reference = delay
-        if reference is None:
-            return 0.0
-        if reference not in self.references:
-            raise Unreadable(f"{self.path}: no latency for the reference pin {reference}")
-        return self.references[reference]
-
 
 # COMPARISON
-# Sign-off's slack of a path is turned into the figure that the model gives
-# for it, with the port delays counted from sign-off's reference pin. For an
-# input that is the setup or hold requirement at the port against an ideal
-# clock edge there, for an output the clock-to-output time. Sign-off lists one
-# path for each endpoint, so an input is compared only over the endpoints whose
-# worst path starts at it. A path under set_max_delay has no such figure and
-# is listed with its bound and slack.
-def port_figures(model, signoff):
-    """For every port: group, kind and the model's and sign-off's figure of each check."""
+# Both sides are figures at the block's pins: an input's setup or hold
+# requirement against the clock at its pin, an output's clock-to-output time.
+# The model is read at the slews and loads of the block's flat timing
+# (flow/port_timing.tcl), which has the sign-off SDC with its driving cells
+# and derates. A sign-off slack becomes a figure through the port's offset in
+# the flat timing, which holds the driving cells, the budget and the
+# reference pin's arrival: late for setup and early for hold, as sign-off
+# counts a budget. Where sign-off's reference pin is another register, its
+# arrival in the flat timing takes the place of the flat timing's own. Sign-off
+# lists one path for each endpoint, so an input is compared only over the
+# endpoints whose worst path starts at it. A path under set_max_delay has no
+# such figure and is listed with its bound and slack.
+def port_figures(model, signoff, flat):
+    """For every port: group, kind and the model's, sign-off's and the flat timing's figure of each check."""
     rows = []
     for port, facts in sorted(signoff.ports.items()):
         if port in ("VDD", "VSS"):
             continue
         row = {"port": port, "group": group_of(port), "direction": facts["direction"],
-               "note": "", "model": {}, "signoff": {}, "bound": {}}
+               "note": "", "model": {}, "signoff": {}, "flat": {}, "bound": {}}
         rows.append(row)
         if facts["constant"]:
             row["note"] = "constant"
@@ -349,18 +171,18 @@ def port_figures(model, signoff):
         if facts["clock"]:
             row["note"] = "clock"
             continue
-        if facts["direction"] == "input":
-            delays = signoff.input_delay.get(port, {})
-            clock = delays["max"][0] if "max" in delays else None
-            row["clock"] = clock or "-"
-            for side, kind in (("max", "setup_rising"), ("min", "hold_rising")):
-                row["model"][side] = model.check(port, kind, clock)
-        else:
-            delays = signoff.output_delay.get(port, {})
-            clock = delays["max"][0] if "max" in delays else None
-            row["clock"] = clock or "-"
-            early, late = model.clock_to_output(port, clock, signoff.loads.get(port, 0.0))
-            row["model"] = {"max": late, "min": early}
+        delays = (signoff.input_delay if facts["direction"] == "input" else signoff.output_delay).get(port, {})
+        row["clock"] = delays["max"][0] if "max" in delays else "-"
+        for side in ("max", "min"):
+            entry = flat.ports.get((port, side))
+            if entry is None:
+                continue
+            if entry.direction != facts["direction"]:
+                raise Unreadable(f"{flat.path}: {port} is an {entry.direction} there and an {facts['direction']} in sign-off")
+            if entry.direction == "output" and abs(entry.load - signoff.loads.get(port, 0.0)) > 0.001:
+                raise Unreadable(f"{flat.path}: {port} drives {entry.load} fF there and {signoff.loads.get(port, 0.0)} fF in sign-off")
+            row["flat"][side] = entry.figure
+            row["model"][side] = model_figure(model, flat, entry)
 
     by_port = {row["port"]: row for row in rows}
     for side, on_port, slack, end, start in signoff.slacks:
@@ -369,9 +191,9 @@ def port_figures(model, signoff):
             continue
         row = by_port[port]
         if on_port:
-            figure = output_figure(signoff, row, side, slack, start, end)
+            figure = output_figure(signoff, flat, row, side, slack, start, end)
         else:
-            figure = input_figure(signoff, row, side, slack, start, end)
+            figure = input_figure(signoff, flat, row, side, slack, start, end)
         if figure is None:
             continue
         kind, value = figure
@@ -388,8 +210,27 @@ def port_figures(model, signoff):
     return rows
 
 
-def input_figure(signoff, row, side, slack, port, end):
-    """Sign-off's figure in the model's terms for one path from an input port."""
+def flat_entry(flat, port, side, path):
+    entry = flat.ports.get((port, side))
+    if entry is None:
+        raise Unreadable(f"{flat.path}: no clocked {side} path at {port}, where sign-off times {path}")
+    return entry
+
+
+def reference_shift(signoff, flat, delay, entry, edge):
+    """Sign-off's reference pin's arrival less the flat timing's, early or late."""
+    reference = delay[2]
+    if reference is None:
+        return 0.0
+    ours = flat.clock(entry.clock).reference
+    if reference == ours:
+        return 0.0
+    index = 1 if edge == "early" else 2
+    return flat.sink(reference)[index] - flat.sink(ours)[index]
+
+
+def input_figure(signoff, flat, row, side, slack, port, end):
+    """Sign-off's figure for one path from an input port."""
     delays = signoff.input_delay.get(port, {})
     clock = delays["max"][0] if "max" in delays else None
     end_clock = signoff.clock_of(end)
@@ -402,14 +243,13 @@ def input_figure(signoff, row, side, slack, port, end):
         raise Unreadable(f"{signoff.path}: {port} reaches {end} with no input delay and no exception")
     if end_clock is not None and end_clock != clock:
         raise Unreadable(f"{signoff.path}: {port} on {clock} reaches {end} on {end_clock} with no exception")
-    delay = delays[side]
+    entry = flat_entry(flat, port, side, f"{port} to {end}")
     if side == "max":
-        return "arc", signoff.periods[clock] - signoff.uncertainty.get((clock, "setup"), 0.0) \
-            - delay[1] - signoff.latency(delay) - slack
-    return "arc", signoff.latency(delay) + delay[1] - signoff.uncertainty.get((clock, "hold"), 0.0) - slack
+        return "arc", entry.offset - reference_shift(signoff, flat, delays[side], entry, "late") - slack
+    return "arc", entry.offset + reference_shift(signoff, flat, delays[side], entry, "early") - slack
 
 
-def output_figure(signoff, row, side, slack, start, port):
+def output_figure(signoff, flat, row, side, slack, start, port):
     """Sign-off's clock-to-output time at the port for one path."""
     delays = signoff.output_delay.get(port, {})
     clock = delays["max"][0] if "max" in delays else None
@@ -423,11 +263,19 @@ def output_figure(signoff, row, side, slack, start, port):
         raise Unreadable(f"{signoff.path}: {start} reaches {port} with no output delay and no exception")
     if start_clock is not None and start_clock != clock:
         raise Unreadable(f"{signoff.path}: {start} on {start_clock} reaches {port} on {clock} with no exception")
-    delay = delays[side]
+    entry = flat_entry(flat, port, side, f"{start} to {port}")
     if side == "max":
-        return "arc", signoff.periods[clock] + signoff.latency(delay) - delay[1] \
-            - signoff.uncertainty.get((clock, "setup"), 0.0) - slack
-    return "arc", slack + signoff.latency(delay) - delay[1] + signoff.uncertainty.get((clock, "hold"), 0.0)
+        return "arc", entry.offset + reference_shift(signoff, flat, delays[side], entry, "late") - slack
+    return "arc", entry.offset + reference_shift(signoff, flat, delays[side], entry, "early") + slack
+
+
+def check_references(signoff, flat):
+    """Each reference pin's arrival in the flat timing against sign-off's."""
+    for pin, (clock, latency) in sorted(signoff.references.items()):
+        _, early, late = flat.sink(pin)
+        if abs((early + late) / 2 - latency) > 0.5:
+            raise Unreadable(f"{flat.path}: {clock} reaches {pin} at {(early + late) / 2:.2f} ps, "
+                             f"sign-off at {latency:.2f} ps")
 
 
 def worst(values, side, direction):
@@ -442,22 +290,29 @@ def ps(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-def summarize(mode, corner, model, signoff, rows):
+def summarize(mode, corner, model, signoff, flat, rows, limit):
     lines = []
+    kinder = []
     for name, _ in GROUPS:
         members = [row for row in rows if row["group"] == name]
         if not members:
             continue
         if name == "clocks":
+            # Shown beside sign-off's register latencies, which count from the
+            # driving cell's input with the derate's midpoint. Not judged.
             for row in members:
-                low, high = model.clock_tree(row["port"])
-                sinks = [latency for clock, latency in signoff.sinks.values() if clock == row["port"]]
-                if high is None or not sinks:
+                clock = flat.clocks.get(row["port"])
+                if clock is None:
+                    raise Unreadable(f"{flat.path}: no clock line for {row['port']}")
+                slew = (clock.slew_early + clock.slew_late) / 2
+                pin = (clock.early + clock.late) / 2
+                low, high = model.clock_tree(row["port"], slew)
+                sinks = [latency for clock_name, latency in signoff.sinks.values() if clock_name == row["port"]]
+                if high is None or low is None or not sinks:
                     raise Unreadable(f"no clock tree figures for {row['port']} in {model.path} or sign-off")
-                lines.append([mode, corner, f"clock {row['port']}", str(len(sinks)), "latency max",
-                              ps(high), ps(max(sinks)), ps(high - max(sinks)), ""])
-                lines.append([mode, corner, f"clock {row['port']}", str(len(sinks)), "latency min",
-                              ps(low), ps(min(sinks)), ps(low - min(sinks)), ""])
+                for label, value, target in (("latency max", high + pin, max(sinks)), ("latency min", low + pin, min(sinks))):
+                    lines.append([mode, corner, f"clock {row['port']}", str(len(sinks)), label,
+                                  ps(value), ps(target), ps(value - target), "at the pin's slew and drive, not judged"])
             continue
         direction = members[0]["direction"]
         constant = [row for row in members if row["note"] == "constant"]
@@ -471,28 +326,42 @@ def summarize(mode, corner, model, signoff, rows):
             signoff_value = worst([row["signoff"][side] for row in compared], side, direction)
             bounded = [row for row in members if side in row["bound"]]
             note = []
+            least = None
             if compared:
                 missing = [row["port"] for row in compared if row["model"].get(side) is None]
                 if missing:
                     raise Unreadable(f"{model.path}: no {label} arc on {', '.join(missing[:4])}, which sign-off times")
                 # The model's figure over the same ports, so that both columns cover one set.
                 same = worst([row["model"][side] for row in compared], side, direction)
-                difference = same - signoff_value
                 if same != model_value:
                     note.append(f"model over all ports {ps(model_value)}")
                 model_value = same
-            else:
-                difference = None
+                margins = [(pessimism(direction, side, row["model"][side], row["signoff"][side]), row) for row in compared]
+                least = min(margin for margin, _ in margins)
+                for margin, row in margins:
+                    if margin < -limit:
+                        kinder.append(f"kinder: {mode} {corner} {row['port']} {label}: model {row['model'][side]:.2f} ps against "
+                                      f"sign-off {row['signoff'][side]:.2f} ps, {-margin:.2f} ps kinder")
             if bounded:
                 budget = sorted({row["bound"][side][0] for row in bounded})
-                least = min(row["bound"][side][1] for row in bounded)
+                least_slack = min(row["bound"][side][1] for row in bounded)
                 note.append(f"{len(bounded)} ports under set_max_delay {'/'.join(ps(value) for value in budget)},"
-                            f" least slack {ps(least)}")
+                            f" least slack {ps(least_slack)}")
             if len(constant):
                 note.append(f"{len(constant)} constant")
             lines.append([mode, corner, name, f"{len(compared)}/{len(members)}", label,
-                          ps(model_value), ps(signoff_value), ps(difference), "; ".join(note)])
-    return lines
+                          ps(model_value), ps(signoff_value), ps(least), "; ".join(note)])
+    return lines, kinder
+
+
+def pairs(entries, what):
+    found = {}
+    for entry in entries:
+        key, _, path = entry.partition("=")
+        if not path or key in found:
+            raise Unreadable(f"{what} {entry}: give MODE_CORNER=FILE once for each model")
+        found[key] = path
+    return found
 
 
 def main():
@@ -500,38 +369,58 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's timing folder, with MODE/CORNER/sta.tsv")
     parser.add_argument("--top", required=True)
     parser.add_argument("--model", action="append", required=True, help="MODE_CORNER=FILE.lib")
+    parser.add_argument("--flat", action="append", required=True, help="MODE_CORNER=FILE.tsv of flow/port_timing.tcl")
+    parser.add_argument("--limit", type=float, default=2.0, help="ps by which an arc may be kinder than sign-off")
     parser.add_argument("--ports", help="TSV of every port's figures")
     args = parser.parse_args()
 
     table = []
-    port_lines = ["mode\tcorner\tport\tgroup\tclock\tcheck\tmodel_ps\tsignoff_ps\tnote"]
+    kinder = []
+    port_lines = ["mode\tcorner\tport\tgroup\tclock\tcheck\tmodel_ps\tsignoff_ps\tflat_ps\tpessimism_ps\tnote"]
     try:
-        for entry in args.model:
-            key, _, path = entry.partition("=")
+        models = pairs(args.model, "--model")
+        flats = pairs(args.flat, "--flat")
+        for key, path in models.items():
             mode, _, corner = key.partition("_")
-            if not path or not Path(path).is_file():
+            if not Path(path).is_file():
                 raise Unreadable(f"no model for {key}: {path}")
+            if key not in flats:
+                raise Unreadable(f"no flat timing for {key}")
             model = Model(path, args.top)
+            flat = FlatTiming(flats[key])
             signoff = Signoff(Path(args.signoff) / mode / corner / "sta.tsv")
-            rows = port_figures(model, signoff)
-            table.extend(summarize(mode, corner, model, signoff, rows))
+            check_references(signoff, flat)
+            rows = port_figures(model, signoff, flat)
+            lines, found = summarize(mode, corner, model, signoff, flat, rows, args.limit)
+            table.extend(lines)
+            kinder.extend(found)
             for row in rows:
                 for side in ("max", "min"):
                     bound = row["bound"].get(side)
+                    model_value, signoff_value = row["model"].get(side), row["signoff"].get(side)
+                    margin = pessimism(row["direction"], side, model_value, signoff_value) \
+                        if model_value is not None and signoff_value is not None else None
                     port_lines.append("\t".join([mode, corner, row["port"], row["group"], row.get("clock", "-"), side,
-                                                 ps(row["model"].get(side)), ps(row["signoff"].get(side)),
+                                                 ps(model_value), ps(signoff_value), ps(row["flat"].get(side)), ps(margin),
                                                  row["note"] or (f"max delay {ps(bound[0])} slack {ps(bound[1])}" if bound else "")]))
     except Unreadable as error:
         print(f"compare_timing_model: FAIL {error}")
         sys.exit(1)
 
-    head = ["mode", "corner", "ports", "compared", "check", "model ps", "sign-off ps", "model - sign-off", "note"]
+    head = ["mode", "corner", "ports", "compared", "check", "model ps", "sign-off ps", "least pessimism", "note"]
     widths = [max(len(str(line[column])) for line in [head] + table) for column in range(len(head) - 1)]
     for line in [head] + table:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)) + "  " + line[-1])
     if args.ports:
         Path(args.ports).write_text("\n".join(port_lines) + "\n")
-    print(f"compare_timing_model: done, {len(args.model)} models, {len(table)} rows")
+    for line in kinder:
+        print(line)
+    if kinder:
+        print(f"compare_timing_model: FAIL {len(kinder)} {'arc' if len(kinder) == 1 else 'arcs'} kinder than sign-off "
+              f"by more than {args.limit} ps")
+        sys.exit(1)
+    print(f"compare_timing_model: PASS {len(models)} models, {len(table)} rows, "
+          f"no arc kinder than sign-off by more than {args.limit} ps")
 
 
 if __name__ == "__main__":

@@ -65,8 +65,9 @@ from = ["u_control.u_result_queue.g_word[*].word_q"]
 reason = "result queue records, written on clk and read on pclk only behind the synchronised write pointer"
 
 # HAND-OFF VIEWS
-# Written by make handoff (flow/abstract.tcl and flow/timing_model.tcl) from
-# the routed database and sign-off's extraction, and committed.
+# Written by make handoff (flow/abstract.tcl, and flow/timing_model.tcl with
+# flow/port_timing.tcl and scripts/model_margins.py) from the routed database
+# and sign-off's extraction, and committed.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/handoff/*.lef"
