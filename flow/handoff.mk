@@ -16,18 +16,19 @@ HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) 
 # $(1) file, $(2) file it must be newer than
 need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)"; exit 1; }
 
-.PHONY: handoff handoff-checks handoff-views handoff-inputs handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty \
-        $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
-        lef-reservation lef-reservation-fault
+.PHONY: handoff handoff-checks handoff-views handoff-inputs handoff-copies handoff-sdc handoff-model-sdc handoff-lef \
+        handoff-netlists handoff-liberty $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
+        handoff-sdc-check handoff-sdc-check-fault lef-reservation lef-reservation-fault
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-checks
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
 # Each check of the views, then each on its bad input, where it must fail.
-handoff-checks: lef-reservation handoff-compare lef-reservation-fault handoff-compare-fault
+handoff-checks: lef-reservation handoff-compare handoff-sdc-check lef-reservation-fault handoff-compare-fault \
+                handoff-sdc-check-fault
 
-handoff-views: handoff-copies handoff-sdc handoff-lef handoff-netlists handoff-liberty
+handoff-views: handoff-copies handoff-sdc handoff-model-sdc handoff-lef handoff-netlists handoff-liberty
 
 handoff-inputs:
 	@$(call need_file,$(HANDOFF_DB),handoff)
@@ -45,12 +46,31 @@ handoff-copies: handoff-inputs
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
 
 # CONSTRAINTS
-# Each mode's constraints in one file, with the project's sourced files
-# inlined. The timing models are written from a second copy without
-# set_driving_cell, which the writer would count into every arc.
-handoff-sdc: handoff-inputs
+# Each mode's constraints as plain SDC, written by the timer once it has read
+# the project's files on the routed layout with sign-off's SPEF. Every port
+# budget then names the register whose clock arrival it counts from, chosen
+# nearest the mean at SS and FF together. OpenROAD writes them, since its
+# timer is sign-off's and picks sign-off's registers, where the layout tool's
+# own clock arrivals pick others (tools/README.rst).
+HANDOFF_SDC_CORNERS := SS FF
+STA   ?= sta
+TCLSH ?= tclsh
+
+handoff-sdc: handoff-inputs flow/handoff_sdc.tcl
+	@$(call need_file,$(FLOW_DIR)/final.def,handoff)
 	$(foreach mode,$(HANDOFF_MODES), \
-	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --out $(HANDOFF_DIR)/$(TOP)_$(mode).sdc && \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_DEF=$(FLOW_DIR)/final.def \
+	        HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_RAW=$(HANDOFF_LOGS)/$(TOP)_$(mode)_written.sdc \
+	        HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc \
+	        $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; }; \
+	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/sdc_$(mode).log; \
+	    $(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(TOP)_$(mode).sdc || exit 1;)
+
+# The timing models are written from a copy of the project's files, inlined,
+# without set_driving_cell, which the writer would count into every arc.
+handoff-model-sdc: handoff-inputs
+	$(foreach mode,$(HANDOFF_MODES), \
 	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --drop set_driving_cell \
 	        --out $(HANDOFF_LOGS)/$(TOP)_$(mode)_model.sdc &&) true
 
@@ -75,7 +95,7 @@ handoff_session = $(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_
 
 handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_MODELS))
 
-$(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-sdc flow/handoff_timing.tcl flow/timing_model.tcl \
+$(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-model-sdc flow/handoff_timing.tcl flow/timing_model.tcl \
         flow/port_timing.tcl scripts/model_margins.py scripts/liberty_model.py scripts/port_figures.py
 	rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_LOGS)/port_timing_$*.tsv $(HANDOFF_LOGS)/register_latency_$*.tsv
 	$(call handoff_session,$*) HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(call handoff_mode,$*)_model.sdc \
@@ -115,6 +135,51 @@ handoff-compare-fault:
 	@$(HANDOFF_COMPARE) --model func_SS=$(FAULT_DIR)/lowered_arc.lib --flat func_SS=$(HANDOFF_LOGS)/port_timing_func_SS.tsv \
 	    > $(FAULT_DIR)/compare_timing_model_lowered.log 2>&1; \
 	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model_lowered.log)
+
+# CONSTRAINTS AGAINST SIGN-OFF
+# Each mode at SS and FF, timed as a chip team would: the kit's Liberty for
+# the files that sign-off's list names, the hand-off netlist, the corner's
+# SPEF and the hand-off SDC. The worst setup and hold slack over all paths,
+# from input ports and to output ports must lie within 1 ps of sign-off's.
+# An SDC that is not plain, a message while it is read or a name that matches
+# nothing fails.
+# The bad inputs are the functional SDC with one reference pin renamed, and
+# for the plain reading the project's own functional file, which sources
+# others and holds variables.
+HANDOFF_SDC_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode)_$(corner)))
+HANDOFF_STA       = timeout $(CHECK_PNR_SECONDS) $(STA) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# $(1) SDC folder, $(2) runs, $(3) output folder. A session that fails leaves
+# no figures, which the comparison then reports.
+define sdc_timing
+mkdir -p $(3); \
+for run in $(2); do \
+    mode=$${run%_*}; corner=$${run#*_}; rm -f $(3)/$$run.tsv; \
+    $(CHECK_ENV) TOP=$(TOP) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(1)/$(TOP)_$$mode.sdc \
+        CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+        CHECK_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing CHECK_OUT=$(3)/$$run.tsv \
+        $(HANDOFF_STA) scripts/handoff_sdc_timing.tcl > $(3)/$$run.log 2>&1; \
+done
+endef
+
+handoff-sdc-check:
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(foreach mode,$(HANDOFF_MODES),$(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(TOP)_$(mode).sdc \
+	    > $(HANDOFF_LOGS)/plain_sdc_$(mode).log 2>&1 || { echo "handoff_sdc_check: FAIL $$(tail -n 1 $(HANDOFF_LOGS)/plain_sdc_$(mode).log)"; exit 1; };)
+	@$(call sdc_timing,$(HANDOFF_DIR),$(HANDOFF_SDC_RUNS),$(HANDOFF_LOGS)/sdc_check); \
+	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(SIGNOFF_OUT)/timing --runs $(HANDOFF_LOGS)/sdc_check \
+	    $(HANDOFF_SDC_RUNS) > $(HANDOFF_LOGS)/sdc_check.log 2>&1; \
+	$(call check_result,handoff_sdc_check,$(HANDOFF_LOGS)/sdc_check.log)
+
+handoff-sdc-check-fault:
+	@mkdir -p $(FAULT_DIR)/sdc
+	@$(PYTHON_EXE) tests/cases/rename_reference_pin.py < $(HANDOFF_DIR)/$(TOP)_func.sdc > $(FAULT_DIR)/sdc/$(TOP)_func.sdc
+	@$(call sdc_timing,$(FAULT_DIR)/sdc,func_SS,$(FAULT_DIR)/sdc); \
+	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(SIGNOFF_OUT)/timing --runs $(FAULT_DIR)/sdc func_SS \
+	    > $(FAULT_DIR)/sdc_check.log 2>&1; \
+	$(call expect_failure,handoff_sdc_check,$(FAULT_DIR)/sdc_check.log)
+	@$(TCLSH) scripts/plain_sdc.tcl constraints/func.sdc > $(FAULT_DIR)/plain_sdc.log 2>&1; \
+	$(call expect_failure,plain_sdc,$(FAULT_DIR)/plain_sdc.log)
 
 # RESERVED TRACKS IN THE ABSTRACT
 # The abstract against the layout's M7 track grid. The bad input is a small
