@@ -62,6 +62,7 @@ The flow reports no TT tree, and sign-off's timing of run 09 puts the ``clk`` re
 The SRAM clock pins arrive 10.6 to 34.4 ps ahead of their launching flops at FF, inside the plan's window of 0 to 40 ps, so that the SRAM inputs get their 50 ps of hold.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin.
+In the hand-off SDC each budget names the register that it counts from (see Hand-off constraints).
 The chip's tree therefore balances the block's registers, not its pins, against the parser, the match-action stage and the APB master.
 In practice ``clk`` is a sink with an insertion delay of 267.4 ps at SS and 156.1 ps at FF, and ``pclk`` one of 134.2 and 75.5 ps.
 The models give ``clk`` 8.64 fF and ``pclk`` 4.40 fF of pin capacitance at SS, and the block was closed with a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included.
@@ -70,32 +71,62 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each model carries the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at ``clk`` and ``pclk``, the same in ``func`` and ``shift``.
-At zero input slew the ``clk`` arcs are 182.3 and 268.3 ps at SS, 139.8 and 200.1 ps at TT and 116.0 and 161.3 ps at FF, and the ``pclk`` arcs 111.0 and 129.5, 80.6 and 94.4, and 63.4 and 76.0 ps.
-The max arc is 12.0 ps under sign-off's latest ``clk`` register at SS (268.3 against 280.3 ps), since it has no derate.
-The min arc lies below every register's latency (182.3 against 255.2 ps at SS), so it is no insertion delay to balance against, and we have not traced which clock pin sets it.
+The arcs hold no derate, and the min arc is the earliest register and the max arc the latest, early and late edge respectively.
 
-The models hold no OCV derate, and ``compare_timing_model.log`` sets each port group's arcs beside the same figures from sign-off's endpoint slacks, for every mode and corner.
-In run 09 the models' data arcs are 0.3 to 35.8 ps more optimistic than sign-off, and only the APB input hold arcs at TT and FF come out a little pessimistic (0.3 to 0.4 ps).
-The chip applies its own 5% derate to the block's arcs (late 1.05, early 0.95), as sign-off does to the cells.
+.. table:: Clock tree arcs of the run 10 models at zero input slew, in ps
 
-That derate covers every clock-to-output arc of run 09, for example the decisions at SS with 536.7 x 1.05 = 563.5 ps against sign-off's 559.1 ps.
-It does not cover the input checks, whose gap comes from the derate on both the clock and the data path inside the block.
-The chip adds the rest of the gap below as margin on those inputs, or times them from the netlist and SPEF.
+   ==========  ================  ================  ================
+   clock       SS                TT                FF
+   ==========  ================  ================  ================
+   ``clk``     230.6 to 268.3    172.9 to 200.1    139.0 to 161.3
+   ``pclk``    111.0 to 129.5    80.6 to 94.4      63.4 to 76.0
+   ==========  ================  ================  ================
 
-.. table:: Input checks of the run 09 models against sign-off at SS, the worst corner, in ps
+The model writer set the ``clk`` min arc from the clock pin of the SRAM ``u_lookup.u_tier2.g_table[1].g_slot[0]`` (182.3 ps at SS), since it counts the SRAM clock pins as sinks.
+The SRAMs sit on their own earlier tree and no port path starts or ends at one.
+The chip's tree builder takes a block's insertion delay from these arcs, and its latency and skew reports add them at the block's clock pin, so an SRAM there would show 48 ps of skew that no port sees.
+The model step therefore moves the min arc to the earliest register, ``u_lookup.u_tier2.g_table[0].g_slot[0].r_word[73]`` at SS.
 
-   ===========================  =====  ========  ==========  ===================
-   ports, check                 model  sign-off  5% of arc   gap left after 5%
-   ===========================  =====  ========  ==========  ===================
-   key inputs, setup            151.3  168.6     7.6         9.7
-   key inputs, hold             179.4  214.5     9.0         26.1
-   core chain inputs, setup     -0.6   13.4      0.0         14.0
-   core chain inputs, hold      175.2  211.0     8.8         27.0
-   APB chain inputs, setup      83.8   94.8      4.2         6.8
-   APB chain inputs, hold       36.2   56.7      1.8         18.7
-   ===========================  =====  ========  ==========  ===================
+Every data arc carries the block's own derates (5% on cells and nets, 10% on the SRAM views), and is at least as pessimistic as the block's flat timing of the same port at the same corner.
+The models are checked against sign-off's SS, TT and FF timing, since sign-off times all three.
+The figures count from the clock and the data at the block's pins, after a ``BUFx4_ASAP7_75t_L`` on every input, the clock pins included, and into the loads of the port budgets.
+The model writer put the derates into the setup and hold arcs but not into the clock-to-output arcs, so the model step moved those by about 5% of the arc, and the input checks by at most 2 ps.
 
-The chain inputs count in ``shift`` only, and the APB inputs are covered by the derate.
+.. table:: Moves of the run 10 model arcs onto the flat timing, in ps, toward the safe side
+
+   ===========================  =================  ============  ============  ============
+   ports                        arc                SS            TT            FF
+   ===========================  =================  ============  ============  ============
+   ``key_*`` inputs             setup              0             0             0
+   ``key_*`` inputs             hold               0.4 to 1.3    0.3 to 1.1    0.5 to 0.9
+   ``apb_*`` inputs             setup              0 to 2.0      0 to 0.9      0 to 0.1
+   ``apb_*`` inputs             hold               0 to 1.6      0 to 0.9      0 to 0.3
+   ``dec_*``                    clock-to-output    19.9 to 27.4  14.4 to 19.4  11.0 to 15.1
+   ``key_ready``                clock-to-output    24.5, 26.9    17.7, 18.9    13.4, 14.7
+   ``apb_*``, ``irq``           clock-to-output    12.9 to 25.2  9.0 to 17.4   6.7 to 13.1
+   ``scan_in[5:0]`` (shift)     hold               0.6 to 0.9    0.5 to 0.8    0.6 to 0.7
+   ``scan_out[5:0]`` (shift)    clock-to-output    22.6 to 27.0  16.0 to 18.9  11.9 to 14.7
+   ``scan_out[7:6]`` (shift)    clock-to-output    15.9 to 17.5  10.9 to 12.2  8.3 to 9.0
+   ===========================  =================  ============  ============  ============
+
+A clock-to-output arc moves up for max and down for min, so the early decision arcs at FF are up to 14.1 ps earlier than the model writer had them.
+After the step ``compare_timing_model.log`` puts no arc of the six models more than 0.1 ps on the kind side of sign-off, against a limit of 2 ps.
+
+The chip adds no derate of its own to the block's arcs, and should exempt the block's cell from its cell derates.
+Derated again, the decision outputs would come out about 28 ps later at SS (5% of 570.8 ps).
+The chip still adds its own clock uncertainty and the variation of its own tree up to the block's clock pins.
+
+The method has these limits:
+
+* Each move is one constant, measured at the slews of ``BUFx4_ASAP7_75t_L`` and at the loads of the port budgets (10 fF on ``dec_*``, ``apb_*``, ``irq`` and ``scan_out``, 4 fF on ``key_ready``).
+  Elsewhere the tables keep the model writer's slopes, which have no derate on the clock-to-output arcs.
+  A heavier load adds 5% of its extra delay on top, for example about 6 ps on ``dec_valid`` at SS with 46 fF instead of 10 fF.
+* The boundary between a driving cell and the block is drawn by the flow's timer, which puts the late ``clk`` edge 11.7 ps after the driving cell at SS, where sign-off's timer puts it at 19.3 ps with the same arrival at the first clock buffer's output.
+  A chip timer that splits its driver's net differently sees the block's arcs shifted by that difference.
+* Each arc moves to the worst path of its port, so one figure stands for every register that the port reaches.
+* Ports that only bounded paths reach (the resets, and in each mode the static inputs and outputs) keep the writer's arcs, and the chip times them under the bounds of the hand-off SDC.
+* Sign-off lists one path for each endpoint, so the check covers only the ports whose worst path to some endpoint is sign-off's worst there (17 of 115 ``key_*`` inputs for setup in ``func``), while the model step covers every port with a clocked path.
+* No port figure rests on the typical-only SRAM view, since every port's worst path starts or ends at a flop or a clock gate.
 
 Port budgets
 ------------
@@ -145,6 +176,68 @@ Every timing item of the run 09 sign-off passed, with the worst slacks below, po
 
 The worst setup path at SS ends in the engine's victim choice, and the worst output path at SS (``dec_vrf[7]``) has +178.4 ps within its 500 ps budget.
 The whole run ends FAIL with 26 checks passed, because power and IR cannot run (see Supply), so the power figure recorded in run 08 was not measured again.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC of each mode is plain SDC.
+Every value in it is a number or an object name, and it sources no file and holds no variable, procedure or condition.
+OpenROAD writes it from the project's constraints on the routed layout with sign-off's SPEF.
+Times are in ps and loads in fF, and the file's ``set_units`` line makes OpenSTA warn when its libraries use other units.
+
+Each port delay counts from the clock arrival at one named register, given as ``-reference_pin`` on that register's clock pin, and not from the block's clock pin.
+The register is the one nearest the mean arrival over the block's registers at SS and FF together, by the rule that sign-off applies at each corner alone.
+A timer adds that register's arrival to the port delay, the late arrival for setup and the early one for hold, so the chip balances its tree against these two registers.
+The resets count from the clock edge at the pin, with no reference register.
+
+.. table:: Reference registers of the hand-off SDC on the run 10 layout, clock arrival at the pin ``CLK`` in ps
+
+   =====  ==========================================================  ==============  ==============  ==========================================================
+   clock  register                                                    SS early, late  FF early, late  ports counted from it
+   =====  ==========================================================  ==============  ==============  ==========================================================
+   clk    ``u_lookup.res_word[30]$_DFF_P_``                           244.24, 290.94  144.18, 168.80  key and decision ports in ``func``, core chain ports in ``shift``
+   pclk   ``u_control.u_command_queue.g_word[3].word_q[54]$_DFF_P_``  119.43, 147.00  68.25, 81.98    APB ports and ``irq``, and APB chain ports in ``shift``
+   =====  ==========================================================  ==============  ==============  ==========================================================
+
+Both modes name the same two registers.
+Their mean arrivals (267.59 ps at SS and 156.49 ps at FF for ``clk``, 133.21 and 75.12 ps for ``pclk``) lie within 0.1 ps of the mean over the registers at each corner.
+
+We chose one file for both corners because a register picked at one corner can lie far from the mean at another.
+Sign-off's ``clk`` register at SS lies 1.10 ps early at FF by mean arrival, and its register at TT lies 2.91 ps early at SS.
+
+The own check ``make handoff-sdc-check`` times each mode at SS and FF as the chip would, in OpenSTA, with nothing from the layout.
+It reads the kit's Liberty for the files that sign-off's list names, the hand-off netlist, the corner's SPEF and the hand-off SDC.
+The worst setup and hold slack over all paths, over the endpoints reached from input ports and over the output ports must each lie within 1 ps of sign-off's figure.
+The check fails on an SDC that is not plain, on any message while the SDC is read, on a name that matches nothing, on a figure it cannot read and on any larger difference.
+Its bad input is the functional SDC with one reference pin renamed, where the reading stops at that line.
+
+.. table:: Worst slack timed with the hand-off SDC on the run 10 layout, in ps, with the difference from sign-off
+
+   =====  ======  ===============  ===============  ===============  =============  ==============  ===============
+   mode   corner  setup, all       setup, inputs    setup, outputs   hold, all      hold, inputs    hold, outputs
+   =====  ======  ===============  ===============  ===============  =============  ==============  ===============
+   func   SS      93.05 (+0.00)    133.99 (+0.06)   178.35 (-0.06)   21.08 (0.00)   38.88 (-0.16)   119.06 (+0.16)
+   func   FF      317.66 (+0.56)   339.70 (-0.56)   317.66 (+0.56)   8.29 (0.00)    15.38 (+0.14)   55.89 (-0.14)
+   shift  SS      425.73 (0.00)    425.73 (0.00)    712.20 (0.00)    21.08 (0.00)   38.88 (-0.16)   119.06 (+0.16)
+   shift  FF      736.10 (0.00)    736.10 (0.00)    855.56 (0.00)    8.29 (0.00)    15.38 (+0.14)   55.89 (-0.14)
+   =====  ======  ===============  ===============  ===============  =============  ==============  ===============
+
+The paths inside the block agree exactly, and every difference comes from a port path through a reference register.
+At FF the worst functional setup path is itself an output path (``dec_tier[0]``).
+Sign-off's own registers (``u_control.u_engine.g_path[6].word_q[61]`` and ``u_control.u_command_queue.g_word[3].word_q[0]`` at SS, ``u_lookup.h_key[14]`` and ``u_control.u_command_queue.g_word[4].word_q[108]`` at FF) have about the same mean arrival as ours, but in a study run their early and late arrivals differed from ours by up to 0.72 ps.
+The largest difference in the table is the late ``clk`` arrival at FF, 0.56 ps.
+A study run on the same files compared every endpoint slack with sign-off's, 25,100 endpoints in ``func`` and 25,117 in ``shift`` at each corner.
+The largest difference was 0.72 ps, the hold of the key port's registers in ``func`` and of the core chain ports in ``shift``, both at FF, where our ``clk`` register arrives 0.72 ps early.
+In ``func``, study runs with an SDC written at one corner alone matched sign-off's figures at SS, FF and TT exactly.
+
+Sign-off times with run-time copies of the kit's SEQ libraries, whose clock gate arcs have no conditions.
+The check reads the kit's own files, and a study run with sign-off's copies in their place gave the same slack at every endpoint of both modes at SS and FF, to 0.0001 ps.
+
+The check covers SS and FF only.
+At TT, in a study run, the same SDC gave the ``func`` port paths 2.05 ps more setup slack than sign-off (268.87 against 266.82 ps at the outputs).
+Sign-off takes ``u_control.u_reset_ctrl.closed_q$_DFF_P_`` for ``clk`` at TT, whose mean arrival lies 0.1 ps from ours, but whose late arrival is 2.05 ps earlier and early arrival 2.25 ps later (210.14 and 182.15 ps against 212.19 and 179.91 ps).
+The worst hold paths from inputs and to outputs at TT are APB paths (from ``apb_wdata[0]``, to ``apb_rdata[11]``) and lay within 0.05 ps, but the hold of a ``clk`` port can differ by up to 2.25 ps.
+A chip that times the block at TT from the netlist should allow 2.3 ps on the ``clk`` ports, or take an SDC written with TT alone, which matched sign-off's TT figures exactly in a study run.
 
 Resets
 ------
@@ -251,15 +344,18 @@ Every file is in ``build/handoff/``, and the LEF and the timing models are also 
    ==========================================  =====================================================  ===================
    ``lehigh_ttd.lef``                          pins, supply straps, obstructions and M7 openings      ``handoff-lef``
    ``lehigh_ttd_{func,shift}_{SS,TT,FF}.lib``  timing model of each mode and corner                   ``handoff-liberty``
-   ``lehigh_ttd_{func,shift}.sdc``             constraints of each mode in one file                   ``handoff-sdc``
+   ``lehigh_ttd_{func,shift}.sdc``             constraints of each mode, plain SDC                    ``handoff-sdc``
    ``lehigh_ttd.v``                            netlist without taps and fillers                       ``handoff-netlists``
    ``lehigh_ttd_physical.v``                   netlist with every physical cell                       ``handoff-netlists``
    ``lehigh_ttd.def``                          routed layout                                          ``handoff-copies``
    ``lehigh_ttd.gds``                          layout with the kit's cells, SRAMs as empty cells      ``handoff-copies``
    ``lehigh_ttd_{SS,TT,FF}.spef``              sign-off's extraction of each corner                   ``handoff-copies``
-   ``logs/compare_timing_model.log``           model arcs against sign-off per port group             ``handoff-compare``
+   ``logs/compare_timing_model.log``           model arcs against sign-off per port, 2 ps at most     ``handoff-compare``
+   ``logs/port_timing_{mode}_{corner}.tsv``    flat figure and slack of every port                    ``handoff-liberty``
+   ``logs/model_margins_{mode}_{corner}.tsv``  each arc's move onto the flat figure                   ``handoff-liberty``
+   ``logs/sdc_check.log``                      hand-off SDC timed alone against sign-off              ``handoff-sdc-check``
    ``logs/lef_reservation.log``                M7 openings of the abstract against the layout         ``lef-reservation``
    ==========================================  =====================================================  ===================
 
 The three SPEF files are identical, because sign-off uses one set of RC rules for every corner.
-The SDC files source the sign-off command's helper for the mean clock arrival, so they serve to time the block on its own netlist and SPEF, and the chip times the block through the models.
+The SDC files are plain and serve to time the block on its own netlist and SPEF (see Hand-off constraints), and the chip times the block through the models.

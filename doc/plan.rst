@@ -555,6 +555,20 @@ At SS with 5% OCV, 30 ps setup and 8 ps hold uncertainty, and 10% derate on the 
 
 Hold buffers stay under 10% of cell area and SLVT cells under 32% of cells, and LVT is free.
 
+The port budgets count from the mean clock arrival at the registers, which the constraints measure on the layout.
+The hand-off SDC writes each budget against one named register, the one nearest that mean at SS and FF together, so that the block can be timed without the sign-off helper (Lehigh-TTD integration notes, Hand-off constraints).
+
+Timing models
+~~~~~~~~~~~~~
+
+The hand-off models must be no kinder than the block's flat timing at its pins.
+We write each model for one mode and corner from the SDC without driving cells, and then time every port in a second session with the committed SDC, its driving cells and its derates, as sign-off does.
+From each port's worst clocked path we take the input's setup or hold requirement against the clock at its pin, or the output's clock-to-output time, so that the chip's own drivers stay with the chip.
+Each arc that is kinder than that figure, read at the same slews and load, moves onto it by a constant, rounded to 0.01 ps away from the model.
+The least clock tree arc moves to the earliest register, because the SRAM clock pins reach no port.
+The models are measured in our own flow, since ``make signoff`` writes them before the whole sign-off run, and a rebuild gives the same bytes.
+``make handoff-compare`` reads sign-off's slacks through the same offsets and fails on any arc that is kinder than sign-off by more than 2 ps.
+
 Verification
 ------------
 
