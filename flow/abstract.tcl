@@ -134,10 +134,11 @@ foreach name $supply_nets {
 }
 
 # OBSTRUCTIONS
-# Layers below the reserved one stay obstructed over the whole die. On the
-# reserved layer every track of the chip's share stays open by the layer's
-# spacing to a minimum-width wire on either side, and the rest is obstructed.
-# The supply layers above carry only the pins.
+# Layers below the reserved one stay obstructed over the whole die, but for
+# the pin notches below. On the reserved layer every track of the chip's
+# share stays open by the layer's spacing to a minimum-width wire on either
+# side, and the rest is obstructed. The supply layers above carry only the
+# pins.
 set grid [$block findTrackGrid $reserved]
 if {$grid eq "NULL" || [$reserved getDirection] ne "VERTICAL"} {
   error "$reserved_layer has no vertical tracks"
@@ -157,19 +158,248 @@ if {$from < $width} {
   lappend stripes [list $from 0 $width $height]
 }
 
+# PIN ACCESS
+# Each signal pin gets a notch in the obstruction of its own layer: from the
+# block edge inwards, as wide as the pin plus the layer's spacing on either
+# side and as deep as the pin plus pin_access_end. A chip router then comes in
+# on the pin's layer and keeps its spacing to the block's own metal, which the
+# obstruction still covers. No other layer is cut.
+set notches {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set side [$layer getSpacing]
+      set end [expr {round($pin_access_end * [$layer getPitch])}]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$y1 == 0} {
+        set edge south
+        set notch [list [expr {$x1 - $side}] 0 [expr {$x2 + $side}] [expr {$y2 + $end}]]
+      } elseif {$y2 == $height} {
+        set edge north
+        set notch [list [expr {$x1 - $side}] [expr {$y1 - $end}] [expr {$x2 + $side}] $height]
+      } elseif {$x1 == 0} {
+        set edge west
+        set notch [list 0 [expr {$y1 - $side}] [expr {$x2 + $end}] [expr {$y2 + $side}]]
+      } elseif {$x2 == $width} {
+        set edge east
+        set notch [list [expr {$x1 - $end}] [expr {$y1 - $side}] $width [expr {$y2 + $side}]]
+      } else {
+        error "[$bterm getName] on [$layer getName] does not reach the block edge"
+      }
+      if {[$layer getRoutingLevel] >= $reserved_level} {
+        error "[$bterm getName] is on [$layer getName], not below $reserved_layer"
+      }
+      dict lappend notches [$layer getName] [list {*}$notch [$bterm getNet] $edge]
+    }
+  }
+}
+
+# RULE WIDTH
+# The notches and the reserved openings leave the layer's minimum spacing to
+# a minimum-width wire. A router counts an obstruction as wide metal, which
+# on these layers wants 72 nm, unless the layer carries DESIGNRULEWIDTH, so
+# the obstructions of those layers state the minimum width. That holds only
+# while the block's own metal beside a notch, an opening or the block edge is
+# of minimum width, and a notch must hold nothing but its pin's net: no other
+# net, no supply shape and no cell. Both are checked on the layout.
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc grown {box margin} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+proc wide_spacing {layer} {
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [expr {max($spacing, [$layer findV55Spacing 1000000 1000000])}]
+  }
+  return $spacing
+}
+
+set rule_width_layers [concat [list $reserved_layer] [dict keys $notches]]
+set layout_shapes {}
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set element [odb::dbWirePathShape]
+proc keep_shape {layer x1 y1 x2 y2 net} {
+  global layout_shapes rule_width_layers
+  set name [$layer getName]
+  if {$name in $rule_width_layers} {
+    dict lappend layout_shapes $name [list $x1 $y1 $x2 $y2 $net]
+  }
+}
+proc keep_via {via x y net} {
+  foreach box [$via getBoxes] {
+    keep_shape [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $net
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $element]} {
+        set shape [odb::dbWirePathShape_shape_get $element]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          keep_via [expr {$via eq "NULL" ? [$shape getVia] : $via}] {*}[$shape getViaXY] $net
+        } else {
+          keep_shape [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        keep_via [expr {$via eq "NULL" ? [$box getBlockVia] : $via}] {*}[$box getViaXY] $net
+      } else {
+        keep_shape [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net
+      }
+    }
+  }
+}
+
+set findings {}
+set reserved_x [lsort -integer [lmap k [lsearch -all $tracks *] {expr {$k % $reserved_period == $reserved_phase ? [lindex $tracks $k] : [continue]}}]]
+foreach name $rule_width_layers {
+  set layer [$tech findLayer $name]
+  set wide [wide_spacing $layer]
+  set layer_notches [expr {[dict exists $notches $name] ? [dict get $notches $name] : {}}]
+  set shapes [expr {[dict exists $layout_shapes $name] ? [dict get $layout_shapes $name] : {}}]
+  set hulls {}
+  foreach notch $layer_notches {
+    set edge [lindex $notch 5]
+    set box [grown [lrange $notch 0 3] $wide]
+    if {[dict exists $hulls $edge]} {
+      lassign [dict get $hulls $edge] x1 y1 x2 y2
+      set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
+        [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
+    }
+    dict set hulls $edge $box
+  }
+  foreach shape $shapes {
+    set box [lrange $shape 0 3]
+    set net [lindex $shape 4]
+    set is_wide [expr {min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1]) > [$layer getWidth]}]
+    set near {}
+    dict for {edge hull} $hulls {
+      if {[overlaps $box $hull]} {
+        lappend near $edge
+      }
+    }
+    foreach notch $layer_notches {
+      if {[lindex $notch 5] ni $near || [lindex $notch 4] eq $net} {
+        continue
+      }
+      if {[overlaps $box [lrange $notch 0 3]]} {
+        lappend findings "[$net getName] on $name at [microns [lindex $box 0]] [microns [lindex $box 1]] lies in a pin notch"
+      } elseif {$is_wide && [overlaps $box [grown [lrange $notch 0 3] $wide]]} {
+        lappend findings "wide [$net getName] on $name at [microns [lindex $box 0]] [microns [lindex $box 1]] next to a pin notch"
+      }
+    }
+    if {$is_wide && ([lindex $box 0] < $wide || [lindex $box 1] < $wide || [lindex $box 2] > $width - $wide
+        || [lindex $box 3] > $height - $wide)} {
+      lappend findings "wide [$net getName] on $name at [microns [lindex $box 0]] [microns [lindex $box 1]] next to the block edge"
+    }
+    if {$is_wide && $name eq $reserved_layer} {
+      set nearest [lsearch -integer -sorted -bisect $reserved_x [lindex $box 2]]
+      foreach x [lrange $reserved_x [expr {max(0, $nearest - 1)}] [expr {$nearest + 1}]] {
+        if {[overlaps $box [grown [list [expr {$x - $reach}] 0 [expr {$x + $reach}] $height] $wide]]} {
+          lappend findings "wide [$net getName] on $name at [microns [lindex $box 0]] [microns [lindex $box 1]] next to the reserved track at [microns $x]"
+        }
+      }
+    }
+  }
+}
+set notch_boxes [lmap notch [concat {*}[dict values $notches]] {lrange $notch 0 3}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach notch $notch_boxes {
+    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $notch]} {
+      lappend findings "cell [$inst getName] lies in a pin notch"
+    }
+  }
+}
+if {[llength $findings]} {
+  error "[llength $findings] shapes break the notches or the rule width, first [join [lrange $findings 0 4] {; }]"
+}
+
+# Rectangles that cover the die except the notches: the die in columns at
+# every notch side, each column cut where notches cross it, and equal
+# neighbouring columns joined.
+proc cover_except {width height holes} {
+  set edges [list 0 $width]
+  foreach hole $holes {
+    lappend edges [lindex $hole 0] [lindex $hole 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set columns {}
+  foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+    set cuts {}
+    foreach hole $holes {
+      if {[lindex $hole 0] <= $x1 && [lindex $hole 2] >= $x2} {
+        lappend cuts [list [lindex $hole 1] [lindex $hole 3]]
+      }
+    }
+    set spans {}
+    set from 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut y1 y2
+      if {$y1 > $from} {
+        lappend spans [list $from $y1]
+      }
+      set from [expr {max($from, $y2)}]
+    }
+    if {$from < $height} {
+      lappend spans [list $from $height]
+    }
+    if {[llength $columns] && [lindex $columns end 2] eq $spans} {
+      lset columns end 1 $x2
+    } else {
+      lappend columns [list $x1 $x2 $spans]
+    }
+  }
+  set rects {}
+  foreach column $columns {
+    lassign $column x1 x2 spans
+    foreach span $spans {
+      lappend rects [list $x1 [lindex $span 0] $x2 [lindex $span 1]]
+    }
+  }
+  return $rects
+}
+
 set obstructions [list "  OBS"]
 foreach layer $obstructed {
   set level [[$tech findLayer $layer] getRoutingLevel]
   if {$level > $reserved_level} {
     continue
   }
-  lappend obstructions "    LAYER $layer ;"
-  if {$layer eq $reserved_layer} {
-    foreach stripe $stripes {
-      lappend obstructions "      [lef_rect $stripe]"
-    }
+  if {$layer in $rule_width_layers} {
+    lappend obstructions "    LAYER $layer DESIGNRULEWIDTH [lef_number [[$tech findLayer $layer] getWidth]] ;"
   } else {
-    lappend obstructions "      [lef_rect [list 0 0 $width $height]]"
+    lappend obstructions "    LAYER $layer ;"
+  }
+  if {$layer eq $reserved_layer} {
+    set rects $stripes
+  } elseif {[dict exists $notches $layer]} {
+    set rects [cover_except $width $height [lmap notch [dict get $notches $layer] {lrange $notch 0 3}]]
+  } else {
+    set rects [list [list 0 0 $width $height]]
+  }
+  foreach rect $rects {
+    lappend obstructions "      [lef_rect $rect]"
   }
 }
 lappend obstructions "  END"
@@ -182,5 +412,7 @@ file delete $draft
 set signal_pins [llength [lsearch -all -regexp $pins {^  PIN }]]
 set open_tracks [expr {([llength $tracks] - $reserved_phase + $reserved_period - 1) / $reserved_period}]
 set below [lmap layer $obstructed {expr {[[$tech findLayer $layer] getRoutingLevel] >= $reserved_level ? [continue] : $layer}}]
+set notched [lmap layer [dict keys $notches] {format "%s %d" $layer [llength [dict get $notches $layer]]}]
 puts "abstract: $output with $signal_pins signal pins, [llength $supply_nets] supply pins of $shape_count shapes,\
-  whole-die obstructions on [join $below {, }], $reserved_layer in [llength $stripes] stripes around $open_tracks open tracks of [llength $tracks]"
+  obstructions on [join $below {, }] with pin notches on [join $notched {, }],\
+  $reserved_layer in [llength $stripes] stripes around $open_tracks open tracks of [llength $tracks]"

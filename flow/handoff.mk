@@ -18,15 +18,15 @@ need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)
 
 .PHONY: handoff handoff-checks handoff-views handoff-inputs handoff-copies handoff-sdc handoff-model-sdc handoff-lef \
         handoff-netlists handoff-liberty $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
-        handoff-sdc-check handoff-sdc-check-fault lef-reservation lef-reservation-fault
+        handoff-sdc-check handoff-sdc-check-fault lef-reservation lef-reservation-fault pin-access pin-access-fault
 
 handoff: handoff-views
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-checks
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
 # Each check of the views, then each on its bad input, where it must fail.
-handoff-checks: lef-reservation handoff-compare handoff-sdc-check lef-reservation-fault handoff-compare-fault \
-                handoff-sdc-check-fault
+handoff-checks: lef-reservation pin-access handoff-compare handoff-sdc-check lef-reservation-fault pin-access-fault \
+                handoff-compare-fault handoff-sdc-check-fault
 
 handoff-views: handoff-copies handoff-sdc handoff-model-sdc handoff-lef handoff-netlists handoff-liberty
 
@@ -184,8 +184,8 @@ handoff-sdc-check-fault:
 # RESERVED TRACKS IN THE ABSTRACT
 # The abstract against the layout's M7 track grid. The bad input is a small
 # abstract over the grid of tests/cases/m7_reserved_track.def, with an
-# obstruction and a pin on reserved tracks, an opening off them and M3 left
-# open.
+# obstruction and a pin on reserved tracks, an opening off them, M3 left
+# open and a pin notch on M4 that reaches further than a pitch past its pin.
 lef-reservation:
 	@$(call need_file,$(HANDOFF_DIR)/$(TOP).lef,lef_reservation)
 	@$(call need_file,$(HANDOFF_DB),lef_reservation)
@@ -199,3 +199,25 @@ lef-reservation-fault:
 	@$(CHECK_ENV) CHECK_DB=tests/cases/m7_reserved_track.def CHECK_LEF=tests/cases/m7_reserved_abstract.lef \
 	    $(CHECK_PNR) scripts/lef_reservation.tcl > $(FAULT_DIR)/lef_reservation.log 2>&1; \
 	$(call expect_failure,lef_reservation,$(FAULT_DIR)/lef_reservation.log)
+
+# PIN ACCESS
+# A chip trial of the abstract in OpenROAD: the block on the grid of a die
+# 8.64 um larger on every side, every signal pin tied to a port on the edge it
+# faces, and a 64-bit bus laid over the block on reserved M7 tracks. Global and
+# detailed routing must end with no overflow, no violation and no open net.
+# The bad input is the abstract with the rule width taken off its
+# obstructions, so that the notches and the openings look too narrow.
+pin-access:
+	@$(call need_file,$(HANDOFF_DIR)/$(TOP).lef,pin_access)
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(CHECK_ENV) CHECK_LEF=$(HANDOFF_DIR)/$(TOP).lef CHECK_OUT=$(HANDOFF_LOGS)/pin_access $(CHECK_OPENROAD) scripts/pin_access.tcl \
+	    > $(HANDOFF_LOGS)/pin_access.log 2>&1; \
+	$(call check_result,pin_access,$(HANDOFF_LOGS)/pin_access.log)
+
+pin-access-fault:
+	@$(call need_file,$(HANDOFF_DIR)/$(TOP).lef,pin_access)
+	@mkdir -p $(FAULT_DIR)
+	@$(PYTHON_EXE) tests/cases/drop_rule_width.py < $(HANDOFF_DIR)/$(TOP).lef > $(FAULT_DIR)/no_rule_width.lef
+	@$(CHECK_ENV) CHECK_LEF=$(FAULT_DIR)/no_rule_width.lef CHECK_OUT=$(FAULT_DIR)/pin_access $(CHECK_OPENROAD) scripts/pin_access.tcl \
+	    > $(FAULT_DIR)/pin_access.log 2>&1; \
+	$(call expect_failure,pin_access,$(FAULT_DIR)/pin_access.log)

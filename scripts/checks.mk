@@ -13,6 +13,7 @@ CHECK_RESET_NS ?= 80
 SIGNOFF_RUN    ?= $(BUILD)/signoff/$(TOP)
 MACRO_LAYOUT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["def"])')
 CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR)
+CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 
 CORNERS_CHECKED := SS FF

@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] checks_common.tcl]
 # The abstract of the block leaves open exactly the M7 tracks that belong to
 # the chip, one in three over the whole block: each such track with the
 # layer's spacing to a minimum-width wire on either side. The rest of M7 and
-# every routing layer below it are obstructed. The track grid is the layout's,
-# and the phase of the reserved tracks is the flow's setting.
+# every routing layer below it are obstructed, except for the pin notches: a
+# layer below may stay open within one pitch of a pin on that layer. The
+# track grid is the layout's, and the phase of the reserved tracks is the
+# flow's setting.
 set target_layer M7
 set target_period 3
 
@@ -156,10 +158,18 @@ foreach candidate [$tech getLayers] {
 }
 foreach name $below {
   set shapes [expr {[dict exists $rects $name] ? [dict get $rects $name] : {}}]
+  set pitch [[$tech findLayer $name] getPitch]
+  foreach shape $shapes {
+    lassign $shape x1 y1 x2 y2 kind
+    if {$kind eq "pin"} {
+      lappend shapes [list [expr {max(0, $x1 - $pitch)}] [expr {max(0, $y1 - $pitch)}] \
+        [expr {min($width, $x2 + $pitch)}] [expr {min($height, $y2 + $pitch)}] notch ""]
+    }
+  }
   set open [open_areas $shapes {} $width $height]
   if {[llength $open]} {
     lassign [lindex $open 0] x1 x2 y1 y2
-    lappend faults "$name not obstructed over the whole block, first opening at x [microns $x1] to [microns $x2], y from [microns $y1]"
+    lappend faults "$name open outside the pin notches, first opening at x [microns $x1] to [microns $x2], y from [microns $y1]"
   }
 }
 

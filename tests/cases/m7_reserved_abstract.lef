@@ -28,7 +28,9 @@ MACRO m7_reserved_track
     LAYER M2 ;
       RECT 0 0 1.92 2 ;
     LAYER M4 ;
-      RECT 0 0 1.92 2 ;
+      RECT 0 0 1.92 0.976 ;
+      RECT 0.4 0.976 1.92 1.048 ;
+      RECT 0 1.048 1.92 2 ;
     LAYER M5 ;
       RECT 0 0 1.92 2 ;
     LAYER M6 ;
