@@ -36,7 +36,10 @@ Each pin is a 24 by 84 nm rectangle at the die edge, centred on a track of the b
 The pin placer put each pin next to its logic, so the bits of a bus are not in order and the chip connects them by name.
 The key pins fill 11.04 um without a gap, the other groups lie in clusters, and the clock pin is at the middle of the south edge.
 
-If the chip's M4, M5 and M7 grids have the same offsets from the chip origin as the block's from its own, the block placed in R0 with x a multiple of 0.192 um and y a multiple of 0.048 um puts every pin on a chip track and every reserved M7 track on a reserved chip track.
+The block's M4 and M5 tracks have an offset of 0.012 um and a step of 0.048 um, and its M7 tracks an offset of 0.016 um and a step of 0.064 um, the same as the ASAP7 platform's track setup.
+On a chip with those tracks from its own origin, and rows of ``asap7sc7p5t`` on a 0.54 um grid in y, the block placed in R0 puts every pin on a chip track, every reserved M7 track on a chip track of the same phase and every row on a chip row of the same orientation when its origin is a multiple of 1.728 um in x and 2.16 um in y.
+The 1.728 um is the least common multiple of the site width (0.054 um) and the reservation period (0.192 um), and the 2.16 um that of two rows (0.54 um) and the M4 pitch.
+The chip trial below places the block at (8.64, 8.64) and checks all three.
 A mirrored placement moves the grids and must be checked again.
 
 Clocks
@@ -304,13 +307,72 @@ The chip owns one M7 track in three over the whole block for its pipeline-to-tra
 M7 is vertical with a pitch of 0.064 um and an offset of 0.016 um, and the reserved tracks are those with k mod 3 = 0.
 Over the block these are the 1,652 tracks at x = 0.016 + 0.192 j um for j = 0 to 1651, from x = 0.016 to 317.008 um, of 4,956 M7 tracks.
 
-The LEF obstructs M1 to M7 and the threshold-voltage layers over the whole die.
+The LEF obstructs M1 to M7 and the threshold-voltage layers over the whole die, except for the pin notches on M4 and M5 (see Pin access).
 On M7 the obstruction is 1,652 stripes that leave a 96 nm opening centred on each reserved track, its half width of 16 nm plus the layer spacing of 32 nm on either side.
 The opening of track 0 is cut to 64 nm by the west die edge.
+The M7 obstruction carries ``DESIGNRULEWIDTH 0.032``, so that a router keeps the minimum spacing of 32 nm from it.
+Without that statement the detailed router takes each 96 nm stripe as wide metal, which needs 72 nm, and a wire on a reserved track breaks spacing on both sides (see Pin access).
 No block wire, via, pin or power via stack stands on a reserved track or within spacing of it.
 Two own checks hold this, and both passed in run 09, where ``m7-reservation`` found no shape on the 1,652 reserved tracks of the routed layout, among 4,484 wires, 8,698 vias and 50,154 supply shapes on M7.
-``lef-reservation`` found no obstruction or pin of the LEF in an opening, and found M1 to M6 obstructed everywhere.
+``lef-reservation`` found no obstruction or pin of the LEF in an opening, and found M1 to M6 obstructed everywhere but within one pitch of a pin on the same layer.
 Each check fails on its bad input in ``tests/cases/``.
+
+Pin access
+----------
+
+A chip router reaches each signal pin on the pin's own layer, straight in from the block edge: M4 from the west and east, M5 from the south.
+Each pin has a notch in the obstruction of its layer, and no other layer is cut, so a via cannot land in a notch.
+
+.. table:: Pin notches of the abstract, in nm
+
+   ==========  =====  ============  ===========  ============================
+   pins        layer  pin           notch        notch depth from the edge
+   ==========  =====  ============  ===========  ============================
+   west, east  M4     84 x 24       132 x 72     132 (the pin and one pitch)
+   south       M5     24 x 84       72 x 132     132 (the pin and one pitch)
+   ==========  =====  ============  ===========  ============================
+
+A notch is the pin widened by the layer's spacing of 24 nm on either side.
+Where pins stand at the least pitch of 96 nm, a 24 nm strip of obstruction is left between two notches, which stands for the block's wire on the track between them.
+The chip routes into a notch at the minimum width of 24 nm, on the pin's track.
+
+The obstructions of M4, M5 and M7 state ``DESIGNRULEWIDTH`` at the layer's minimum width (24, 24 and 32 nm).
+Without it the detailed router takes every obstruction as wide metal and keeps the 72 nm of ASAP7's wide-metal spacing from it, which neither the notches nor the M7 openings leave.
+That statement is true only while the block's own metal near them is of minimum width, so the abstract writer checks the routed layout and stops if a wider shape stands within 72 nm of a notch, a reserved opening or the block edge on those layers, or if a notch holds any shape of another net, a supply shape or a cell.
+On the run 10 layout it found none.
+
+Chip trial
+~~~~~~~~~~
+
+``make pin-access`` routes the abstract in a small chip in OpenROAD, with the ASAP7 platform's technology and cell LEFs and its track setup.
+The die is 8.64 um larger than the block on every side (334.476 x 177.12 um), and the block stands at (8.64, 8.64) in R0.
+Each of the 253 signal pins is tied to a port on the die edge it faces, on the pin's layer and 1.2 um along the edge from it, so every route turns before it enters the notch.
+A 64-bit bus runs from the south edge to the north edge on 64 neighbouring reserved M7 tracks in the middle of the block.
+Signals route on M2 to M7 only, and the detailed router stops after 4 iterations.
+The check fails when a block row, pin or reserved track misses the trial's rows, tracks or reservation phase, and on any global routing overflow, any detailed routing violation or marker, any net without wires or with a terminal that its wires do not reach, any wire above M7, and any bus bit that does not cross the block on its own reserved track.
+A figure that cannot be read fails the check too.
+
+OpenROAD's global router does not see the reserved openings.
+It grows every obstruction of a ``CLASS BLOCK`` macro by the layer's widest spacing, 72 nm on M7, which closes the 96 nm openings, and in an early form of the trial it sent all 64 bus bits around the block.
+The chip therefore lays its buses over the block itself, and the trial does the same: each bit is routed on its reserved track from port to port before the routers run, and the detailed router holds these wires against the abstract together with its own.
+
+.. table:: Chip trial of the abstract written from the run 10 layout
+
+   ======================================  ========  ===========  ===========  ===========  ========  ======
+   abstract                                overflow  violations   open nets    bus bits     time (s)  result
+   ======================================  ========  ===========  ===========  ===========  ========  ======
+   before the notches and the rule width   0         128          0            64           316       FAIL
+   with notches and rule width             0         0            0            64           199       PASS
+   rule width taken off (the bad input)    0         not reached  not reached  not reached  5         FAIL
+   ======================================  ========  ===========  ===========  ===========  ========  ======
+
+On the earlier abstract, the 128 violations were M7 metal spacing, two for each bus bit, between the wire on the reserved track and the stripes on either side.
+Every pin of it was reached, because the detailed router lets a net's wire overlap obstruction where the obstruction covers that net's own pin, and then checks no spacing around the pin.
+A hand-edited copy with the pins under full obstruction and only the M7 rule width added also passed (182 s), so the trial cannot tell the notches from full obstruction over the pins.
+We keep the notches because they turn the clearance between the chip's wire and the block's metal beside each pin into a spacing check against a real edge, and do not rest on that allowance of one router.
+
+On the abstract without its rule width the detailed router found no access point for ``apb_addr[11]`` (DRT-0073) and stopped, since every notch wall then stands closer than 72 nm to the pin.
+``make pin-access-fault`` runs the trial on that input, made from the good abstract by ``tests/cases/drop_rule_width.py``, and passes only when the trial fails.
 
 SRAMs
 -----
@@ -354,7 +416,8 @@ Every file is in ``build/handoff/``, and the LEF and the timing models are also 
    ``logs/port_timing_{mode}_{corner}.tsv``    flat figure and slack of every port                    ``handoff-liberty``
    ``logs/model_margins_{mode}_{corner}.tsv``  each arc's move onto the flat figure                   ``handoff-liberty``
    ``logs/sdc_check.log``                      hand-off SDC timed alone against sign-off              ``handoff-sdc-check``
-   ``logs/lef_reservation.log``                M7 openings of the abstract against the layout         ``lef-reservation``
+   ``logs/lef_reservation.log``                M7 openings and pin notches of the abstract             ``lef-reservation``
+   ``logs/pin_access.log``                     chip trial of the abstract                              ``pin-access``
    ==========================================  =====================================================  ===================
 
 The three SPEF files are identical, because sign-off uses one set of RC rules for every corner.

@@ -506,6 +506,10 @@ Supplies use M1 and M2 for rails and M8 and M9 for straps, with via stacks betwe
 The chip reserves one M7 track in three over the whole block for its pipeline-to-traffic-manager buses, so our wires, vias and power via stacks stay off those tracks.
 Long buses (addresses, write data, compare keys, hits) run on M5 and M6, over the macros where needed, since the macros block only M1 to M4.
 
+The abstract for the chip obstructs every layer we route on, with an opening on each reserved M7 track and a notch around each signal pin on its own layer.
+The openings and the notches leave only the minimum spacing to a minimum-width wire, so the obstructions of M4, M5 and M7 state the layers' minimum width as their rule width, and the abstract writer refuses a layout with wider metal next to them.
+The chip lays its buses over the block on the reserved tracks itself, because OpenROAD's global router does not see openings that narrow.
+
 The requirements give 2.0 mW for each 256x128 macro and 1.2 mW for each 256x64.
 Sign-off counts each SRAM at the kit's view alone, with nothing added, and that view charges 1.345 pJ on every clock edge whether the macro is accessed or not.
 At 1 GHz and SS each macro of either size therefore counts 2.69 mW of internal power, 0.13 mW of leakage and up to 0.05 mW on its output nets, 2.82 to 2.87 mW in all.
