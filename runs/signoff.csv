@@ -9,6 +9,7 @@ lehigh_ttd,exceptions,22
 lehigh_ttd,hold_slack_ns,0.008285
 lehigh_ttd,max_delays_ns,1
 lehigh_ttd,period_ns,1
+lehigh_ttd,power_mw,58.7519
 lehigh_ttd,setup_slack_ns,0.093052
 lehigh_ttd,synth_cells,13209
 lehigh_ttd,timed_endpoints,25191
