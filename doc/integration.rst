@@ -6,7 +6,8 @@ Keys come from the parser on the west edge, decisions go to the match-action sta
 Function, ports and registers are given in the Lehigh-TTD design plan and the Lehigh-TTD interface specification.
 
 The figures below come from run 09, the layout of commit ``f8ca255`` rebuilt by ``make signoff``, unless another source is named.
-Run 10, the release run of commit ``d34ed6c``, rebuilt the same layout with the same figures, and its committed views in ``views/`` equal those of run 09.
+Runs 10 and 13 rebuilt the same layout with the same figures.
+Run 13 made release 1.0, commit ``b6120f0``, whose committed views in ``views/`` equal those it rebuilt.
 
 Outline and pins
 ----------------
@@ -178,7 +179,7 @@ Every timing item of the run 09 sign-off passed, with the worst slacks below, po
    =====  ==============  ==============  ==============
 
 The worst setup path at SS ends in the engine's victim choice, and the worst output path at SS (``dec_vrf[7]``) has +178.4 ps within its 500 ps budget.
-The whole run ends FAIL with 26 checks passed, because power and IR cannot run (see Supply), so the power figure recorded in run 08 was not measured again.
+In run 13 the whole run and the release run ended SIGNOFF PASS, power and IR included (see Supply).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +292,7 @@ There are 45 ``VDD`` and 46 ``VSS`` straps, running north to south from y = 2.14
 Over the SRAMs the block adds M8 straps, 1.6 um wide at 10.752 um, which the LEF shows as pin shapes too, with the M8 pads of the via stacks under the M9 straps.
 M8 and M9 carry nothing but the supply, and the chip feeds the block through the M9 straps, as sign-off's drop analysis of the block does.
 
-In run 12 sign-off's power check gives 58.75 mW at SS on the testbench's workload, 50.93 mW of it in the 18 SRAMs and 2.51 mW of leakage (estimates, since the SRAM power is the kit's abstract view).
+In runs 12 and 13 sign-off's power check gives 58.75 mW at SS on the testbench's workload, 50.93 mW of it in the 18 SRAMs and 2.51 mW of leakage (estimates, since the SRAM power is the kit's abstract view).
 Fed over all its M9 straps, the block's own static drop in sign-off's IR check is 5.98 mV (0.95%) on VDD and 6.60 mV (1.05%) on VSS, both in standard cells of the macro channels.
 The SRAMs drop 3.1 to 4.8 mV on VDD.
 
