@@ -212,6 +212,17 @@ proc overlaps {a b} {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+proc bounding {boxes} {
+  lassign [lindex $boxes 0] x1 y1 x2 y2
+  foreach box $boxes {
+    set x1 [expr {min($x1, [lindex $box 0])}]
+    set y1 [expr {min($y1, [lindex $box 1])}]
+    set x2 [expr {max($x2, [lindex $box 2])}]
+    set y2 [expr {max($y2, [lindex $box 3])}]
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
 proc grown {box margin} {
   lassign $box x1 y1 x2 y2
   return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
@@ -227,9 +238,6 @@ proc wide_spacing {layer} {
 
 set rule_width_layers [concat [list $reserved_layer] [dict keys $notches]]
 set layout_shapes {}
-set walker [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set element [odb::dbWirePathShape]
 proc keep_shape {layer x1 y1 x2 y2 net} {
   global layout_shapes rule_width_layers
   set name [$layer getName]
@@ -245,16 +253,9 @@ proc keep_via {via x y net} {
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-      while {[$walker getNextShape $element]} {
-        set shape [odb::dbWirePathShape_shape_get $element]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          keep_via [expr {$via eq "NULL" ? [$shape getVia] : $via}] {*}[$shape getViaXY] $net
-        } else {
-          keep_shape [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net
-        }
+    foreach shape [wire_shapes $wire] {
+      foreach box $shape {
+        keep_shape {*}$box $net
       }
     }
   }
@@ -277,17 +278,11 @@ foreach name $rule_width_layers {
   set wide [wide_spacing $layer]
   set layer_notches [expr {[dict exists $notches $name] ? [dict get $notches $name] : {}}]
   set shapes [expr {[dict exists $layout_shapes $name] ? [dict get $layout_shapes $name] : {}}]
-  set hulls {}
+  set grown_notches {}
   foreach notch $layer_notches {
-    set edge [lindex $notch 5]
-    set box [grown [lrange $notch 0 3] $wide]
-    if {[dict exists $hulls $edge]} {
-      lassign [dict get $hulls $edge] x1 y1 x2 y2
-      set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
-        [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
-    }
-    dict set hulls $edge $box
+    dict lappend grown_notches [lindex $notch 5] [grown [lrange $notch 0 3] $wide]
   }
+  set hulls [dict map {edge boxes} $grown_notches {bounding $boxes}]
   foreach shape $shapes {
     set box [lrange $shape 0 3]
     set net [lindex $shape 4]
@@ -322,11 +317,28 @@ foreach name $rule_width_layers {
     }
   }
 }
+# The notches lie along the die edges, so a cell is held against them only
+# where it meets the bounding box of one edge's notches.
 set notch_boxes [lmap notch [concat {*}[dict values $notches]] {lrange $notch 0 3}]
+set edge_boxes {}
+foreach notch [concat {*}[dict values $notches]] {
+  dict lappend edge_boxes [lindex $notch 5] [lrange $notch 0 3]
+}
+set edge_hulls [lmap boxes [dict values $edge_boxes] {bounding $boxes}]
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
+  set bbox [$inst getBBox]
+  set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  set near 0
+  foreach hull $edge_hulls {
+    if {[overlaps $box $hull]} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    continue
+  }
   foreach notch $notch_boxes {
-    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $notch]} {
+    if {[overlaps $box $notch]} {
       lappend findings "cell [$inst getName] lies in a pin notch"
     }
   }

@@ -139,3 +139,30 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
+
+# Every shape of a routed wire, each as a list of {layer x1 y1 x2 y2} boxes:
+# one box for a segment, one for each layer of a via, cut layers included.
+proc wire_shapes {wire} {
+  set shapes {}
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set element [odb::dbWirePathShape]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $element]} {
+      set shape [odb::dbWirePathShape_shape_get $element]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend shapes [lmap box [$via getBoxes] {list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]}]
+      } else {
+        lappend shapes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+    }
+  }
+  return $shapes
+}

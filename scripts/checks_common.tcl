@@ -32,6 +32,25 @@ proc open_design {path} {
   }
 }
 
+# The one macro of an abstract, read after the kit's LEFs.
+proc read_abstract {lef} {
+  if {![file exists $lef]} {
+    error "no abstract $lef"
+  }
+  set known [[ord::get_db] getLibs]
+  read_lef $lef
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    if {$lib ni $known} {
+      lappend masters {*}[$lib getMasters]
+    }
+  }
+  if {[llength $masters] != 1} {
+    error "$lef holds [llength $masters] macros, not one"
+  }
+  return [lindex $masters 0]
+}
+
 proc is_physical_only {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}
     || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]

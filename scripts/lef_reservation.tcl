@@ -30,21 +30,7 @@ set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
 
 # ABSTRACT
 set lef [need_env CHECK_LEF]
-if {![file exists $lef]} {
-  error "no abstract $lef"
-}
-set known [[ord::get_db] getLibs]
-read_lef $lef
-set masters {}
-foreach lib [[ord::get_db] getLibs] {
-  if {$lib ni $known} {
-    lappend masters {*}[$lib getMasters]
-  }
-}
-if {[llength $masters] != 1} {
-  error "$lef holds [llength $masters] macros, not one"
-}
-set master [lindex $masters 0]
+set master [read_abstract $lef]
 set width [$master getWidth]
 set height [$master getHeight]
 

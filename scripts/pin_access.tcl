@@ -20,18 +20,7 @@ set bus_layer M7
 set route_iterations 3
 
 read_platform_lefs
-set known [[ord::get_db] getLibs]
-read_lef $lef
-set masters {}
-foreach lib [[ord::get_db] getLibs] {
-  if {$lib ni $known} {
-    lappend masters {*}[$lib getMasters]
-  }
-}
-if {[llength $masters] != 1} {
-  error "$lef holds [llength $masters] macros, not one"
-}
-set master [lindex $masters 0]
+set master [read_abstract $lef]
 set tech [[ord::get_db] getTech]
 set units [$tech getDbUnitsPerMicron]
 set width [$master getWidth]
@@ -284,36 +273,20 @@ proc touch {a b} {
 }
 
 proc net_items {net} {
-  set items {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set element [odb::dbWirePathShape]
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $element]} {
-      set shape [odb::dbWirePathShape_shape_get $element]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        set item {}
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getType] eq "ROUTING"} {
-            lappend item [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-        lappend items $item
-      } else {
-        lappend items [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  set items {}
+  foreach shape [wire_shapes $wire] {
+    set item {}
+    foreach box $shape {
+      lassign $box layer x1 y1 x2 y2
+      if {[$layer getType] eq "ROUTING"} {
+        lappend item [list [$layer getName] $x1 $y1 $x2 $y2]
       }
     }
+    lappend items $item
   }
   return $items
 }
