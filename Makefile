@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
+include eco/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk

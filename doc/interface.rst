@@ -224,19 +224,51 @@ Registers are 32 bits at word addresses, and unused bits read 0.
      - RO
      - 
      - [3:0] ``TIER1_SLOTS``, [11:8] queue depth (8)
+   * - 0x024
+     - ``TYPE_DISABLE``
+     - RW, release 1.1 only
+     - 0, by the core reset
+     - [3:0] one bit per key type: a lookup whose ``key_type`` has its bit set gets the decision of a miss
 
 The queue levels in ``STATUS`` are seen from the ``pclk`` side through synchronisers, so the insertion queue can read fuller, and the result queue emptier, than it is for a few ``pclk`` cycles.
 ``IRQ_STATUS.full`` is set when a record with the outcome full reaches the ``pclk`` side of the result queue, so it is set before that record can be read.
 ``IRQ_STATUS.core_reset`` is set in every ``pclk`` cycle in which the ``pclk`` side is out of APB reset and sees the core reset.
 At power-up it is therefore set or not depending on which reset is released first, and software clears it.
 
+Type disable
+~~~~~~~~~~~~
+
+``TYPE_DISABLE`` exists in release 1.1 only.
+In release 1.0, 0x024 is an error address like any other unused one.
+
+A lookup whose key type has its bit set in ``TYPE_DISABLE`` gets the decision of a miss: ``dec_action`` 0 (transit), ``dec_vrf`` 0 and ``dec_tier`` 0, with its own ``dec_tag``, four cycles after its key's transfer as usual.
+This holds whatever the tiers hold for that key.
+Engine commands, moves and the clear are not affected, and entries of a disabled type stay in the tables, so clearing the bit brings them back into use.
+A write sets bits [3:0] and ignores the others, which read 0.
+
+``TYPE_DISABLE`` is reset to 0 by the core reset, in the ``pclk`` cycle after the ``pclk`` side sees ``rst_n`` low, and holds 0 while the core reset lasts.
+An APB reset alone leaves it unchanged, so a disabled type stays disabled for lookups that go on through an APB reset.
+A write while queue accesses are blocked (``STATUS[8]``, from a core reset until the clear is done) ends with ``apb_slverr`` and no effect, and a read completes normally.
+
+Each bit reaches the ``clk`` side through its own two-flop synchroniser.
+Let P be the ``pclk`` rising edge at which a write to ``TYPE_DISABLE`` completes, and c1, c2, c3 and c4 the first four ``clk`` rising edges after P.
+A decision registered at c1 or earlier uses the old value of its type's bit, one registered at c2 or c3 may use either, and every decision registered at c4 or later uses the new value.
+c4 comes at most 4 ns after P.
+Software can therefore rely on this: every decision registered after the end of the next APB access that follows the write uses the new setting, because an APB access lasts at least two ``pclk`` cycles (20 ns).
+Decisions of keys in flight at the write may use either setting.
+The bits cross independently, so after a write that changes several bits, decisions of different types can change over at different edges within c2 to c4.
+
+Errors
+~~~~~~
+
 An access completes with ``apb_slverr`` high, ``apb_rdata`` 0 and no effect on any register or queue when:
 
-* the address is not one of the above, or is not a multiple of 4;
+* the address is not one of the above, or is not a multiple of 4 (in release 1.0, 0x024 is one of these);
 * it is a write to ``RESULT``, ``STATUS`` or ``INFO``;
 * it is a write to ``CMD_PUSH`` while the insertion queue is full;
 * it is a read of ``RESULT`` while the result queue is empty;
-* it is a write to ``CMD_PUSH`` or a read of ``RESULT`` while queue accesses are blocked (``STATUS[8]``).
+* it is a write to ``CMD_PUSH`` or a read of ``RESULT`` while queue accesses are blocked (``STATUS[8]``);
+* it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (release 1.1).
 
 A read of ``CMD_PUSH`` returns 0 with OKAY.
 
@@ -278,3 +310,17 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - served normally
    * - a result record of a command in flight at an APB reset
      - dropped; the command's writes complete
+   * - a write to ``TYPE_DISABLE`` while lookups are in flight (release 1.1)
+     - decisions registered at c1 or earlier use the old bit, at c4 or later the new bit, and at c2 or c3 either (see "Type disable")
+   * - a write to ``TYPE_DISABLE`` that changes several bits (release 1.1)
+     - each bit changes over on its own within the same window, so for one or two cycles some types can see the new setting and others the old
+   * - an APB reset alone (release 1.1)
+     - ``TYPE_DISABLE`` keeps its value, and lookups of a disabled type get miss decisions throughout
+   * - a core reset alone (release 1.1)
+     - ``TYPE_DISABLE`` is 0 from the ``pclk`` cycle after the reset is seen, and reads 0 once the reset and the clear are over
+   * - a write to ``TYPE_DISABLE`` during a core reset or the clear (release 1.1)
+     - ``apb_slverr``, no effect, from the cycle in which ``STATUS[8]`` is set; a read completes normally
+   * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (release 1.1)
+     - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
+   * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (release 1.1)
+     - queue accesses are still blocked until the clear is done, so a write ends with ``apb_slverr`` and no effect, and a read returns 0
