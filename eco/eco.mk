@@ -47,6 +47,9 @@ $(ECO_FLOW_DIR)/1_patch.odb: $(FLOW_DIR)/final.odb flow/eco_patch.tcl $(ECO_SCRI
 	@mkdir -p $(ECO_FLOW_DIR)
 	$(ECO_ENV) $(PNR) $(PNR_LOG) flow/eco_patch.tcl
 
+# A call that times the ECO layout by release 1.0's rules, with FLOW_DIR set
+# to the ECO's, must not see these rules beside the flow's own.
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 eco-layout: $(ECO_FLOW_DIR)/final.gds
 
 $(ECO_FLOW_DIR)/2_repair.odb: $(ECO_FLOW_DIR)/1_patch.odb flow/eco_repair.tcl $(ECO_SCRIPTS)
@@ -61,3 +64,74 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FLOW_DIR)/final.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram_.*' \
 	    --out $@ > $(ECO_FLOW_DIR)/final_gds.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/final_gds.log; exit 1; }
+endif
+
+# RELEASE 1.1 CHECKS
+# The project's own checks and the views' checks, run on the ECO database by
+# the rules of release 1.0 with these files in place of its own.
+ECO_SIGNOFF_OUT    := $(BUILD)/signoff/$(TOP)_eco1
+ECO_EXTRACTION_OUT := $(BUILD)/signoff/$(TOP)_eco1_extraction
+ECO_CHECK_DIR      := $(ECO_DIR)/checks
+ECO_OVERRIDES       = FLOW_DIR=$(ECO_FLOW_DIR) CONFIG=$(ECO_CONFIG) CHECK_DIR=$(ECO_CHECK_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+                      CHECK_CHAINS=$(ECO_FLOW_DIR)/reports/eco_final.chains.rpt RTL_FILES="$(ECO_RTL_FILES)"
+ECO_OWN_CHECKS     := eco-floorplan eco-tier-slack
+
+.PHONY: eco-own-checks eco-own-checks-faults eco-handoff-views eco-handoff-checks $(ECO_OWN_CHECKS) eco-tier-slack-fault
+
+eco-own-checks: $(ECO_DESIGN)
+	@failed=""; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks $(ECO_OVERRIDES) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) || failed="$$failed own-checks"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO own checks: FAIL$$failed"; exit 1; fi; \
+	echo "ECO own checks: PASS, release 1.0's $(words $(OWN_CHECKS)) and $(words $(ECO_OWN_CHECKS)) more"
+
+eco-own-checks-faults:
+	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-tier-slack-fault
+
+eco-handoff-views: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-views $(ECO_OVERRIDES) SIGNOFF_OUT=$(ECO_EXTRACTION_OUT)
+
+eco-handoff-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-checks $(ECO_OVERRIDES) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+# FLOORPLAN AND SCAN
+# The CI script's targets on the finished ECO layout. Utilisation is printed
+# and not judged there, since its band holds the placed design.
+eco-floorplan:
+	@$(call need_file,$(ECO_FLOW_DIR)/final.def,check_floorplan)
+	@mkdir -p $(ECO_CHECK_DIR)
+	@PLATFORM=$(PLATFORM) CHECK_FINISHED=1 CHECK_DEF=$(ECO_FLOW_DIR)/final.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	    $(CHECK_PNR) scripts/check_floorplan.tcl > $(ECO_CHECK_DIR)/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|MISS|INFO utilisation)' $(ECO_CHECK_DIR)/floorplan.log; \
+	if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(ECO_CHECK_DIR)/floorplan.log; then \
+	    echo "check_floorplan: PASS $$(grep -c '^PASS' $(ECO_CHECK_DIR)/floorplan.log) targets on the ECO layout"; \
+	else echo "check_floorplan: FAIL see $(ECO_CHECK_DIR)/floorplan.log"; exit 1; fi
+
+# R TO D SLACK BY TIER
+# Worst setup slack at SS from each tier's read registers and key copy to the
+# decision registers, on release 1.0's layout and on the ECO's, each with its
+# own sign-off SPEF. The bad input moves tier 1's slack after the ECO 50 ps
+# down.
+ECO_TIER_DIR := $(ECO_CHECK_DIR)/tiers
+
+define tier_rows
+$(CHECK_ENV) CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_OUT=$(3) $(CHECK_PNR) scripts/tier_slack.tcl > $(3:.tsv=.log) 2>&1 \
+    || { echo "tier_slack: FAIL no rows, see $(3:.tsv=.log)"; exit 1; }
+endef
+
+eco-tier-slack:
+	@mkdir -p $(ECO_TIER_DIR)
+	@$(call tier_rows,$(FLOW_DIR)/final.odb,$(BUILD)/signoff/$(TOP)/parasitics/SS.spef,$(ECO_TIER_DIR)/before.tsv)
+	@$(call tier_rows,$(ECO_FLOW_DIR)/final.odb,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO_TIER_DIR)/after.tsv)
+	@python3 scripts/tier_slack.py $(ECO_TIER_DIR)/before.tsv $(ECO_TIER_DIR)/after.tsv > $(ECO_TIER_DIR)/compare.log 2>&1; \
+	status=$$?; grep -v '^tier_slack:' $(ECO_TIER_DIR)/compare.log; (exit $$status); \
+	$(call check_result,tier_slack,$(ECO_TIER_DIR)/compare.log)
+
+eco-tier-slack-fault:
+	@mkdir -p $(ECO_CHECK_DIR)/faults
+	@python3 tests/cases/shift_tier_slack.py tier1 50 < $(ECO_TIER_DIR)/after.tsv > $(ECO_CHECK_DIR)/faults/tier_slack_after.tsv
+	@python3 scripts/tier_slack.py $(ECO_TIER_DIR)/before.tsv $(ECO_CHECK_DIR)/faults/tier_slack_after.tsv \
+	    > $(ECO_CHECK_DIR)/faults/tier_slack.log 2>&1; \
+	$(call expect_failure,tier_slack,$(ECO_CHECK_DIR)/faults/tier_slack.log)

@@ -106,7 +106,8 @@ check settings_supply_layers [expr {$supply_pin_layer in $supply_pin_layers}] "s
 # UTILISATION
 # The outline is fixed, so the utilisation follows the cells. It is measured on
 # the placed design, lockup latches and placement buffers in, taps out, and
-# must stay within the band that the plan derives around 52%.
+# must stay within the band that the plan derives around 52%. Fillers of a
+# finished layout are left out with the taps.
 proc component_area {path skip_taps} {
   set db [ord::get_db]
   set channel [open $path]
@@ -123,7 +124,7 @@ proc component_area {path skip_taps} {
       if {$master eq "NULL"} {
         error "$path: no LEF cell $name"
       }
-      if {!$skip_taps || [$master getType] ne "CORE_WELLTAP"} {
+      if {!$skip_taps || [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         incr count
       }
@@ -140,8 +141,15 @@ puts [format "INFO utilisation %.2f%% after scan insertion, before placement" \
   [expr {100 * [component_area $::env(CHECK_SCAN_DEF) 1] / $core_area}]]
 set utilisation [expr {100 * [component_area $::env(CHECK_DEF) 1] / $core_area}]
 lassign $utilisation_band lowest highest
-check utilisation [expr {$utilisation >= $lowest && $utilisation <= $highest}] \
-  [format "%.2f%% placed, taps left out, planned %.1f%%, band %.1f%% to %.1f%%" $utilisation $target_utilisation $lowest $highest]
+# The band holds the placed design. A finished layout also carries the clock
+# tree and hold buffers, so its figure is printed and not judged.
+if {[info exists ::env(CHECK_FINISHED)] && $::env(CHECK_FINISHED)} {
+  puts [format "INFO utilisation %.2f%% finished, taps and fillers left out, not judged: the band %.1f%% to %.1f%% holds the placed design" \
+    $utilisation $lowest $highest]
+} else {
+  check utilisation [expr {$utilisation >= $lowest && $utilisation <= $highest}] \
+    [format "%.2f%% placed, taps left out, planned %.1f%%, band %.1f%% to %.1f%%" $utilisation $target_utilisation $lowest $highest]
+}
 check outline [expr {abs($core_width - [lindex $target_core 0]) < 1e-6 && abs($core_height - [lindex $target_core 1]) < 1e-6}] \
   [format "core %.3f x %.3f um" $core_width $core_height]
 set aspect [expr {$core_width / $core_height}]
