@@ -8,8 +8,13 @@
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout
 # make ci           what CI runs
-# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run and the own checks
+# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run and the own checks,
+#                   for release 1.0 and then for the ECO of release 1.1
 # make handoff      the hand-off views and their checks, after make signoff
+# make eco-sources  the patched copy of the RTL and testbench for release 1.1
+# make eco-synth    the patched RTL's netlist, for equivalence only
+# make eco-layout   the ECO on release 1.0's routed database to build/eco/flow/final.gds
+# make eco-own-checks, eco-handoff-views, eco-handoff-checks   as for release 1.0, on the ECO
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -47,7 +52,7 @@ ci-function:
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function place equivalence ci-early check_floorplan
+CI_STEPS := ci-function eco-ci-function place equivalence ci-early check_floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -68,12 +73,19 @@ ci:
 # come first. The views' own checks read the whole run's timing.
 EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
-signoff: layout
+# Release 1.1 follows in the same order, on the ECO database.
+signoff: layout eco-synth eco-layout
 	signoff run $(CONFIG) -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_OUT=$(EXTRACTION_OUT)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only parasitics --out $(ECO_EXTRACTION_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-views || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks-faults || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-checks || status=1; \
 	exit $$status
 
 clean:

@@ -22,6 +22,13 @@ $(ECO_DESIGN): design.json $(wildcard rtl/*) $(wildcard tb/*) $(ECO_PATCHES) scr
 
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
+# FUNCTION
+# The patched testbench on the patched RTL, with coverage and mutants.
+.PHONY: eco-ci-function
+
+eco-ci-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci_function
+
 # SYNTHESIS FOR EQUIVALENCE
 # The patched RTL is synthesised with the settings of release 1.0. Its netlist
 # is what sign-off proves the ECO database equal to; it is never placed.

@@ -173,7 +173,7 @@ check_ungated $register_leaf pclk
 set register_arrivals [leaf_arrivals $register_leaf pclk]
 puts "ECO register on [$register_leaf getName], [dict get $staging_counts $register_leaf] staging registers"
 
-set sync_sites [middle_sinks $sync_arrivals 8]
+set sync_sites [middle_sinks $sync_arrivals 4]
 set register_sites [middle_sinks $register_arrivals 4]
 foreach inst [concat $sync_sites $register_sites] {
   puts [format "ECO beside %s" [$inst getName]]
@@ -278,14 +278,15 @@ foreach bit {0 1 2 3} {
 }
 
 # SYNCHRONISERS
-# Two flops a bit on the decision leaf, meta then sync, each pair beside sinks
-# of mid-range arrival. The inverter between them restores the true value.
+# Two flops a bit on the decision leaf, meta then sync, each pair together
+# beside one sink of mid-range arrival, so that the wire between the stages
+# stays short. The inverter between them restores the true value.
 set sync_qn {}
 set sync_flops {}
 set meta_flops {}
 foreach bit {0 1 2 3} {
-  set meta_site [centre [lindex $sync_sites [expr {2 * $bit}]]]
-  set sync_site [centre [lindex $sync_sites [expr {2 * $bit + 1}]]]
+  set meta_site [centre [lindex $sync_sites $bit]]
+  set sync_site $meta_site
   set meta_qn [new_net u_lookup.u_type_sync.meta_qn_$bit]
   set meta_q [new_net u_lookup.u_type_sync.meta_$bit]
   lappend sync_qn [new_net u_lookup.u_type_sync.sync_qn_$bit]

@@ -90,3 +90,14 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 90
+
+# HAND-OFF VIEWS
+# Written by make eco-handoff-views from the ECO database and sign-off's
+# extraction, by the rules of release 1.0, and committed.
+[[rebuilt]]
+committed = "views/release_1.1/*.lef"
+built = "build/eco/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/release_1.1/*.lib"
+built = "build/eco/handoff/*.lib"
