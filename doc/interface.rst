@@ -246,17 +246,19 @@ This holds whatever the tiers hold for that key.
 Engine commands, moves and the clear are not affected, and entries of a disabled type stay in the tables, so clearing the bit brings them back into use.
 A write sets bits [3:0] and ignores the others, which read 0.
 
-``TYPE_DISABLE`` is reset to 0 by the core reset, in the ``pclk`` cycle after the ``pclk`` side sees ``rst_n`` low, and holds 0 while the core reset lasts.
+``TYPE_DISABLE`` is reset to 0 by the core reset as the ``pclk`` side sees it: it is cleared at the ``pclk`` edge at which ``STATUS[8]`` is set, at most four ``pclk`` edges after ``rst_n`` falls, and holds 0 while the core reset lasts.
+This holds whether or not the ``pclk`` side is in APB reset at the time, as long as ``pclk`` runs, so the register is 0 after power-up.
 An APB reset alone leaves it unchanged, so a disabled type stays disabled for lookups that go on through an APB reset.
 A write while queue accesses are blocked (``STATUS[8]``, from a core reset until the clear is done) ends with ``apb_slverr`` and no effect, and a read completes normally.
 
 Each bit reaches the ``clk`` side through its own two-flop synchroniser.
 Let P be the ``pclk`` rising edge at which a write to ``TYPE_DISABLE`` completes, and c1, c2, c3 and c4 the first four ``clk`` rising edges after P.
-A decision registered at c1 or earlier uses the old value of its type's bit, one registered at c2 or c3 may use either, and every decision registered at c4 or later uses the new value.
+A decision registered at c2 or earlier uses the old value of its type's bit, one registered at c3 may use either, and every decision registered at c4 or later uses the new value.
+The register changes after P, so the first synchroniser stage can take the new value at c1 at the earliest, or at c2 when c1 follows P too closely.
 c4 comes at most 4 ns after P.
 Software can therefore rely on this: every decision registered after the end of the next APB access that follows the write uses the new setting, because an APB access lasts at least two ``pclk`` cycles (20 ns).
 Decisions of keys in flight at the write may use either setting.
-The bits cross independently, so after a write that changes several bits, decisions of different types can change over at different edges within c2 to c4.
+The bits cross independently, so after a write that changes several bits, decisions of different types can change over at c3 or at c4.
 
 Errors
 ~~~~~~
@@ -311,15 +313,17 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - a result record of a command in flight at an APB reset
      - dropped; the command's writes complete
    * - a write to ``TYPE_DISABLE`` while lookups are in flight (release 1.1)
-     - decisions registered at c1 or earlier use the old bit, at c4 or later the new bit, and at c2 or c3 either (see "Type disable")
+     - decisions registered at c2 or earlier use the old bit, at c4 or later the new bit, and at c3 either (see "Type disable")
    * - a write to ``TYPE_DISABLE`` that changes several bits (release 1.1)
-     - each bit changes over on its own within the same window, so for one or two cycles some types can see the new setting and others the old
+     - each bit changes over on its own within the same window, so for one cycle some types can see the new setting and others the old
    * - an APB reset alone (release 1.1)
      - ``TYPE_DISABLE`` keeps its value, and lookups of a disabled type get miss decisions throughout
    * - a core reset alone (release 1.1)
      - ``TYPE_DISABLE`` is 0 from the ``pclk`` cycle after the reset is seen, and reads 0 once the reset and the clear are over
    * - a write to ``TYPE_DISABLE`` during a core reset or the clear (release 1.1)
      - ``apb_slverr``, no effect, from the cycle in which ``STATUS[8]`` is set; a read completes normally
+   * - a write to ``TYPE_DISABLE`` whose access phase ends at the edge at which ``STATUS[8]`` is set (release 1.1)
+     - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (release 1.1)
      - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (release 1.1)
