@@ -111,3 +111,38 @@ The last column names the test or run that covers the case.
      - S
      - The walk starts in the table-0 bucket, victims come from a specified LFSR and pick rule, and the LFSR steps once per victim choice, so results depend only on the commands since core reset.
      - testbench runs ``fill`` and ``moving``, each record checked against the reference model
+
+Change after release 1.0
+------------------------
+
+The plan for the type-disable change was reviewed in the same way, by a reviewer who had the requirements, the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 4 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - T1
+     - New flops hung on the nearest leaf of their clock. On the ``R`` tag leaf, gated by lookups and engine reads, a synchroniser ticks only when a lookup passes, so after 1 us of idle a type-0 key taken at e0 sees the old bit at e4 and is decapsulated after software's next access. On a gated queue-word leaf of ``pclk`` the write edge is lost and the APB reset never loads the register.
+     - S
+     - Ungated leaves only, checked by the ECO script: the synchronisers on a leaf of the ``D`` registers, the register on the leaf of the APB staging registers.
+     - testbench run ``commands``: six writes each after more than 1,100 idle cycles, with the first decision placed at c0 to c5 and held to the window; the four-state reset check on the ECO netlist; sign-off's ``crossings`` and ``equiv`` on the ECO configuration
+   * - T2
+     - With ``TYPE_DISABLE`` = 0x2, type-1 keys every cycle and ``presetn`` low for 30 ns, the register cleared and type-1 keys were decapsulated with ``key_ready`` high, though software never cleared the bit.
+     - S
+     - The register is reset by the core reset as the ``pclk`` side sees it, not by the APB reset, and a write while queue accesses are blocked ends with ``apb_slverr`` and no effect.
+     - testbench runs ``apb_reset`` (a type disabled through a 50 ns APB reset with keys in flight: misses throughout, the register read back after), ``core_reset``, ``clear`` and ``both_resets`` (the register reads 0 after the clear, also after a core reset inside an APB reset; a write during the core reset and during the clear ends with ``apb_slverr``; a write whose access ends at the clearing edge has no effect; accesses to 0x024 in the first cycle after each reset)
+   * - T3
+     - The tier 3 key copy stands 100 um west of the resolver and also starts tier 3's compare in the ``R`` to ``D`` cycle; an unbuffered branch to the select adds load to that compare.
+     - m
+     - The type comes from the tier 1 copy, the one nearest ``D``, through its own inverters beside the copy.
+     - the ``R`` to ``D`` slack of each tier at SS before and after the ECO (``make eco-tier-slack``)
+   * - T4
+     - Eight new ``clk`` sinks change their leaf's wire and load; release 1.0 had 6.8 ps of skew headroom at SS.
+     - m
+     - The synchronisers go on the decision leaf whose latest sink is earliest, each pair beside a sink of mid-range arrival, and no tree buffer changes.
+     - the own clock-tree check at SS and FF and the SRAM table on the ECO database; sign-off's ``frozen`` check of the clock trees

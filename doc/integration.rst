@@ -423,3 +423,18 @@ Every file is in ``build/handoff/``, and the LEF and the timing models are also 
 
 The three SPEF files are identical, because sign-off uses one set of RC rules for every corner.
 The SDC files are plain and serve to time the block on its own netlist and SPEF (see Hand-off constraints), and the chip times the block through the models.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``TYPE_DISABLE`` at APB address 0x024 (Lehigh-TTD interface, Type disable) as an ECO on release 1.0's routed layout.
+For the chip:
+
+* Register map: 0x024 is a read/write register, where release 1.0 answered with ``apb_slverr``. Every other address behaves as before.
+* Ports, pins, outline and the abstract are unchanged: the release 1.1 LEF is byte for byte release 1.0's, since no pin moved and every rerouted wire stays under the obstructions that the abstract already draws.
+* Timing models: the APB input arcs (``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[3:0]``) and the ``apb_rdata`` and ``apb_slverr`` output arcs change, because the new decode reads them, and every arc moves by the rerouted clock and signal wires. The release 1.1 models must be used with a release 1.1 block.
+* Decision port: no arc changes by more than the rerouting, because the gate on each decision flop's D input is inside the block's ``R`` to ``D`` cycle.
+* The hand-off SDC of each mode has the same structure as release 1.0's, with reference registers chosen again on the ECO layout.
+
+``make eco-handoff-views`` writes every view of release 1.1 into ``build/eco/handoff/``, and ``make eco-handoff-checks`` runs the same checks as for release 1.0: the chip routing trial of the abstract, the plain SDC timed alone within 1 ps of sign-off, and the models no kinder than flat timing.
+The LEF and the six timing models of release 1.1 are committed in ``views/release_1.1/``.

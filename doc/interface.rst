@@ -319,9 +319,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - an APB reset alone (release 1.1)
      - ``TYPE_DISABLE`` keeps its value, and lookups of a disabled type get miss decisions throughout
    * - a core reset alone (release 1.1)
-     - ``TYPE_DISABLE`` is 0 from the ``pclk`` cycle after the reset is seen, and reads 0 once the reset and the clear are over
+     - ``TYPE_DISABLE`` is cleared at the ``pclk`` edge at which ``STATUS[8]`` is set, and reads 0 once the reset and the clear are over
    * - a write to ``TYPE_DISABLE`` during a core reset or the clear (release 1.1)
-     - ``apb_slverr``, no effect, from the cycle in which ``STATUS[8]`` is set; a read completes normally
+     - ``apb_slverr`` and no effect for every write whose setup phase ends at or after the edge at which ``STATUS[8]`` is set; a read completes normally
    * - a write to ``TYPE_DISABLE`` whose access phase ends at the edge at which ``STATUS[8]`` is set (release 1.1)
      - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (release 1.1)

@@ -586,3 +586,93 @@ RTL freeze
 The RTL is frozen at commit ``0605653``, the RTL of the first full pass to GDS and sign-off.
 The first pass called for no RTL change: every path met timing after routing, and the structure, equivalence and crossing checks passed.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+
+Release 1.1: type disable by ECO
+--------------------------------
+
+Release 1.1 adds ``TYPE_DISABLE`` (Lehigh-TTD interface, Type disable).
+Release 1.0 keeps its RTL, testbench, flow and sign-off, and ``make`` still rebuilds it.
+The change is a patch in ``eco/``, applied by ``make eco-sources`` to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/src``.
+The patched RTL is synthesised only so that sign-off can prove the ECO database equal to it.
+The layout change is a script on release 1.0's routed database (``make eco-layout``), with its own sign-off configuration, ``signoff/lehigh_ttd_eco1.toml``.
+
+Logic
+~~~~~
+
+* ``u_control.u_apb`` gains the register, four flops on ``pclk``.
+  It is reset by ``core_seen``, the core reset as the ``pclk`` side sees it, and never by the APB reset.
+  A write at index 9 loads bits [3:0] unless queue accesses are blocked, in which case the access ends with ``apb_slverr``.
+  0x024 now decodes as a valid address, and its read data are the register.
+* ``u_lookup.u_type_sync`` is the existing two-flop synchroniser wrapper, four bits wide, on ``clk``.
+* At ``D`` the lookup's type comes from the tier 1 key copy, the ``R`` copy nearest the decision registers (tier 1's type bits stand 35 to 50 um west of the decision registers, tier 2's about 90 um and tier 3's about 100 um west and 30 um south).
+  A 4-to-1 select picks the synchronised bit, and one AND gate on the D input of each of the 16 decision data flops (``dec_action``, ``dec_vrf``, ``dec_tier``) turns the decision into a miss.
+  ``dec_valid`` and ``dec_tag`` are unchanged, so latency and tag are those of any lookup.
+
+Cells of the change
+~~~~~~~~~~~~~~~~~~~
+
+ASAP7 scan flops have QN only, so each true value is one inverter away, and the cells that the platform bars (``*xp*``) are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - count
+   * - register and its next state
+     - 4 scan flops, 4 inverters, 4 AO33 (hold, write, core reset)
+     - 12
+   * - APB decode and phases
+     - address 0x024 and index 9 (NOR2, AND3, OR5, OR3, NOR2, AND2, NAND2), ready and setup phase (AND2, NAND2, AND2), read strobe (INV, AND3), write strobe (AND4, AND3, INV)
+     - 15
+   * - read data and error
+     - 4 AO21 on ``rdata_q[3:0]``, NAND2, NOR2 and AO22 on ``slverr_q``
+     - 7
+   * - synchronisers
+     - 8 scan flops, 4 inverters between the stages
+     - 12
+   * - type select
+     - 2 inverters at the tier 1 key copy as the type bits' own buffer, 2 inverters and 3 AO22 at the select
+     - 7
+   * - decision gates
+     - 16 AND2
+     - 16
+   * - total
+     -
+     - 69
+
+The ECO may add at most 90 cells, the 69 above and 21 (30%) for buffers that timing repair might need, and moves no start cell.
+Both are goals of the ECO's sign-off configuration.
+
+Placement
+~~~~~~~~~
+
+New cells are created by script, placed beside their loads and legalised with every start cell locked.
+Fillers are lifted for the legalisation and put back wherever no new cell stands.
+
+* The register flops and their next-state gates stand beside the APB staging registers, the APB decode at the middle of those flops, the read data and error gates beside ``rdata_q`` and ``slverr_q``.
+* The synchroniser pairs stand together, each pair beside a sink of mid-range clock arrival on its leaf.
+* The type buffers stand at the key copy, the select at the middle of the decision registers, and each AND gate beside its decision flop.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+New flops hang on ungated leaves only, since a gated leaf would drop a write or stall a synchroniser until its group is enabled.
+The register takes the ``pclk`` leaf that drives the most APB staging registers.
+The synchronisers take the leaf of the decision registers whose latest sink is earliest, so that the added load cannot raise the clock's latest arrival.
+The script checks that each leaf reaches its clock port through buffers alone.
+No tree buffer is moved or resized, and only the leaf nets that gain sinks are routed again.
+
+Each new flop goes into a chain of its own clock, in front of the nearest flop whose neighbour before it in the chain is a flop of the same clock, so no lockup latch is added and no chain ends on a synchroniser's first stage.
+Chains stay within 10% of their mean.
+
+Budgets
+~~~~~~~
+
+The AND gate sits on the ``R`` to ``D`` path, the tightest cycle, which had +93.1 ps at SS in release 1.0.
+The kit's Liberty gives an LVT AND2x2 23 to 27.3 ps at SS for the slews and loads there, 28.7 ps with the 5% late derate, so we allow a tier to lose at most 30 ps.
+The first budget of 25 ps rested on an estimate of 15 ps for the gate and was missed by 0.1 to 3.5 ps on the first ECO layout (run 14).
+The gates are LVT, as the rest of the cycle is, because every tier keeps over 120 ps.
+The select settles early in the cycle, from the key copy loaded at ``R`` and the synchronisers, long before the compare.
+The crossing into each first stage is bounded by the existing constraint on every synchroniser's first stage (one ``clk`` cycle, no hold check).
+Setup and hold are mended by ECO buffers only; the repair stage stops if any cell changes size.

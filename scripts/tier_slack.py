@@ -1,7 +1,7 @@
 """Compare the R to D slack of each tier before and after the ECO."""
 import sys
 
-LOSS_LIMIT_PS = 25.0
+LOSS_LIMIT_PS = 30.0
 
 
 def read_rows(path):
