@@ -142,3 +142,15 @@ eco-tier-slack-fault:
 	@python3 scripts/tier_slack.py $(ECO_TIER_DIR)/before.tsv $(ECO_CHECK_DIR)/faults/tier_slack_after.tsv \
 	    > $(ECO_CHECK_DIR)/faults/tier_slack.log 2>&1; \
 	$(call expect_failure,tier_slack,$(ECO_CHECK_DIR)/faults/tier_slack.log)
+
+# PICTURE
+# doc/eco_cells.png is made by this rule from the routed ECO layout and
+# committed: the register and APB gates in cyan, the synchronisers in red,
+# the type select in blue and the decision gates in dark magenta.
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FLOW_DIR)/final.def scripts/eco_picture.tcl scripts/layout_lefs.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$< PICTURE_PNG=doc/eco_cells.png \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO_DIR)/eco_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/eco_picture.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/eco_picture.log
