@@ -432,8 +432,8 @@ For the chip:
 
 * Register map: 0x024 is a read/write register, where release 1.0 answered with ``apb_slverr``. Every other address behaves as before.
 * Ports, pins, outline and the abstract are unchanged: the release 1.1 LEF is byte for byte release 1.0's, since no pin moved and every rerouted wire stays under the obstructions that the abstract already draws.
-* Timing models: the APB input arcs (``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata[3:0]``) and the ``apb_rdata`` and ``apb_slverr`` output arcs change, because the new decode reads them, and every arc moves by the rerouted clock and signal wires. The release 1.1 models must be used with a release 1.1 block.
-* Decision port: no arc changes by more than the rerouting, because the gate on each decision flop's D input is inside the block's ``R`` to ``D`` cycle.
+* Timing models: the APB arcs change, because the new decode reads ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write`` and ``apb_wdata[3:0]`` and the new gates load the flops behind ``apb_ready`` and ``apb_slverr``. In run 15 the ports' flat slacks moved by up to 85 ps at SS on ``apb_addr`` hold (still 23 ps or more) and by up to 12 ps on ``apb_ready`` and ``apb_slverr``, all far inside the 5 ns APB budgets.
+* Decision port: every decision output but one moved by under 2 ps. ``dec_vrf[6]`` is 17.5 ps slower at SS (slack +174 ps against its 500 ps budget), because the ECO hung a synchroniser flop's scan input on the net that also drives that output's buffers, which added wire and load to it. The release 1.1 models carry these figures and must be used with a release 1.1 block.
 * The hand-off SDC of each mode has the same structure as release 1.0's, with reference registers chosen again on the ECO layout.
 
 ``make eco-handoff-views`` writes every view of release 1.1 into ``build/eco/handoff/``, and ``make eco-handoff-checks`` runs the same checks as for release 1.0: the chip routing trial of the abstract, the plain SDC timed alone within 1 ps of sign-off, and the models no kinder than flat timing.
