@@ -354,7 +354,6 @@ foreach chain $chains {
   }
 }
 set used {}
-set added_to {}
 foreach flop [concat $register_flops $meta_flops $sync_flops] {
   set clock [lindex [clock_source [pin_net $flop CLK]] 0]
   lassign [centre $flop] x y
@@ -389,7 +388,6 @@ foreach flop [concat $register_flops $meta_flops $sync_flops] {
   [$flop findITerm SI] connect $net
   [$flop findITerm SE] connect [pin_net $best SE]
   $scan_in connect [pin_net $flop QN]
-  dict incr added_to [dict get $chain_of [$best getName]]
   puts [format "ECO scan: %s before %s in chain %d, %.1f um apart" [$flop getName] [$best getName] \
     [dict get $chain_of [$best getName]] [microns $best_distance]]
 }

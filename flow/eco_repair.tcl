@@ -22,7 +22,7 @@ set rerouted 0
 if {$setup_misses || $hold_misses} {
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
   if {$setup_misses} {
@@ -37,7 +37,7 @@ if {$setup_misses || $hold_misses} {
     set name [$inst getName]
     if {![dict exists $before $name]} {
       lappend new_cells $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
       lappend changed $name
     }
   }
