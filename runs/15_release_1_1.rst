@@ -3,7 +3,7 @@ Run 15: releases 1.0 and 1.1 from a fresh clone
 
 Run 15 was a fresh clone of commit ``ce30e18`` with an empty build folder, on 8 threads.
 ``make signoff SIGNOFF_FLAGS=--record`` (80.8 minutes) rebuilt release 1.0 and the ECO of release 1.1 and ran, for each, the extraction, the hand-off views, the whole sign-off run, the own checks and the checks of the views.
-The figures that it recorded for the ECO configuration were committed as ``6b7a317`` (release 1.0's rows came out unchanged), and the release run of each configuration followed on that commit.
+The figures that it recorded for the ECO configuration were committed as ``6b7a317`` (release 1.0's rows came out unchanged), and the release run of each configuration followed on that commit and ended SIGNOFF PASS.
 
 Release 1.0's layout came out identical to run 13's (the final DEF byte for byte), and the ECO layout identical to run 14's.
 
@@ -67,6 +67,27 @@ and the checks of the release 1.1 views, each of which also failed on its bad in
     compare_timing_model: PASS 6 models, 156 rows, no arc kinder than sign-off by more than 2.0 ps
     handoff_sdc_check: PASS 24 figures within 1 ps of sign-off, ...
 
+Release runs
+------------
+
+Both release runs, in which nothing may be open, ran on commit ``6b7a317``, one after the other::
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  ir           2 of 2 items passed, 1111 s
+    PASS  drc          3 of 3 items passed, 1560 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lehigh_ttd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  frozen       7 of 7 items passed, 411 s
+    PASS  ir           2 of 2 items passed, 1102 s
+    PASS  drc          3 of 3 items passed, 1534 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lehigh_ttd_eco1: 31 passed; not applicable: antenna, levels, faults
+
+They took 26.2 and 25.8 minutes.
+
 Release 1.0 against release 1.1
 -------------------------------
 
@@ -126,4 +147,5 @@ What failed or went unchecked
   The stitching should take only chain positions whose scan net drives no port path; this was found after the fresh run and is not changed in release 1.1.
 * The ``clk`` skew rose by 1.8 ps at SS, at a leaf that the ECO did not touch; which moved wire causes it was not traced.
 * A three-stage synchroniser would pass the testbench, because the window allows the new bit from c4 on. The ECO builds two stages, which sign-off's ``crossings`` check passed as a synchroniser; no check of ours counts the stages.
+* The repair stage found no setup or hold miss on the ECO layout, so its buffer-only repair and the guard against resized cells have not run on a real miss.
 * The first ``R`` to ``D`` budget of 25 ps came from an estimate and was missed (run 14); the budget now rests on the kit's Liberty figure for the gate.

@@ -15,4 +15,4 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 12,f8f754e with the corrected limits,sign-off power and IR on the layout of run 10,5,,,,,,,,power 58.75 mW at SS (50.93 mW in the SRAMs); IR drop 1.048% on VSS and 0.949% on VDD; both pass,12_power_and_ir.rst
 13,ed6d940 (release 1.0: b6120f0),whole sign-off from a clean rebuild with hand-off views and the release run,5,+93.1,0,+8.3,0,0,3324,19377,SIGNOFF PASS: 29 checks; release run SIGNOFF PASS; power 58.75 mW; IR 1.048% on VSS; all own checks and view checks pass,13_release.rst
 14,910ff7d to 572fc41 (development build),ECO of release 1.1 on run 13's layout and its sign-off,5,+93.0,0,+8.3,0,0,3333,19446,69 cells added and 0 moved; 30 sign-off checks pass and record not yet written; own and view checks pass; R to D budget corrected to 30 ps,14_type_disable_eco.rst
-15,ce30e18 (record: 6b7a317),fresh clone: releases 1.0 and 1.1 with views and release runs,5,+93.0,0,+8.3,0,0,3333,19446,1.0: SIGNOFF PASS 29 checks; 1.1: SIGNOFF PASS 30 checks; all own and view checks pass; release runs: see record,15_release_1_1.rst
+15,ce30e18 (record: 6b7a317),fresh clone: releases 1.0 and 1.1 with views and release runs,5,+93.0,0,+8.3,0,0,3333,19446,1.0: SIGNOFF PASS 29 checks and release run PASS 30; 1.1: SIGNOFF PASS 30 checks and release run PASS 31; all own and view checks pass,15_release_1_1.rst
