@@ -50,7 +50,7 @@ Sign-off
 
 ``frozen`` found no change to ports, pins, pin order, outline, placement or the clock trees beyond the 12 listed flops, and counted 69 cells added, 0 removed, 0 resized, 0 moved and 465 nets rerouted.
 The script routed 138 nets again; the other 327 are neighbours whose wires the router moved by a track or two beside the new cells' pins, eight clock nets among them.
-laypnr's router has no setting that holds other wires, and ``set_dont_touch`` on every other net left the same 465 nets changed.
+The router has no setting that holds other wires (``tools/README.rst``, ECO routing), and ``set_dont_touch`` on every other net left the same 465 nets changed.
 
 The testbench here was an earlier state of the release 1.1 patch, which held c2 to either bit.
 
