@@ -36,24 +36,23 @@ proc output_iterm {net} {
   return ""
 }
 
-proc single_input {inst} {
-  set inputs {}
+# The one signal pin of a direction (isInputSignal or isOutputSignal), or "".
+proc single_pin {inst direction} {
+  set pins {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
+    if {[$iterm $direction]} {
+      lappend pins $iterm
     }
   }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+  return [expr {[llength $pins] == 1 ? [lindex $pins 0] : ""}]
+}
+
+proc single_input {inst} {
+  return [single_pin $inst isInputSignal]
 }
 
 proc single_output {inst} {
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $iterm
-    }
-  }
-  return [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+  return [single_pin $inst isOutputSignal]
 }
 
 proc centre {inst} {

@@ -12,17 +12,23 @@ set new_nets {}
 global_route -start_incremental
 
 # HELPERS
-# A register of release 1.0 by its RTL name, whatever suffix synthesis gave it.
-# The database keeps bus bits escaped, as the netlist writes them.
-proc find_register {name} {
-  set name [string map {[ \\[ ] \\]} $name]
-  set found {}
-  foreach inst [[block] getInsts] {
-    set inst_name [$inst getName]
-    if {$inst_name eq $name || [string first "$name\$" $inst_name] == 0} {
-      lappend found $inst
+# Registers of release 1.0 by their RTL names, whatever suffix synthesis gave
+# them. The database keeps bus bits escaped, as the netlist writes them. The
+# index is made once, at the first query, which comes before any edit.
+proc register_index {} {
+  global register_index
+  if {![info exists register_index]} {
+    set register_index {}
+    foreach inst [[block] getInsts] {
+      dict lappend register_index [lindex [split [$inst getName] \$] 0] $inst
     }
   }
+  return $register_index
+}
+
+proc find_register {name} {
+  set name [string map {[ \\[ ] \\]} $name]
+  set found [expr {[dict exists [register_index] $name] ? [dict get [register_index] $name] : {}}]
   if {[llength $found] != 1} {
     error "register $name matches [llength $found] instances"
   }
@@ -31,11 +37,14 @@ proc find_register {name} {
 
 proc find_registers {patterns} {
   set found {}
-  foreach inst [[block] getInsts] {
-    set name [lindex [split [$inst getName] \$] 0]
+  dict for {name insts} [register_index] {
     foreach pattern $patterns {
-      if {[string match $pattern $name] && [is_scan_flop $inst]} {
-        lappend found $inst
+      if {[string match $pattern $name]} {
+        foreach inst $insts {
+          if {[is_scan_flop $inst]} {
+            lappend found $inst
+          }
+        }
         break
       }
     }
