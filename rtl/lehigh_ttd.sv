@@ -56,6 +56,7 @@ module lehigh_ttd
   logic [SLOT_WIDTH-1:0] eng_slot;
   logic [WORD_WIDTH-1:0] eng_word;
   logic eng_grant;
+  logic [NUM_TYPES-1:0] type_disable;
 
   // ENGINE READ PATH
   logic m_eng_read;
@@ -87,6 +88,7 @@ module lehigh_ttd
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
     .irq(irq),
+    .type_disable(type_disable),
     .rst_early(rst_early),
     .rst_pipe(rst_pipe),
     .lookups_open(lookups_open),
@@ -123,6 +125,7 @@ module lehigh_ttd
     .rst_pipe(rst_pipe),
     .lookups_open(lookups_open),
     .test_mode(test_mode),
+    .type_disable(type_disable),
     .key_valid(key_valid),
     .key_ready(key_ready),
     .key_dst(key_dst),

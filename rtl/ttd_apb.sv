@@ -21,6 +21,9 @@ module ttd_apb
   output logic apb_slverr,
   output logic irq,
 
+  // LOOKUP CONTROL
+  output logic [NUM_TYPES-1:0] type_disable,
+
   // COMMAND QUEUE
   output logic command_push,
   output logic command_op,
@@ -56,6 +59,7 @@ module ttd_apb
   localparam logic [3:0] STATUS = 4'd6;
   localparam logic [3:0] IRQ_STATUS = 4'd7;
   localparam logic [3:0] INFO = 4'd8;
+  localparam logic [3:0] TYPE_DISABLE = 4'd9;
 
   logic ready;
   logic prepare;
@@ -67,7 +71,7 @@ module ttd_apb
   assign ready = ~reset;
   assign prepare = apb_sel & ~(apb_enable & ready);
   assign access = apb_sel & apb_enable & ready;
-  assign address_ok = (apb_addr[1:0] == 2'b00) & (apb_addr[11:2] <= 10'd8);
+  assign address_ok = (apb_addr[1:0] == 2'b00) & (apb_addr[11:2] <= 10'd9);
   assign index = apb_addr[5:2];
 
   // STAGING REGISTERS
@@ -80,6 +84,7 @@ module ttd_apb
   logic [VRF_WIDTH-1:0] vrf_q;
   logic irq_full_q;
   logic irq_core_q;
+  logic [NUM_TYPES-1:0] type_disable_q;
 
   // READ DATA AND ERRORS
   logic error;
@@ -93,6 +98,7 @@ module ttd_apb
     end else if (apb_write) begin
       case (index)
         CMD_PUSH: error = queue_blocked | command_full;
+        TYPE_DISABLE: error = queue_blocked;
         RESULT, STATUS, INFO: error = 1'b1;
         default: error = 1'b0;
       endcase
@@ -109,6 +115,7 @@ module ttd_apb
         STATUS: read_value = {23'b0, queue_blocked, result_level, command_level};
         IRQ_STATUS: read_value = {30'b0, irq_core_q, irq_full_q};
         INFO: read_value = {20'b0, 4'(QUEUE_DEPTH), 4'b0, 4'(TIER1_SLOTS)};
+        TYPE_DISABLE: read_value = 32'(type_disable_q);
         default: read_value = '0;
       endcase
     end
@@ -165,6 +172,18 @@ module ttd_apb
       endcase
     end
   end
+
+  // TYPE DISABLE
+  // Reset with the tables by the core reset, so an APB reset alone never re-enables a type.
+  always_ff @(posedge pclk) begin
+    if (core_seen) begin
+      type_disable_q <= '0;
+    end else if (write_done && index == TYPE_DISABLE) begin
+      type_disable_q <= apb_wdata[NUM_TYPES-1:0];
+    end
+  end
+
+  assign type_disable = type_disable_q;
 
   // QUEUE ACCESS
   assign command_push = write_done & (index == CMD_PUSH);

@@ -20,6 +20,7 @@ module ttd_control
   output logic apb_ready,
   output logic apb_slverr,
   output logic irq,
+  output logic [NUM_TYPES-1:0] type_disable,
 
   // PIPELINE RESETS
   output logic rst_early,
@@ -201,6 +202,7 @@ module ttd_control
     .apb_ready(apb_ready),
     .apb_slverr(apb_slverr),
     .irq(irq),
+    .type_disable(type_disable),
     .command_push(apb_push),
     .command_op(apb_op),
     .command_id(apb_id),

@@ -9,6 +9,7 @@ module ttd_lookup
   input  logic rst_pipe,
   input  logic lookups_open,
   input  logic test_mode,
+  input  logic [NUM_TYPES-1:0] type_disable,
 
   // KEY PORT
   input  logic key_valid,
@@ -392,6 +393,11 @@ module ttd_lookup
   logic [W1-1:0] cap_word1;
   logic [W2-1:0] cap_word2;
   logic [W3-1:0] cap_word3;
+  logic [TYPE_WIDTH-1:0] r_type;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TYPE_WIDTH-1:0] r_type2;
+  logic [TYPE_WIDTH-1:0] r_type3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   ttd_tier #(
     .SLOTS(S1),
@@ -407,6 +413,7 @@ module ttd_lookup
     .write_word(h_word[W1-1:0]),
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd1))),
     .key_next(m_key),
+    .key_type(r_type),
     .cap_table(r_cap_table),
     .cap_slot(r_cap_slot),
     .valid_vec(valid_vec1),
@@ -430,6 +437,7 @@ module ttd_lookup
     .write_word(h_word[W2-1:0]),
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd2))),
     .key_next({m_key[97:66], m_key[33:0]}),
+    .key_type(r_type2),
     .cap_table(r_cap_table),
     .cap_slot(r_cap_slot),
     .valid_vec(valid_vec2),
@@ -442,7 +450,8 @@ module ttd_lookup
   ttd_tier #(
     .SLOTS(S3),
     .KEY_WIDTH(TIER3_KEY_WIDTH),
-    .MACRO_BITS(NARROW_MACRO_BITS)
+    .MACRO_BITS(NARROW_MACRO_BITS),
+    .TYPE_OFFSET(0)
   ) u_tier3 (
     .clk(clk),
     .rst(rst_pipe),
@@ -453,6 +462,7 @@ module ttd_lookup
     .write_word(h_word[W3-1:0]),
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd3))),
     .key_next({m_key[97:66], m_key[33:32]}),
+    .key_type(r_type3),
     .cap_table(r_cap_table),
     .cap_slot(r_cap_slot),
     .valid_vec(valid_vec3),
@@ -475,6 +485,21 @@ module ttd_lookup
     .tier(tier)
   );
 
+  // TYPE DISABLE
+  // The type comes from the tier 1 key copy, the one nearest the decision registers.
+  logic [NUM_TYPES-1:0] type_disabled;
+  logic disabled;
+
+  ttd_sync #(
+    .WIDTH(NUM_TYPES)
+  ) u_type_sync (
+    .clk(clk),
+    .d(type_disable),
+    .q(type_disabled)
+  );
+
+  assign disabled = type_disabled[r_type];
+
   // D STAGE
   always_ff @(posedge clk) begin
     if (rst_early) begin
@@ -486,13 +511,12 @@ module ttd_lookup
       res_valid <= 1'b0;
     end else begin
       dec_valid <= r_lookup;
-      if (r_lookup) begin
-        dec_tag <= r_tag;
+      dec_tag <= r_lookup ? r_tag : '0;
+      if (r_lookup && !disabled) begin
         dec_action <= action;
         dec_vrf <= vrf;
         dec_tier <= tier;
       end else begin
-        dec_tag <= '0;
         dec_action <= '0;
         dec_vrf <= '0;
         dec_tier <= '0;

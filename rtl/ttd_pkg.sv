@@ -5,6 +5,7 @@ package ttd_pkg;
   localparam int DST_WIDTH = 32;
   localparam int SRC_WIDTH = 32;
   localparam int TYPE_WIDTH = 2;
+  localparam int NUM_TYPES = 1 << TYPE_WIDTH;
   localparam int VNI_WIDTH = 32;
   localparam int TAG_WIDTH = 16;
   localparam int VRF_WIDTH = 12;

@@ -3,6 +3,7 @@ module ttd_tier #(
   parameter int SLOTS = 4,
   parameter int KEY_WIDTH = 98,
   parameter int MACRO_BITS = 128,
+  parameter int TYPE_OFFSET = 32,
   localparam int WORD_WIDTH = KEY_WIDTH + ttd_pkg::DATA_WIDTH,
   localparam int DECISION_WIDTH = ttd_pkg::DECISION_WIDTH
 ) (
@@ -19,6 +20,7 @@ module ttd_tier #(
   // KEY COPY
   input  logic key_load,
   input  logic [KEY_WIDTH-1:0] key_next,
+  output logic [ttd_pkg::TYPE_WIDTH-1:0] key_type,
 
   // CAPTURE SELECT
   input  logic cap_table,
@@ -53,6 +55,8 @@ module ttd_tier #(
   always_ff @(posedge key_clk) begin
     key <= key_next;
   end
+
+  assign key_type = key[TYPE_OFFSET+:ttd_pkg::TYPE_WIDTH];
 
   // MACROS AND READ REGISTERS
   for (genvar t = 0; t < 2; t++) begin : g_table

@@ -12,11 +12,16 @@ module tb_lehigh_ttd;
   localparam bit [11:0] STATUS = 12'h018;
   localparam bit [11:0] IRQ_STATUS = 12'h01C;
   localparam bit [11:0] INFO = 12'h020;
+  localparam bit [11:0] TYPE_DISABLE = 12'h024;
   localparam bit [31:0] FIELDS_MASK = 32'h0FFF_0333;
   localparam bit [31:0] INFO_VALUE = {20'd0, 4'd8, 4'd0, 4'(TIER1_SLOTS)};
 
   localparam int EXPECT_OK = 0;
   localparam int EXPECT_ERROR = 1;
+
+  localparam int ACCESS_NONE = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_WRITE = 2;
 
   localparam int QUEUE_DEPTH = 8;
   localparam int CLEAR_CYCLES = 256;
@@ -213,6 +218,24 @@ module tb_lehigh_ttd;
   key_t pool2 [$];
   key_t pool3 [$];
 
+  // TYPE DISABLE STATE
+  type_setting types;                   // the bits as the lookups see them
+  bit [3:0]    type_register = 4'd0;    // what a read must return
+  bit [3:0]    type_held = 4'd0;        // what a read shows until the core reset clears it
+  int          clear_base = 0;          // pclk edges up to the last fall of rst_n
+  int          clear_first = 0;         // pclk edges at which that reset can have set STATUS[8]
+  int          clear_last = 0;          // and cleared the register, narrowed by every access
+  bit          clear_fresh = 1'b0;      // STATUS[8] was clear at that fall
+  int          next_first = 1;          // the same span for the next fall, from its base
+  int          next_last = 4;
+  int          window_edge = -100;      // clk edges up to the last write's P
+  bit [3:0]    window_after = 4'd0;
+  int          shown_edge [4][16];      // recent decisions that showed their type's bit, by edge modulo 16
+  bit          shown_set [4][16];
+  int          masked [4][4];           // hits shown as misses, by type and tier
+  int          disabled_checked = 0;
+  int          last_key_cycle = 0;
+
   function automatic void add_to_pool(int tier, key_t key);
     if (tier == 1)
       pool1.push_back(key);
@@ -324,11 +347,13 @@ module tb_lehigh_ttd;
   typedef struct packed {
     bit [31:0]        due;
     bit [15:0]        tag;
+    bit [1:0]         tunnel;
     bit [4:0]         count;
     decision_t [15:0] options;
   } expected_t;
 
   traffic_t  traffic = TRAFFIC_OFF;
+  int        traffic_start = 0;   // no key is offered before this edge count
   int        traffic_percent = 50;
   int        hit_percent = 60;
   int        focus_percent = 0;
@@ -377,6 +402,7 @@ module tb_lehigh_ttd;
     entry = '0;
     entry.due = due;
     entry.tag = tag;
+    entry.tunnel = key.tunnel;
     for (int t = 0; t < 3; t++) begin
       tkey = tier_key(t + 1, key);
       values[t][0] = model.value(t + 1, tkey);
@@ -436,12 +462,16 @@ module tb_lehigh_ttd;
     decision_t seen;
     bit        allowed;
     bit        exempt;
+    bit        may_miss;
+    bit [1:0]  disable_bit;
+    string     expectation;
 
     if ($isunknown({dec_valid, dec_tag, dec_action, dec_vrf, dec_tier})) begin
       fail($sformatf("decision outputs unknown: valid %b tag %h action %b vrf %h tier %b",
                      dec_valid, dec_tag, dec_action, dec_vrf, dec_tier));
       return;
     end
+    types.settle(cycle);
     while (expected.size() > 0 && expected[0].due < cycle) begin
       fail($sformatf("decision for tag %h due in cycle %0d never came", expected[0].tag, expected[0].due));
       void'(expected.pop_front());
@@ -457,13 +487,38 @@ module tb_lehigh_ttd;
       seen.action = dec_action;
       seen.vrf = dec_vrf;
       seen.tier = dec_tier;
+
+      // a type whose bit is set gets the decision of a miss
+      disable_bit = types.seen_by(entry.tunnel, cycle);
       allowed = 1'b0;
-      for (int i = 0; i < entry.count; i++)
-        if (entry.options[i] == seen)
+      may_miss = 1'b0;
+      for (int i = 0; i < entry.count; i++) begin
+        if (disable_bit[0] && entry.options[i] == seen)
           allowed = 1'b1;
-      if (!allowed)
-        fail($sformatf("tag %h decided tier %0d action %0d vrf %h, expected%s",
-                       entry.tag, dec_tier, dec_action, dec_vrf, show_options(entry)));
+        if (entry.options[i] == '0)
+          may_miss = 1'b1;
+      end
+      if (disable_bit[1] && seen == '0)
+        allowed = 1'b1;
+      if (!allowed) begin
+        expectation = show_options(entry);
+        if (disable_bit == 2'b10)
+          expectation = " a miss, its type being disabled";
+        else if (disable_bit == 2'b11)
+          expectation = {expectation, " or a miss, its type's bit changing over"};
+        fail($sformatf("tag %h of type %0d decided tier %0d action %0d vrf %h, expected%s",
+                       entry.tag, entry.tunnel, dec_tier, dec_action, dec_vrf, expectation));
+      end
+      if (disable_bit == 2'b10)
+        disabled_checked++;
+
+      // a decision that can only hit shows which value of its type's bit it used
+      if (!may_miss && allowed) begin
+        if (seen == '0)
+          masked[entry.tunnel][entry.options[0].tier]++;
+        shown_edge[entry.tunnel][cycle % 16] = cycle;
+        shown_set[entry.tunnel][cycle % 16] = seen == '0;
+      end
       lookups_checked++;
     end else begin
       // the fields of D may take one more edge than dec_valid to reset
@@ -598,6 +653,8 @@ module tb_lehigh_ttd;
       default:
         offer = 1'b0;
     endcase
+    if (cycle < traffic_start)
+      offer = 1'b0;
     if (offer && sweep.size() > 0)
       offered = sweep[0];
     else if (!(offer && key_valid === 1'b1 && !key_taken && traffic_random() % 2 == 0))
@@ -648,6 +705,7 @@ module tb_lehigh_ttd;
     key_taken = key_valid === 1'b1 && ready;
     if (key_taken) begin
       accepted_total++;
+      last_key_cycle = cycle + 1;
       streak++;
       if (sweep.size() > 0 && offered == sweep[0])
         void'(sweep.pop_front());
@@ -670,6 +728,8 @@ module tb_lehigh_ttd;
   apb_request_t apb_requests [$];
   bit [31:0]    apb_result_data [16];
   bit           apb_result_error [16];
+  int           apb_result_edge [16];   // the pclk edge that prepared the response
+  int           apb_prepared = 0;       // that edge for the access that just ended
   int           apb_issued = 0;
   int           apb_completed = 0;
 
@@ -706,11 +766,67 @@ module tb_lehigh_ttd;
       end
       apb_result_data[apb_completed % 16] = apb_rdata;
       apb_result_error[apb_completed % 16] = apb_slverr;
+      apb_result_edge[apb_completed % 16] = pclk_edges;
       @(posedge pclk);
+      if (request.write && request.address == TYPE_DISABLE && apb_result_error[apb_completed % 16] === 1'b0)
+        type_written(request.data[3:0], apb_result_edge[apb_completed % 16]);
       apb_completed++;
     end
   end
 
+
+  // The write completes at this pclk edge, P, one edge after the one that prepared it.
+  // Around a core reset it holds only until the clear, and has no effect from the edge
+  // of the clear on.
+  function automatic void type_written(bit [3:0] value, int prepared);
+    window_edge = cycle;
+    window_after = value;
+    types.change(cycle, value);
+    if (prepared + 1 <= clear_last)
+      type_held = value;
+    else if (prepared > clear_last)
+      type_register = value;
+  endfunction
+
+  // An access prepared at pclk edge prepared saw the core reset's clear if it came at
+  // prepared - 1 or earlier. Every such sighting must fit those before it.
+  function automatic void clear_seen(int prepared, bit cleared, string source);
+    if (prepared > clear_last + 1)
+      return;
+    if (cleared && prepared - 1 < clear_last)
+      clear_last = prepared - 1;
+    if (!cleared && prepared > clear_first)
+      clear_first = prepared;
+    if (clear_first > clear_last)
+      fail($sformatf("%s prepared at pclk edge %0d after the fall of rst_n shows the clear %s, against earlier accesses",
+                     source, prepared - clear_base, cleared ? "done" : "not yet done"));
+  endfunction
+
+  function automatic void check_type_read(bit [31:0] data, int prepared);
+    bit [31:0] held;
+    held = {28'd0, type_held};
+    if (prepared - 1 >= clear_last) begin
+      if (data !== {28'd0, type_register})
+        fail($sformatf("TYPE_DISABLE reads %h, expected %h", data, type_register));
+    end else if (prepared - 1 < clear_first) begin
+      if (data !== held)
+        fail($sformatf("TYPE_DISABLE reads %h before the core reset can have cleared it, expected %h", data, held));
+    end else if (held == 32'd0 || (data !== held && data !== 32'd0)) begin
+      if (data !== 32'd0)
+        fail($sformatf("TYPE_DISABLE reads %h as the core reset clears it, expected %h or 0", data, held));
+    end else begin
+      clear_seen(prepared, data === 32'd0, "TYPE_DISABLE read");
+    end
+  endfunction
+
+  // the bit used by the decision of a type registered at c<offset> of the last write: 2'b01 old, 2'b10 new
+  function automatic bit [1:0] window_use(bit [1:0] tunnel, int offset);
+    int edge_count;
+    edge_count = window_edge + offset;
+    if (offset < 0 || offset > 11 || shown_edge[tunnel][edge_count % 16] != edge_count)
+      return 2'b00;
+    return shown_set[tunnel][edge_count % 16] == window_after[tunnel] ? 2'b10 : 2'b01;
+  endfunction
 
   // APB MONITOR
   function automatic void apb_monitor();
@@ -786,6 +902,7 @@ module tb_lehigh_ttd;
       wait (apb_completed > ticket);
       read_data = apb_result_data[ticket % 16];
       error = apb_result_error[ticket % 16];
+      apb_prepared = apb_result_edge[ticket % 16];
       if (error === 1'b1 && read_data !== 32'd0)
         fail($sformatf("access to %h ended in apb_slverr with apb_rdata %h, not 0", address, read_data));
     endtask
@@ -798,6 +915,10 @@ module tb_lehigh_ttd;
         fail($sformatf("write of %h to %h ended in apb_slverr", data, address));
       if (expect_error == EXPECT_ERROR && error !== 1'b1)
         fail($sformatf("write of %h to %h completed without apb_slverr", data, address));
+      if (address == TYPE_DISABLE && block == BLOCK_MUST && apb_prepared - 1 >= clear_last && error !== 1'b1)
+        fail($sformatf("write of %h to TYPE_DISABLE accepted while queue accesses are blocked", data));
+      if (address == TYPE_DISABLE && clear_fresh && error !== 1'bx)
+        clear_seen(apb_prepared, error, "TYPE_DISABLE write");
       if (error === 1'b0 && address <= CMD_FIELDS && address[1:0] == 2'b00)
         shadow[address[3:2]] = address == CMD_FIELDS ? data & FIELDS_MASK : data;
       if (error === 1'b0 && address == IRQ_STATUS)
@@ -812,10 +933,10 @@ module tb_lehigh_ttd;
       if (expect_error == EXPECT_ERROR && error !== 1'b1)
         fail($sformatf("read of %h completed without apb_slverr (data %h)", address, data));
       if (error === 1'b0)
-        check_read(address, data);
+        check_read(address, data, apb_prepared);
     endtask
 
-    function automatic void check_read(bit [11:0] address, bit [31:0] data);
+    function automatic void check_read(bit [11:0] address, bit [31:0] data, int prepared);
       case (address)
         CMD_DST, CMD_SRC, CMD_VNI, CMD_FIELDS:
           if (data !== shadow[address[3:2]])
@@ -826,15 +947,19 @@ module tb_lehigh_ttd;
         INFO:
           if (data !== INFO_VALUE)
             fail($sformatf("INFO reads %h, expected %h", data, INFO_VALUE));
+        TYPE_DISABLE:
+          check_type_read(data, prepared);
         STATUS: begin
           if (data[31:9] !== '0)
             fail($sformatf("STATUS reads %h with unused bits set", data));
           if (data[3:0] > QUEUE_DEPTH || data[7:4] > QUEUE_DEPTH)
             fail($sformatf("STATUS reads %h, a queue level above 8", data));
-          if (block == BLOCK_MUST && data[8] !== 1'b1)
+          if (block == BLOCK_MUST && prepared - 1 >= clear_last && data[8] !== 1'b1)
             fail("STATUS[8] clear while queue accesses must be blocked");
           if (block == BLOCK_NONE && data[8] !== 1'b0)
             fail("STATUS[8] set with no core reset or clear");
+          if (clear_fresh && data[8] !== 1'bx)
+            clear_seen(prepared, data[8], "STATUS read");
         end
         IRQ_STATUS: begin
           if (data[31:2] !== '0)
@@ -1189,22 +1314,37 @@ module tb_lehigh_ttd;
 
   // RESETS
   // Core reset alone: the table is cleared afterwards, so the model starts again empty.
-  task automatic core_reset_pulse(real low_ns, bit access_after);
+  // A pclk_delay of 0 or more lets rst_n fall at a fixed point of the pclk cycle.
+  task automatic core_reset_pulse(real low_ns, bit access_after, int type_access = ACCESS_NONE,
+                                  real pclk_delay = -1.0);
     bit [31:0] data;
     bit        error;
+    if (pclk_delay >= 0.0) begin
+      @(posedge pclk);
+      #(pclk_delay);
+    end
     @(posedge clk);
     #(clk_period * 0.31);
     rst_n = 1'b0;
+    clear_base = pclk_edges;
+    clear_first = clear_base + next_first;
+    clear_last = clear_base + next_last;
+    clear_fresh = block == BLOCK_NONE;
+    next_first = 1;
+    next_last = 4;
     core_fall_cycle = cycle;
     core_phase = CORE_RESET;
     while (expected.size() > 0 && expected[$].due >= core_fall_cycle + 3)
       void'(expected.pop_back());
     irq_may[1] = 1'b1;
     block = BLOCK_MAYBE;
+    type_held = type_register;
+    type_register = 4'd0;
     fork
       begin
         pclk_wait(4);
         block = BLOCK_MUST;
+        types.change(cycle, 4'd0);
         if (presetn === 1'b1) begin
           irq_must[1] = 1'b1;
           irq_settle = 2;
@@ -1231,6 +1371,17 @@ module tb_lehigh_ttd;
           block = BLOCK_MAYBE;
       end
     join_none
+    if (type_access == ACCESS_WRITE) begin
+      // TYPE_DISABLE in the first pclk cycle after the reset ends: still blocked by the clear
+      write_register(TYPE_DISABLE, 32'h0000_000F, EXPECT_ERROR);
+      read_register(TYPE_DISABLE, data);
+      if (data !== 32'd0)
+        fail($sformatf("TYPE_DISABLE reads %h after a write during the clear, expected 0", data));
+    end else if (type_access == ACCESS_READ) begin
+      read_register(TYPE_DISABLE, data);
+      if (data !== 32'd0)
+        fail($sformatf("TYPE_DISABLE reads %h in the first pclk cycle after rst_n rose, expected 0", data));
+    end
     if (access_after) begin
       // register access and a queue access in the first pclk cycle after the reset ends
       write_register(CMD_VNI, 32'h0BAD_F00D);
@@ -1331,6 +1482,7 @@ module tb_lehigh_ttd;
     irq_must = 2'b00;
     expect_irq_status(2'b00);
     read_register(INFO, data);
+    read_register(TYPE_DISABLE, data);
   endtask
 
   // FIGURES
@@ -1368,6 +1520,11 @@ module tb_lehigh_ttd;
     model = new();
     port = new();
     source = new();
+    types = new();
+    foreach (shown_edge[i, j])
+      shown_edge[i][j] = -1;
+    foreach (masked[i, j])
+      masked[i][j] = 0;
     for (int i = 0; i < 4; i++)
       shadow[i] = 32'd0;
     key_valid = 1'b0;

@@ -78,6 +78,58 @@
     return lookup_key(tier, tier_key(tier, key), random_key());
   endfunction
 
+  // TYPE DISABLE STEPS
+  // The bits above [3:0] are written at random, because the register ignores them.
+  task automatic write_types(bit [3:0] value, int expect_error = EXPECT_OK);
+    write_register(TYPE_DISABLE, (software_random() & 32'hFFFF_FFF0) | 32'(value), expect_error);
+  endtask
+
+  // edges after the last write's P at which a decision of the type told the old bit from the new
+  function automatic bit [7:0] window_edges(bit [1:0] tunnel);
+    bit [7:0] edges;
+    for (int k = 0; k < 8; k++)
+      edges[k] = window_use(tunnel, k) != 2'b00;
+    return edges;
+  endfunction
+
+  function automatic string window_text(bit [1:0] tunnel);
+    string text;
+    text = "";
+    for (int k = 0; k < 6; k++)
+      case (window_use(tunnel, k))
+        2'b01: text = {text, $sformatf(" c%0d old", k)};
+        2'b10: text = {text, $sformatf(" c%0d new", k)};
+        default: text = {text, $sformatf(" c%0d -", k)};
+      endcase
+    return text;
+  endfunction
+
+  // every edge from c1 to c4 must have been seen for the type
+  function automatic void expect_window(bit [1:0] tunnel);
+    bit [7:0] edges;
+    edges = window_edges(tunnel);
+    if (edges[4:1] != 4'hF)
+      fail($sformatf("type %0d change-over not seen at every edge from c1 to c4:%s", tunnel, window_text(tunnel)));
+  endfunction
+
+  function automatic int masked_count(bit [1:0] tunnel);
+    return masked[tunnel][1] + masked[tunnel][2] + masked[tunnel][3];
+  endfunction
+
+  // the type that most of the keys have
+  function automatic bit [1:0] common_type(key_t keys [$]);
+    int count [4];
+    bit [1:0] best;
+    count = '{0, 0, 0, 0};
+    foreach (keys[i])
+      count[keys[i].tunnel]++;
+    best = 2'd0;
+    for (int t = 1; t < 4; t++)
+      if (count[t] > count[best])
+        best = 2'(t);
+    return best;
+  endfunction
+
   // WORKLOAD
   // Insertions with known walks in tier 2, built on empty buckets. Table-0 bucket a is
   // filled with keys on (a, d), and table-1 bucket c with keys on (blocker, c), where the
@@ -415,6 +467,188 @@
     drain();
     traffic = TRAFFIC_FULL;
     sweep_pools();
+
+    type_disable();
+  endtask
+
+  // TYPE DISABLE
+  // One entry of each type in each tier, so that every lookup below hits while its type is enabled.
+  task automatic type_entries(ref key_t typed [$]);
+    key_t key;
+    for (int tunnel = 0; tunnel < 4; tunnel++)
+      for (int tier = 1; tier <= 3; tier++) begin
+        key = random_key();
+        key.tunnel = 2'(tunnel);
+        key = staged_key(tier, key);
+        submit_quiet(insert_command(tier, key, 2'(software_below(3)), software_random()));
+        typed.push_back(any_lookup(tier, key));
+      end
+    drain();
+  endtask
+
+  task automatic each_type_in_turn(key_t typed [$]);
+    traffic = TRAFFIC_FULL;
+    for (int tunnel = 0; tunnel < 4; tunnel++) begin
+      focus.delete();
+      foreach (typed[i])
+        if (typed[i].tunnel == tunnel)
+          focus.push_back(typed[i]);
+      focus_percent = 100;
+      clk_wait(12);
+      write_types(4'(1 << tunnel));
+      clk_wait(10);
+      expect_window(2'(tunnel));
+      $display("type %0d disabled:%s", tunnel, window_text(2'(tunnel)));
+
+      // other types and engine-free traffic go on around it
+      focus_percent = 50;
+      clk_wait(300);
+      focus_percent = 100;
+      write_types(4'd0);
+      clk_wait(10);
+      expect_window(2'(tunnel));
+      $display("type %0d enabled:%s", tunnel, window_text(2'(tunnel)));
+      focus_percent = 0;
+      sweep_keys(focus);
+    end
+    for (int tunnel = 0; tunnel < 4; tunnel++)
+      for (int tier = 1; tier <= 3; tier++)
+        if (masked[tunnel][tier] == 0)
+          fail($sformatf("no tier %0d hit of type %0d was seen masked", tier, tunnel));
+  endtask
+
+  // Writes that change two or more bits, until each type has been seen changing over at every
+  // edge of the window. The bits cross independently, so each type is checked on its own.
+  task automatic several_bits(key_t typed [$]);
+    bit [3:0] covered [4];
+    bit [3:0] value;
+    bit [3:0] change;
+    bit [7:0] edges;
+    bit       done;
+    int       writes;
+    covered = '{4'h0, 4'h0, 4'h0, 4'h0};
+    value = type_register;
+    focus = typed;
+    focus_percent = 100;
+    traffic = TRAFFIC_FULL;
+    done = 1'b0;
+    writes = 0;
+    while (!done && writes < 60) begin
+      change = software_random();
+      while ($countones(change) < 2)
+        change = software_random();
+      value = value ^ change;
+      write_types(value);
+      writes++;
+      clk_wait(10);
+      done = 1'b1;
+      for (int tunnel = 0; tunnel < 4; tunnel++) begin
+        edges = window_edges(2'(tunnel));
+        if (change[tunnel])
+          covered[tunnel] = covered[tunnel] | edges[4:1];
+        if (covered[tunnel] != 4'hF)
+          done = 1'b0;
+      end
+      clk_wait(software_below(6));
+    end
+    if (!done)
+      fail($sformatf("after %0d writes of several bits, edges c1 to c4 seen per type: %b %b %b %b",
+                     writes, covered[0], covered[1], covered[2], covered[3]));
+    $display("several bits: every type seen at c1 to c4 after %0d writes", writes);
+    write_types(4'd0);
+    focus_percent = 0;
+    sweep_keys(typed);
+  endtask
+
+  // The first lookup after at least 1 us without lookups or engine work, decided at c0 to c5 in
+  // turn. The APB driver starts a request at the next falling pclk edge, so a write requested
+  // at a rising edge completes two pclk cycles later.
+  task automatic after_idle(key_t typed [$]);
+    key_t     key;
+    bit [1:0] tunnel;
+    int       planned;
+    int       quiet;
+    for (int offset = 0; offset <= 5; offset++) begin
+      key = typed[(offset % 4) * 3 + offset % 3];
+      tunnel = key.tunnel;
+      traffic = TRAFFIC_OFF;
+      focus_percent = 0;
+      clk_wait(1100);
+      if (engine_busy())
+        fail("commands outstanding in the idle time");
+      @(posedge pclk);
+      planned = cycle + 2 * int'(pclk_period / clk_period);
+      traffic_start = planned + offset - 5;
+      quiet = traffic_start + 1 - last_key_cycle;
+      if (real'(quiet) * clk_period < 1000.0)
+        fail($sformatf("only %0d cycles without lookups before the first key", quiet));
+      sweep.push_back(key);
+      traffic = TRAFFIC_FULL;
+      write_types(type_register ^ (4'd1 << tunnel));
+      if (window_edge != planned)
+        fail($sformatf("TYPE_DISABLE write completed after clk edge %0d, planned after %0d", window_edge, planned));
+      clk_wait(12);
+      if (window_use(tunnel, offset) == 2'b00)
+        fail($sformatf("first lookup after %0d idle cycles not decided at c%0d", quiet, offset));
+      $display("after %0d idle cycles, type %0d set to %0d, first decision at c%0d:%s", quiet, tunnel,
+               type_register[tunnel], offset, window_text(tunnel));
+      traffic_start = 0;
+    end
+    write_types(4'd0);
+    sweep_keys(typed);
+  endtask
+
+  // Engine commands, moves included, with every type disabled; afterwards the entries hit again.
+  task automatic engine_while_disabled(key_t typed [$]);
+    region_t  region;
+    command_t command;
+    key_t     moved [$];
+    bit       found;
+    int       checked;
+    traffic = TRAFFIC_FULL;
+    focus = typed;
+    focus_percent = 30;
+    write_types(4'hF);
+    checked = disabled_checked;
+    region = make_region(2, 4, 4);
+    load_region(region, 3, 60, command, found);
+    if (!found) begin
+      fail("no insertion with 3 moves found");
+      return;
+    end
+    focus_on_walk(model.plan(command), command);
+    moved = focus;
+    focus_percent = 80;
+    submit(command);
+    if (last_plan.moves != 3)
+      fail("walk with every type disabled is not 3 moves");
+    drain();
+    submit_quiet(insert_command(2, moved[1], 2'd2, 12'h5A5));
+    submit_quiet(delete_command(2, moved[2]));
+    submit_quiet(delete_command(1, typed[3]));
+    submit_quiet(insert_command(1, typed[3], 2'd1, 12'h0C3));
+    submit_quiet(insert_command(3, typed[8], 2'd2, 12'h3C0));
+    submit_quiet(delete_command(3, typed[11]));
+    drain();
+    focus_percent = 0;
+    sweep_keys(moved);
+    sweep_keys(typed);
+    if (disabled_checked == checked)
+      fail("no decision checked with every type disabled");
+    write_types(4'd0);
+    clk_wait(8);
+    sweep_keys(moved);
+    sweep_keys(typed);
+  endtask
+
+  task automatic type_disable();
+    key_t typed [$];
+    type_entries(typed);
+    each_type_in_turn(typed);
+    several_bits(typed);
+    after_idle(typed);
+    engine_while_disabled(typed);
+    $display("type disable: %0d decisions of disabled types checked", disabled_checked);
   endtask
 
   // COLLIDING KEYS
@@ -558,6 +792,93 @@
   endtask
 
   // CORE RESET
+  // Reads prepared at pclk edges base + offset, base + offset + 2 and so on, back to back
+  task automatic reads_from(int base, int offset, bit [11:0] addresses [$]);
+    bit [31:0] data;
+    wait (pclk_edges >= base + offset - 1);
+    if (pclk_edges != base + offset - 1)
+      fail($sformatf("reads planned from pclk edge %0d start after %0d", base + offset, pclk_edges + 1));
+    foreach (addresses[i])
+      read_register(addresses[i], data);
+  endtask
+
+  // A core reset whose rst_n falls 2 ns into the pclk cycle after base, so at the same
+  // point as every other reset made here. The reads start at base + offset.
+  task automatic reset_at_edge(int offset, bit [11:0] addresses [$]);
+    int base;
+    base = pclk_edges;
+    wait (pclk_edges > base);
+    base = pclk_edges + 1;
+    fork
+      reads_from(base, offset, addresses);
+      core_reset_pulse(40.3, 1'b0, ACCESS_NONE, 2.0);
+    join
+    if (clear_base != base)
+      fail($sformatf("rst_n fell after pclk edge %0d, planned after %0d", clear_base, base));
+    await_core_run();
+  endtask
+
+  // The clear of TYPE_DISABLE at the edge S at which STATUS[8] is set. Resets that fall at
+  // the same point of the pclk cycle set it at the same edge, so STATUS reads in two of them
+  // find S, and the next two read the register on each side of S and end a write at S.
+  task automatic reset_edge();
+    bit [11:0] addresses [$];
+    bit [31:0] data;
+    int        edge_offset;
+    int        base;
+
+    write_types(4'b0110);
+    addresses = '{STATUS, STATUS, STATUS, STATUS};
+    reset_at_edge(0, addresses);
+    next_first = clear_first - clear_base;
+    next_last = clear_last - clear_base;
+    write_types(4'b0110);
+    addresses = '{STATUS, STATUS, STATUS};
+    reset_at_edge(1, addresses);
+    if (clear_first != clear_last) begin
+      fail($sformatf("STATUS[8] set at pclk edge %0d to %0d after the fall of rst_n, not found exactly",
+                     clear_first - clear_base, clear_last - clear_base));
+      return;
+    end
+    edge_offset = clear_first - clear_base;
+    $display("STATUS[8] set at pclk edge %0d after the fall of rst_n", edge_offset);
+
+    // the register holds its value up to S
+    write_types(4'b1100);
+    next_first = edge_offset;
+    next_last = edge_offset;
+    addresses = '{TYPE_DISABLE, STATUS};
+    reset_at_edge(edge_offset, addresses);
+
+    // a write whose access phase ends at S ends OKAY and is lost in the clear
+    write_types(4'b0011);
+    next_first = edge_offset;
+    next_last = edge_offset;
+    base = pclk_edges;
+    wait (pclk_edges > base);
+    base = pclk_edges + 1;
+    fork
+      begin
+        wait (pclk_edges >= base + edge_offset - 2);
+        write_types(4'b1001);
+        if (apb_prepared != base + edge_offset - 1)
+          fail($sformatf("TYPE_DISABLE write ended at pclk edge %0d after the fall of rst_n, planned at %0d",
+                         apb_prepared + 1 - base, edge_offset));
+        read_register(TYPE_DISABLE, data);
+        if (data !== 32'd0)
+          fail($sformatf("TYPE_DISABLE reads %h after a write that ended as STATUS[8] was set", data));
+        read_register(STATUS, data);
+      end
+      core_reset_pulse(40.3, 1'b0, ACCESS_NONE, 2.0);
+    join
+    await_core_run();
+    read_register(TYPE_DISABLE, data);
+    expect_status(0, 0);
+    write_register(IRQ_STATUS, 32'h2);
+    pclk_wait(3);
+    expect_irq_status(2'b00);
+  endtask
+
   task automatic run_core_reset();
     region_t   region;
     command_t  command;
@@ -578,6 +899,7 @@
     end
     focus_on_walk(model.plan(command), command);
     focus_percent = 70;
+    write_types(4'b1010);
     push(command, EXPECT_OK, accepted);
     clk_wait(60);
 
@@ -586,6 +908,10 @@
       core_reset_pulse(120.3, 1'b1);
       begin
         pclk_wait(5);
+        write_types(4'b0101, EXPECT_ERROR);
+        read_register(TYPE_DISABLE, data);
+        if (data !== 32'd0)
+          fail($sformatf("TYPE_DISABLE reads %h during the core reset, expected 0", data));
         command = random_insert(3, staged_key(3, random_key()));
         push(command, EXPECT_ERROR, accepted);
         apb_access(1'b0, RESULT, 32'd0, data, error);
@@ -606,6 +932,7 @@
     write_register(IRQ_STATUS, 32'h2);
     pclk_wait(3);
     expect_irq_status(2'b00);
+    read_register(TYPE_DISABLE, data);
     read_register(CMD_DST, data);
     read_register(CMD_SRC, data);
     read_register(CMD_VNI, data);
@@ -622,6 +949,14 @@
     fill_region_to(region, 14);
     drain();
     sweep_pools();
+
+    reset_edge();
+    pool1.delete();
+    pool2.delete();
+    pool3.delete();
+    populate(8);
+    drain();
+    sweep_pools();
   endtask
 
   // APB RESET
@@ -634,8 +969,10 @@
     bit        accepted;
     bit [31:0] data;
     bit        error;
+    bit [1:0]  tunnel;
     int        keep;
     int        steals_at_push;
+    int        masked_before;
 
     power_up();
     traffic = TRAFFIC_FULL;
@@ -656,6 +993,8 @@
     // the long insertion, then a delete of its key queued behind it
     focus_on_walk(model.plan(command), command);
     focus_percent = 70;
+    tunnel = common_type(focus);
+    write_types(4'd1 << tunnel);
     steals_at_push = steals;
     push(command, EXPECT_OK, accepted);
     keep = last_seq;
@@ -666,7 +1005,10 @@
     if (steals - steals_at_push > 12)
       fail($sformatf("the long insertion took %0d slots before the APB reset and may be over; the test needs it in flight",
                      steals - steals_at_push));
+    masked_before = masked_count(tunnel);
     apb_reset_pulse(keep, 50.3);
+    if (masked_count(tunnel) == masked_before)
+      fail($sformatf("no hit of disabled type %0d was seen masked during the APB reset", tunnel));
 
     // a write and its read-back in the first cycle after presetn rises
     write_register(CMD_DST, 32'h5A5A_0FF0);
@@ -686,6 +1028,13 @@
     drain();
     sweep_keys(focus);
     focus_percent = 0;
+    sweep_pools();
+
+    // the shortest APB reset, then TYPE_DISABLE read in the first cycle after presetn rises
+    apb_reset_pulse(last_seq, 30.3);
+    read_register(TYPE_DISABLE, data);
+    sweep_pools();
+    write_types(4'd0);
     sweep_pools();
   endtask
 
@@ -710,16 +1059,21 @@
     write_register(CMD_SRC, software_random());
     write_register(CMD_VNI, software_random());
     write_register(CMD_FIELDS, 32'hFFFF_FFFF);
-    for (bit [11:0] address = CMD_DST; address <= INFO; address += 4)
+    write_register(TYPE_DISABLE, 32'hFFFF_FFF6);
+    for (bit [11:0] address = CMD_DST; address <= TYPE_DISABLE; address += 4)
       read_register(address, data, address == RESULT ? EXPECT_ERROR : EXPECT_OK);
+    write_register(TYPE_DISABLE, 32'h5A5A_5A50);
+    read_register(TYPE_DISABLE, data);
+    write_register(TYPE_DISABLE, 32'h8000_0009);
     write_register(CMD_FIELDS, software_random());
     read_register(CMD_FIELDS, data);
     write_register(IRQ_STATUS, 32'hFFFF_FFFF);
     expect_irq_status(2'b00);
 
     // UNMAPPED AND MISALIGNED
-    unmapped = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h400, 12'h410, 12'h414, 12'h41C, 12'h800, 12'h810, 12'hFFC};
-    misaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00E, 12'h011, 12'h013, 12'h015, 12'h01A, 12'h01D, 12'h021};
+    unmapped = '{12'h028, 12'h02C, 12'h03C, 12'h100, 12'h400, 12'h410, 12'h414, 12'h41C, 12'h424, 12'h800, 12'h810, 12'h824, 12'hFFC};
+    misaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00E, 12'h011, 12'h013, 12'h015, 12'h01A, 12'h01D, 12'h021,
+                   12'h025, 12'h026, 12'h027};
     foreach (unmapped[i]) begin
       read_register(unmapped[i], data, EXPECT_ERROR);
       write_register(unmapped[i], {20'd0, 8'h5A, 4'h1} | software_random(), EXPECT_ERROR);
@@ -728,7 +1082,7 @@
       read_register(misaligned[i], data, EXPECT_ERROR);
       write_register(misaligned[i], 32'hFFFF_FFFF, EXPECT_ERROR);
     end
-    for (bit [11:0] address = CMD_DST; address <= INFO; address += 4)
+    for (bit [11:0] address = CMD_DST; address <= TYPE_DISABLE; address += 4)
       if (address != RESULT)
         read_register(address, data);
     pclk_wait(4);
@@ -783,6 +1137,8 @@
     pclk_wait(6);
     expect_status(0, 0);
     traffic = TRAFFIC_FULL;
+    sweep_pools();
+    write_register(TYPE_DISABLE, 32'h0);
     sweep_pools();
   endtask
 
@@ -897,6 +1253,7 @@
     populate(16);
     region = make_region(2, 5, 5);
     load_region(region, 4, 60, command, found);
+    write_types(4'b1100);
     push(command, EXPECT_OK, accepted);
     clk_wait(30);
     fork
@@ -916,6 +1273,7 @@
     pclk_wait(3);
     expect_irq_status(2'b00);
     read_register(CMD_DST, data);
+    read_register(TYPE_DISABLE, data);
     sweep_pools();
 
     // a second core reset during the clear, both of the shortest length
@@ -941,11 +1299,42 @@
     push(command, EXPECT_OK, accepted);
     poll_status(0, 1, 50);
     apb_reset_pulse(last_seq, 30.3);
+
+    // a TYPE_DISABLE write in the first cycle after presetn rises takes effect
+    write_types(4'b0101);
     expect_status(0, 0);
     populate(12);
     drain();
     pclk_wait(4);
     expect_status(0, 0);
+    sweep_pools();
+    read_register(TYPE_DISABLE, data);
+    write_types(4'd0);
+    sweep_pools();
+
+    // a core reset inside an APB reset still clears TYPE_DISABLE
+    write_types(4'b1011);
+    drain();
+    fork
+      apb_reset_pulse(last_seq, 200.3);
+      begin
+        pclk_wait(4);
+        core_reset_pulse(40.3, 1'b0);
+      end
+    join
+    await_core_run();
+    read_register(TYPE_DISABLE, data);
+    if (data !== 32'd0)
+      fail($sformatf("TYPE_DISABLE reads %h after a core reset inside an APB reset, expected 0", data));
+    read_register(IRQ_STATUS, data);
+    write_register(IRQ_STATUS, 32'h3);
+    pclk_wait(3);
+    expect_irq_status(2'b00);
+    pool1.delete();
+    pool2.delete();
+    pool3.delete();
+    populate(8);
+    drain();
     sweep_pools();
   endtask
 
@@ -991,14 +1380,23 @@
     if (empty != 0)
       fail($sformatf("%0d tier-2 buckets left empty by the fill", empty));
     sweep_keys(lookups);
+    write_types(4'b0110);
+    sweep_keys(lookups);
 
-    // core reset, and another during the clear
-    core_reset_pulse(40.3, 1'b0);
+    // core reset, and another during the clear, each followed at once by a TYPE_DISABLE access
+    core_reset_pulse(40.3, 1'b0, ACCESS_WRITE);
     clk_wait(100);
     if (core_phase != CORE_CLEAR)
       fail("the clear was over 100 cycles after rst_n rose");
-    core_reset_pulse(30.3, 1'b0);
+    write_types(4'b1001, EXPECT_ERROR);
+    read_register(TYPE_DISABLE, data);
+    if (data !== 32'd0)
+      fail($sformatf("TYPE_DISABLE reads %h during the clear, expected 0", data));
+    if (core_phase != CORE_CLEAR)
+      fail("the clear was over before the second core reset");
+    core_reset_pulse(30.3, 1'b0, ACCESS_READ);
     await_core_run();
+    read_register(TYPE_DISABLE, data);
     expect_status(0, 0);
     expect_irq_status(2'b10);
     write_register(IRQ_STATUS, 32'h2);

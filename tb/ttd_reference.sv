@@ -467,4 +467,63 @@ package ttd_reference;
     endfunction
   endclass
 
+  // TYPE DISABLE
+  // Edges count clk rising edges, and a write that completes at pclk edge P is dated by
+  // the count at P, so c1 is that count plus 1. A decision registered at c2 or earlier
+  // uses the old bit of its type, at c4 or later the new one, and at c3 either.
+  localparam int OLD_UNTIL = 2;
+  localparam int NEW_FROM = 4;
+
+  typedef struct packed {
+    int       written;   // clk edges up to P
+    bit [3:0] previous;
+    bit [3:0] value;
+  } type_change_t;
+
+  class type_setting;
+    bit [3:0]     settled;    // in force for every decision from now on
+    type_change_t changes [$];
+
+    function new();
+      settled = '0;
+    endfunction
+
+    function bit [3:0] latest();
+      if (changes.size() > 0)
+        return changes[changes.size() - 1].value;
+      return settled;
+    endfunction
+
+    function void change(int written, bit [3:0] value);
+      type_change_t entry;
+      entry.written = written;
+      entry.previous = latest();
+      entry.value = value;
+      changes.push_back(entry);
+    endfunction
+
+    // changes whose window is over for a decision registered at edge now
+    function void settle(int now);
+      while (changes.size() > 0 && now >= changes[0].written + NEW_FROM) begin
+        settled = changes[0].value;
+        void'(changes.pop_front());
+      end
+    endfunction
+
+    // values of one type's bit that a decision registered at edge due may use: [1] set, [0] clear
+    function bit [1:0] seen_by(bit [1:0] tunnel, int due);
+      bit       value;
+      bit [1:0] options;
+      value = settled[tunnel];
+      options = 2'b00;
+      foreach (changes[i])
+        if (due >= changes[i].written + NEW_FROM)
+          value = changes[i].value[tunnel];
+        else if (due > changes[i].written + OLD_UNTIL)
+          options[changes[i].value[tunnel]] = 1'b1;
+      options[value] = 1'b1;
+      return options;
+    endfunction
+  endclass
+
 endpackage
