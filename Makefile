@@ -8,13 +8,10 @@
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout
 # make ci           what CI runs
-# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run and the own checks,
-#                   for release 1.0 and then for the ECO of release 1.1
+# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run, the own checks
+#                   and the views' checks
 # make handoff      the hand-off views and their checks, after make signoff
-# make eco-sources  the patched copy of the RTL and testbench for release 1.1
-# make eco-synth    the patched RTL's netlist, for equivalence only
-# make eco-layout   the ECO on release 1.0's routed database to build/eco/flow/final.gds
-# make eco-own-checks, eco-handoff-views, eco-handoff-checks   as for release 1.0, on the ECO
+# make power-full-rate   sign-off's power check once more with keys offered every cycle, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -28,7 +25,7 @@ CONFIG    := signoff/$(TOP).toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all model bench synth place ci ci-function ci-early signoff clean
+.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate clean
 
 all: place
 
@@ -36,7 +33,6 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include model/model.mk
-include eco/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
@@ -52,7 +48,7 @@ ci-function:
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function eco-ci-function place equivalence ci-early check_floorplan
+CI_STEPS := ci-function place equivalence ci-early check_floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -73,20 +69,21 @@ ci:
 # come first. The views' own checks read the whole run's timing.
 EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
-# Release 1.1 follows in the same order, on the ECO database.
-signoff: layout eco-synth eco-layout
+signoff: layout
 	signoff run $(CONFIG) -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_OUT=$(EXTRACTION_OUT)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only parasitics --out $(ECO_EXTRACTION_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-views || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks-faults || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-checks || status=1; \
 	exit $$status
+
+# FULL-RATE POWER
+# The configuration's power check runs the workload at the line rate. This run
+# repeats it with keys offered every cycle, on the same layout and extraction,
+# for comparison with the releases before the line-rate workload.
+power-full-rate:
+	signoff run $(CONFIG) -j $(THREADS) --only power -D key_mpps=1000 --out $(BUILD)/signoff/power_full_rate
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,10 +2,19 @@ include = "signoff/lehigh_ttd.limits.toml"
 design = "design.json"
 patience = 2
 
+# Keys per microsecond of clk in the power workload: 595 is a 400 Gb/s port
+# at minimum frames. make power-full-rate sets 1000.
+[vars]
+key_mpps = "595"
+
 [files]
 synth = "build/synth/lehigh_ttd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# POWER
+[power]
+workload = "test=workload +key_mpps=$key_mpps"
 
 # MODES
 [[mode]]
@@ -53,6 +62,11 @@ reason = "Gray-coded queue pointers, one bit changing per step, each into a two-
 scheme = "synchroniser"
 from = ["u_control.u_reset_ctrl.request_q", "u_control.u_reset_ctrl.ack_q", "u_control.u_reset_ctrl.queue_echo_q", "u_control.u_reset_ctrl.engine_echo_q", "u_control.u_engine.clearing_q"]
 reason = "APB reset request and its acknowledgement, the core side's echoes and the clear flag, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.type_disable_q"]
+reason = "type-disable bits, each a static level set by software and taken into its own two-flop synchroniser; the bits are independent, so they may change over in different cycles"
 
 [[crossing]]
 scheme = "qualified"
