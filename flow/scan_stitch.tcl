@@ -363,10 +363,57 @@ proc add_lockup {name launch net} {
   return [list $latch $output]
 }
 
+# PORT TAPS
+# A flop whose output also drives an output port, directly or through
+# buffers and inverters, feeds the chain through a buffer of its own beside
+# it, so that the next scan input adds no load or wire to the port path.
+proc output_port {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match "scan_out*" [$bterm getName]]} {
+      return [$bterm getName]
+    }
+  }
+  if {$depth >= 16} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [llength [input_iterms [set inst [$iterm getInst]]]] != 1} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" \
+          && [set port [output_port [$output getNet] [expr {$depth + 1}]]] ne ""} {
+        return $port
+      }
+    }
+  }
+  return ""
+}
+
+proc add_tap {name flop net} {
+  global scan_tap_cell
+  if {![regexp {_(ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> suffix]} {
+    error "[$flop getName]: no cell suffix in [[$flop getMaster] getName]"
+  }
+  set master [[ord::get_db] findMaster ${scan_tap_cell}_$suffix]
+  if {$master eq "NULL"} {
+    error "no tap cell ${scan_tap_cell}_$suffix"
+  }
+  set tap [odb::dbInst_create [block] $master $name]
+  [$tap findITerm A] connect $net
+  set output [odb::dbNet_create [block] "${name}_y"]
+  [$tap findITerm Y] connect $output
+  lassign [centre $flop] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $output
+}
+
 set enable [port_net scan_en]
 set report [open $reports/5_scan_stitch.chains.rpt w]
 set index 0
 set lockups 0
+set taps 0
 foreach chain $ordered {
   lassign $chain x home segments
   set net [port_net "scan_in\[$index\]"]
@@ -394,6 +441,10 @@ foreach chain $ordered {
       if {[set net [$output getNet]] eq "NULL"} {
         set net [odb::dbNet_create $block "[$inst getName]_scan"]
         $output connect $net
+      } elseif {[set port [output_port $net 0]] ne ""} {
+        set net [add_tap "scan_tap_$taps" $inst $net]
+        puts "SCAN scan_tap_$taps after [$inst getName], which drives $port"
+        incr taps
       }
       set previous $inst
       set previous_port $port
@@ -411,7 +462,7 @@ foreach chain $ordered {
   incr index
 }
 close $report
-puts "SCAN $index chains, $lockups lockup latches"
+puts "SCAN $index chains, $lockups lockup latches, $taps port taps"
 if {$index != $scan_chains} {
   error "stitched $index chains, not $scan_chains"
 }

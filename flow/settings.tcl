@@ -66,6 +66,7 @@ set scan_band_height 10.8          ;# serpentine band of the chain order
 set scan_enable_fanout 64          ;# most pins on scan_en itself once it is buffered
 set scan_sync_first_stage {\.meta_q}
 set scan_lockup_cell DLLx1         ;# open while its clock is low
+set scan_tap_cell BUFx2            ;# chain tap beside a flop that drives an output port
 # Flops whose paths carry crossing exceptions launch no lockup path.
 set scan_lockup_avoid {\.meta_q|_queue\.g_word}
 

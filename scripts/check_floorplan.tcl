@@ -625,6 +625,48 @@ for {set i 0} {$i < $target_chains} {incr i} {
 check chain_structure [expr {[llength $chain_faults] == 0 && $chained == $scan_total}] \
   "$chained of $scan_total scan flops in chains; [lrange $chain_faults 0 3]"
 
+# No scan input may hang on a net that also drives an output port, directly or
+# through buffers and inverters, so that the chain adds no load or wire to a
+# port path.
+proc output_ports {net depth} {
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match "scan_out*" [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  if {$depth >= 16} {
+    return $ports
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [single_input [$iterm getInst]] eq ""} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ports {*}[output_ports [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $ports
+}
+
+set port_net_faults {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    set scan_input [$inst findITerm SI]
+  } elseif {[is_lockup $inst]} {
+    set scan_input [$inst findITerm D]
+  } else {
+    continue
+  }
+  if {[set net [$scan_input getNet]] ne "NULL" && [llength [set ports [output_ports $net 0]]]} {
+    lappend port_net_faults "[$inst getName] on [$net getName] to [lindex $ports 0]"
+  }
+}
+check scan_port_nets [expr {[llength $port_net_faults] == 0}] \
+  "[llength $port_net_faults] scan inputs on nets that drive output ports; [lrange $port_net_faults 0 3]"
+
 # No plain flop, and no latch but the lockups found in the chains.
 set plain_masters [dict keys $scan_flop_map]
 set plain_flops 0

@@ -19,7 +19,7 @@ TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
 OWN_CHECKS      := scan-shift reset-x-netlist reset-x-rtl $(addprefix clock-tree-,$(CORNERS_CHECKED)) \
-                   hold-buffers slvt-share m7-reservation macro-table
+                   hold-buffers slvt-share m7-reservation macro-table tier-slack floorplan-final
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
@@ -121,7 +121,7 @@ macro-table:
 FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
-                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault
+                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault
 
 .PHONY: $(FAULTS)
 
@@ -207,10 +207,11 @@ macro-table-fault:
 
 # Copies of the placed layout: chains 0 and 1 trade a piece of 300 flops for
 # one of 10, a lockup latch on the capturing clock, a latch outside the chains,
-# and unconnected buffers that lift the utilisation by 1.5 points. Each copy
-# must fail its own check and pass every other.
+# a scan input on a net that drives an output port, and unconnected buffers
+# that lift the utilisation by 1.5 points. Each copy must fail its own check
+# and pass every other.
 FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups stray_latch:full_scan \
-                    crowded_core:utilisation
+                    scan_on_port_net:scan_port_nets crowded_core:utilisation
 
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)
@@ -233,3 +234,41 @@ check-floorplan-fault:
 	    fi; \
 	done; \
 	exit $$missed
+
+# R TO D SLACK BY TIER
+# Worst setup slack at SS from each tier's read registers and key copy, and
+# from the type select's synchronisers, to the decision registers, with
+# sign-off's SPEF. Release 1.1's figures (run 15) are printed beside them.
+TIER_DIR       := $(CHECK_DIR)/tiers
+TIER_REFERENCE := tier1=121.2 tier2=153.8 tier3=183.8
+
+tier-slack:
+	@$(call need_file,$(SIGNOFF_RUN)/parasitics/SS.spef,tier_slack)
+	@mkdir -p $(TIER_DIR)
+	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef CHECK_OUT=$(TIER_DIR)/slack.tsv \
+	    $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
+	    || { echo "tier_slack: FAIL no rows, see $(TIER_DIR)/slack.log"; exit 1; }
+	@python3 scripts/tier_slack.py $(TIER_DIR)/slack.tsv $(TIER_REFERENCE) > $(TIER_DIR)/compare.log 2>&1; \
+	status=$$?; grep -v '^tier_slack:' $(TIER_DIR)/compare.log; (exit $$status); \
+	$(call check_result,tier_slack,$(TIER_DIR)/compare.log)
+
+# Tier 1's slack moved 300 ps down, below zero.
+tier-slack-fault:
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/shift_tier_slack.py tier1 300 < $(TIER_DIR)/slack.tsv > $(FAULT_DIR)/tier_slack.tsv
+	@python3 scripts/tier_slack.py $(FAULT_DIR)/tier_slack.tsv $(TIER_REFERENCE) > $(FAULT_DIR)/tier_slack.log 2>&1; \
+	$(call expect_failure,tier_slack,$(FAULT_DIR)/tier_slack.log)
+
+# FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
+# The CI script's targets once more after the tree, repair and routing, which
+# add cells to the chains' nets. Utilisation is printed and not judged there,
+# since its band holds the placed design.
+floorplan-final:
+	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	    $(CHECK_PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|MISS|INFO utilisation)' $(CHECK_DIR)/floorplan_final.log; \
+	if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan_final.log; then \
+	    echo "check_floorplan: PASS $$(grep -c '^PASS' $(CHECK_DIR)/floorplan_final.log) targets on the finished layout"; \
+	else echo "check_floorplan: FAIL see $(CHECK_DIR)/floorplan_final.log"; exit 1; fi

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] checks_common.tcl]
 
 # Worst setup slack at SS in the functional mode from each tier's read
 # registers and key copy to the decision registers, and from the type select's
-# inputs where the layout has them, written as tab-separated rows.
+# synchronisers, written as tab-separated rows.
 set output [need_env CHECK_OUT]
 read_corner_liberty SS
 open_design [need_env CHECK_DB]
@@ -19,9 +19,6 @@ set channel [open $output w]
 dict for {name patterns} $starts {
   set cells [get_cells -quiet $patterns]
   if {![llength $cells]} {
-    if {$name eq "type_select"} {
-      continue
-    }
     error "no start register for $name"
   }
   set ends [find_timing_paths -path_delay max -from $cells -to $decisions -group_path_count 1 -sort_by_slack]

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] .. .. scripts checks_common.tcl]
 #   leave the balance band;
 # - the first lockup latch takes the clock of the flop after it;
 # - one latch more, outside every chain;
+# - the scan input after a port tap moved onto the tap's input, the net that
+#   drives an output port;
 # - unconnected buffers worth 1.5 points of the core, which lift the
 #   utilisation above its band.
 set traded {100 400 100 110}
@@ -107,6 +109,30 @@ puts "[$lockup getName] clocked from [[$latch_clock getNet] getName] in place of
 write_def $fault_dir/lockup_clock.def
 $latch_clock disconnect
 $latch_clock connect $launch_net
+
+# SCAN INPUT ON A PORT NET
+set tap ""
+foreach inst [[block] getInsts] {
+  if {[string match scan_tap_* [$inst getName]]} {
+    set tap $inst
+    break
+  }
+}
+if {$tap eq ""} {
+  error "the design has no port tap"
+}
+set after [scan_inputs [[$tap findITerm Y] getNet] 0]
+if {[llength $after] != 1} {
+  error "[$tap getName] drives [llength $after] scan inputs"
+}
+set scan_input [lindex $after 0]
+set tap_net [$scan_input getNet]
+$scan_input disconnect
+$scan_input connect [[$tap findITerm A] getNet]
+puts "[[$scan_input getInst] getName] scan input moved onto [[$scan_input getNet] getName]"
+write_def $fault_dir/scan_on_port_net.def
+$scan_input disconnect
+$scan_input connect $tap_net
 
 # STRAY LATCH
 set master [[ord::get_db] findMaster $latch_cell]

@@ -1,4 +1,4 @@
-"""Bad input for the tier slack comparison: one tier's slack after the ECO moved down by the given ps."""
+"""Bad input for the tier slack comparison: one tier's slack moved down by the given ps."""
 import sys
 
 tier = sys.argv[1]
