@@ -25,7 +25,7 @@ CONFIG    := signoff/$(TOP).toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate clean
+.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate power-summary clean
 
 all: place
 
@@ -76,7 +76,18 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
+	$(MAKE) --no-print-directory power-summary || status=1; \
 	exit $$status
+
+# POWER SPLIT AND MACRO ENABLES
+# Sign-off's power figures and the share of the workload in which each macro's
+# chip enable is high, from the run's activity.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+
+power-summary:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/power_summary.py $(POWER_RUN) > $(BUILD)/checks/power_$(notdir $(POWER_RUN)).txt; \
+	status=$$?; cat $(BUILD)/checks/power_$(notdir $(POWER_RUN)).txt; exit $$status
 
 # FULL-RATE POWER
 # The configuration's power check runs the workload at the line rate. This run
@@ -84,6 +95,7 @@ signoff: layout
 # for comparison with the releases before the line-rate workload.
 power-full-rate:
 	signoff run $(CONFIG) -j $(THREADS) --only power -D key_mpps=1000 --out $(BUILD)/signoff/power_full_rate
+	$(MAKE) --no-print-directory power-summary POWER_RUN=$(BUILD)/signoff/power_full_rate
 
 clean:
 	rm -rf $(BUILD)/*
