@@ -58,6 +58,16 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
+# TYPE DISABLE CELLS
+# Where the placer put the type-disable register, its synchronisers and the
+# select gates, against the decision registers, on the routed layout.
+.PHONY: type_disable_cells
+
+type_disable_cells: $(FLOW_DIR)/final.def scripts/type_disable_cells.tcl
+	PLATFORM=$(PLATFORM) PICTURE_DEF=$< $(OPENROAD) -exit -no_init -no_splash scripts/type_disable_cells.tcl \
+	    > $(FLOW_DIR)/type_disable_cells.log 2>&1 || { tail -n 20 $(FLOW_DIR)/type_disable_cells.log; exit 1; }
+	@grep -E '^(core|register|synchronisers|select_gates|decision_regs) ' $(FLOW_DIR)/type_disable_cells.log
+
 # UNIT PICTURE
 # Cells coloured by unit, from the routed layout. The log holds the colour
 # legend and the unit table. doc/placement_units.png is made by the second rule
