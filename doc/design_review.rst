@@ -140,9 +140,44 @@ The plan for the type-disable change was reviewed in the same way, by a reviewer
      - The tier 3 key copy stands 100 um west of the resolver and also starts tier 3's compare in the ``R`` to ``D`` cycle; an unbuffered branch to the select adds load to that compare.
      - m
      - The type comes from the tier 1 copy, the one nearest ``D``, through its own inverters beside the copy.
-     - the ``R`` to ``D`` slack of each tier at SS before and after the ECO (``make eco-tier-slack``)
+     - the ``R`` to ``D`` slack of each tier at SS before and after the ECO (run 15), and from release 1.2 on each layout against release 1.1 (``make tier-slack``)
    * - T4
      - Eight new ``clk`` sinks change their leaf's wire and load; release 1.0 had 6.8 ps of skew headroom at SS.
      - m
      - The synchronisers go on the decision leaf whose latest sink is earliest, each pair beside a sink of mid-range arrival, and no tree buffer changes.
      - the own clock-tree check at SS and FF and the SRAM table on the ECO database; sign-off's ``frozen`` check of the clock trees
+
+From release 1.2 the change is built from the RTL, where the register and the synchronisers are on ungated clocks, so T1 holds by the RTL and is covered by the same testbench runs and sign-off checks.
+T3 and T4 are covered on every layout by ``make tier-slack`` and the own clock-tree check.
+
+Releases 1.2 and 1.3
+--------------------
+
+The plans for release 1.2 (the type disable in the RTL, and the line-rate workload) and release 1.3 (SRAM clocks gated when idle) were reviewed in the same way.
+The cases worked on release 1.2 (the clear after reset, each reset alone, the first cycle after each reset, ``test_mode`` with scan shift, the workload at 1000 and at 595 keys per microsecond, and the type-disable window) showed no fault.
+The three findings are in the power plan of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 4 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - P1
+     - An ICGx1 beside each macro drives the 25 fF clock pin with 188 ps of delay and 371 ps of slew at SS, beyond the macro's 227 ps slew table and the clock-pin slew limit, and its branch would have to arrive about 190 ps earlier.
+     - S
+     - The SRAM wrapper takes the gate's size as a parameter and uses ICGx5 or larger (ICGx8DC gives about 46 ps of delay and 32 ps of slew). The enable path's cost is about 110 ps at SS, within its slack.
+     - sign-off's slew and slack checks, the own clock-tree check with the SRAM lead window at FF, and the per-SRAM table on release 1.3
+   * - P2
+     - With keys at 595 per microsecond, a key in cycle n and none in n+1: chip enables held behind ``H``'s gate keep the lookup's 1s through idle cycles, so the macros are clocked in about 97% of the cycles (about 55 mW against a goal of about 42 mW), and no output shows it.
+     - S
+     - The chip enables stay on the ungated clock, loaded in every cycle and 0 in every cycle with nothing issued, and an RTL assertion states it.
+     - the assertion in every testbench run; the toggle rate of each macro clock pin in release 1.3's power report, set against the share of cycles with an operation
+   * - P3
+     - The plan counted 16 macros in its earlier sections and 18 in the power section; at 16 the logic would take about 13.6 mW rather than about 8.
+     - m
+     - The plan states the built count (18 at ``TIER1_SLOTS`` = 5), and release 1.3's goal is fixed from release 1.2's own sign-off power at 595, not from the estimate.
+     - release 1.2's power at 595 and at full rate in its run record

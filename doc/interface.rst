@@ -226,7 +226,7 @@ Registers are 32 bits at word addresses, and unused bits read 0.
      - [3:0] ``TIER1_SLOTS``, [11:8] queue depth (8)
    * - 0x024
      - ``TYPE_DISABLE``
-     - RW, release 1.1 only
+     - RW, from release 1.1
      - 0, by the core reset
      - [3:0] one bit per key type: a lookup whose ``key_type`` has its bit set gets the decision of a miss
 
@@ -238,7 +238,7 @@ At power-up it is therefore set or not depending on which reset is released firs
 Type disable
 ~~~~~~~~~~~~
 
-``TYPE_DISABLE`` exists in release 1.1 only.
+``TYPE_DISABLE`` exists from release 1.1 on.
 In release 1.0, 0x024 is an error address like any other unused one.
 
 A lookup whose key type has its bit set in ``TYPE_DISABLE`` gets the decision of a miss: ``dec_action`` 0 (transit), ``dec_vrf`` 0 and ``dec_tier`` 0, with its own ``dec_tag``, four cycles after its key's transfer as usual.
@@ -270,7 +270,7 @@ An access completes with ``apb_slverr`` high, ``apb_rdata`` 0 and no effect on a
 * it is a write to ``CMD_PUSH`` while the insertion queue is full;
 * it is a read of ``RESULT`` while the result queue is empty;
 * it is a write to ``CMD_PUSH`` or a read of ``RESULT`` while queue accesses are blocked (``STATUS[8]``);
-* it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (release 1.1).
+* it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (from release 1.1).
 
 A read of ``CMD_PUSH`` returns 0 with OKAY.
 
@@ -312,19 +312,19 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - served normally
    * - a result record of a command in flight at an APB reset
      - dropped; the command's writes complete
-   * - a write to ``TYPE_DISABLE`` while lookups are in flight (release 1.1)
+   * - a write to ``TYPE_DISABLE`` while lookups are in flight (from release 1.1)
      - decisions registered at c2 or earlier use the old bit, at c4 or later the new bit, and at c3 either (see "Type disable")
-   * - a write to ``TYPE_DISABLE`` that changes several bits (release 1.1)
+   * - a write to ``TYPE_DISABLE`` that changes several bits (from release 1.1)
      - each bit changes over on its own within the same window, so for one cycle some types can see the new setting and others the old
-   * - an APB reset alone (release 1.1)
+   * - an APB reset alone (from release 1.1)
      - ``TYPE_DISABLE`` keeps its value, and lookups of a disabled type get miss decisions throughout
-   * - a core reset alone (release 1.1)
+   * - a core reset alone (from release 1.1)
      - ``TYPE_DISABLE`` is cleared at the ``pclk`` edge at which ``STATUS[8]`` is set, and reads 0 once the reset and the clear are over
-   * - a write to ``TYPE_DISABLE`` during a core reset or the clear (release 1.1)
+   * - a write to ``TYPE_DISABLE`` during a core reset or the clear (from release 1.1)
      - ``apb_slverr`` and no effect for every write whose setup phase ends at or after the edge at which ``STATUS[8]`` is set; a read completes normally
-   * - a write to ``TYPE_DISABLE`` whose access phase ends at the edge at which ``STATUS[8]`` is set (release 1.1)
+   * - a write to ``TYPE_DISABLE`` whose access phase ends at the edge at which ``STATUS[8]`` is set (from release 1.1)
      - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge
-   * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (release 1.1)
+   * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (from release 1.1)
      - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
-   * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (release 1.1)
+   * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (from release 1.1)
      - queue accesses are still blocked until the clear is done, so a write ends with ``apb_slverr`` and no effect, and a read returns 0
