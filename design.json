@@ -56,6 +56,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=line_rate",
       "+test=fill",
       "+test=moving",
       "+test=commands",
@@ -65,7 +66,6 @@
       "+test=apb_errors",
       "+test=sparse",
       "+test=both_resets",
-      "+test=queues",
       "+test=clear"
     ],
     "timescale": "1ns/1ps"

@@ -1,5 +1,5 @@
 # TESTBENCH IN VERILATOR
-# make sim-verilator [TESTS="workload fill"], from the top Makefile, which gives
+# make sim-verilator [TESTS="workload fill"] or make sim-rates [RATES="595 1000"], from the top Makefile, which gives
 # RTL_FILES and PLATFORM. The runs are those of design.json, and the four-state
 # runs in tools/sim.mk take the same settings.
 
@@ -12,7 +12,7 @@ TB_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 TESTS      ?= $(shell python3 -c 'import json; print(" ".join(run.split()[0].split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD_NS  ?= 1.0
 
-.PHONY: sim-verilator tb-verilator
+.PHONY: sim-verilator sim-rates tb-verilator
 
 tb-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
 
@@ -31,4 +31,20 @@ sim-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
 	  last=$$(grep -v '^- ' $(TB_BUILD)/verilator/$$test.log | grep -v '^$$' | tail -1); \
 	  printf '%-12s %6.2f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$last"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/verilator/$$test.log; then fail=1; fi; \
+	done; exit $$fail
+
+# the workload run at each key rate in Mkeys/s, and at the default of a key in every cycle
+RATES ?= 1 7 595 875 876 999 1000
+
+sim-rates: $(TB_BUILD)/verilator/tb_lehigh_ttd
+	@fail=0; for rate in $(RATES) every; do \
+	  plusarg=+key_mpps=$$rate; [ $$rate = every ] && plusarg=; \
+	  log=$(TB_BUILD)/verilator/workload_$$rate.log; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/verilator/tb_lehigh_ttd +test=workload $$plusarg +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	  figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
+	  printf '%-6s %6.2f s  %-10s %s\n' $$rate $$(echo "$$end - $$start" | bc) "$$last" "$$figures"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then fail=1; fi; \
 	done; exit $$fail

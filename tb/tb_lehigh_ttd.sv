@@ -369,6 +369,79 @@ module tb_lehigh_ttd;
   int        steals = 0;
   key_t      offered;
 
+  // LINE RATE
+  // With +key_mpps=N a key is offered in cycle k when floor((k+1)R) > floor(kR), where R is
+  // N keys per microsecond taken as keys per clk cycle, which spreads the keys evenly.
+  // A refused key is withdrawn, as the interface allows, so key_valid follows the rate
+  // whatever key_ready does.
+  localparam int PORT_MPPS = 595;   // a 400 Gb/s port at minimum frames
+
+  int        key_mpps = 0;          // 0: a key in every cycle of traffic
+  longint    rate_step = 1_000_000; // N times the clk period in ps
+  longint    rate_phase = 0;
+  bit        rate_slot = 1'b0;
+  int        key_cycles = 0;        // clk cycles since the run started
+  int        offered_total = 0;     // of them with key_valid high
+  int        offer_row = 0;         // of them in a row
+
+  // Keys offered and accepted over a span of cycles, with the refusals that arbitration
+  // allows: one after every 7 keys accepted in a row while the engine waits for a slot.
+  // Evenly spread keys give every stretch of L cycles floor(LR) or ceil(LR) of them, so
+  // each stretch from the start is held to that.
+  class key_count;
+    bit open;
+    int cycles;
+    int offered;
+    int accepted;
+    int allowed;
+    int row;
+    int uneven_cycles;    // first stretch off the rate, 0 if none
+    int uneven_offered;
+
+    function void start(int row_before);
+      open = 1'b1;
+      cycles = 0;
+      offered = 0;
+      accepted = 0;
+      allowed = 0;
+      row = row_before < 7 ? row_before : 7;
+      uneven_cycles = 0;
+      uneven_offered = 0;
+    endfunction
+
+    function longint fewest(int span);
+      return rate_step * span / 64'd1_000_000;
+    endfunction
+
+    function longint most(int span);
+      return (rate_step * span + 64'd999_999) / 64'd1_000_000;
+    endfunction
+
+    function void note(bit valid, bit taken);
+      if (!open)
+        return;
+      cycles++;
+      if (valid) begin
+        offered++;
+        if (taken)
+          accepted++;
+        row++;
+        if (row == 8) begin
+          allowed++;
+          row = 0;
+        end
+      end else
+        row = 0;
+      if (uneven_cycles == 0 && (offered < fewest(cycles) || offered > most(cycles))) begin
+        uneven_cycles = cycles;
+        uneven_offered = offered;
+      end
+    endfunction
+  endclass
+
+  key_count idle_keys;
+  key_count moving_keys;
+
   // moving window: engine steals while armed
   bit        window_armed = 1'b0;
   int        steal_count = 0;
@@ -653,6 +726,8 @@ module tb_lehigh_ttd;
       default:
         offer = 1'b0;
     endcase
+    if (key_mpps > 0 && traffic != TRAFFIC_OFF)
+      offer = rate_slot;
     if (cycle < traffic_start)
       offer = 1'b0;
     if (offer && sweep.size() > 0)
@@ -701,8 +776,21 @@ module tb_lehigh_ttd;
       steal_count++;
     end
 
+    key_cycles++;
+    rate_phase += rate_step;
+    rate_slot = rate_phase >= 64'd1_000_000;
+    if (rate_slot)
+      rate_phase -= 64'd1_000_000;
+
     drive_key();
     key_taken = key_valid === 1'b1 && ready;
+    idle_keys.note(key_valid === 1'b1, key_taken);
+    moving_keys.note(key_valid === 1'b1, key_taken);
+    if (key_valid === 1'b1) begin
+      offered_total++;
+      offer_row++;
+    end else
+      offer_row = 0;
     if (key_taken) begin
       accepted_total++;
       last_key_cycle = cycle + 1;
@@ -1492,21 +1580,66 @@ module tb_lehigh_ttd;
     return int'($floor(rate + 1.0e-9));
   endfunction
 
+  function automatic bit every_cycle();
+    return rate_step == 64'd1_000_000;
+  endfunction
+
+  // key_valid must be high in as many cycles as the rate gives, to within one key, over
+  // the span and over every stretch of it from its start
+  function automatic void check_offered(key_count count, string span);
+    $display("%s: %0d keys offered and %0d accepted in %0d cycles", span, count.offered, count.accepted, count.cycles);
+    if (count.offered < count.fewest(count.cycles) || count.offered > count.most(count.cycles))
+      fail($sformatf("keys offered in %0d of %0d cycles %s, %0d Mkeys/s; the rate gives %0d to %0d",
+                     count.offered, count.cycles, span, per_microsecond(count.offered, count.cycles),
+                     count.fewest(count.cycles), count.most(count.cycles)));
+    else if (count.uneven_cycles > 0)
+      fail($sformatf("keys offered in %0d of the first %0d cycles %s; evenly spread keys give %0d to %0d",
+                     count.uneven_offered, count.uneven_cycles, span,
+                     count.fewest(count.uneven_cycles), count.most(count.uneven_cycles)));
+  endfunction
+
   task automatic idle_window(int cycles);
-    int start_accepted;
-    int start_cycle;
-    int accepted;
     if (engine_busy())
       fail("idle window with commands outstanding");
     @(negedge clk);
-    start_accepted = accepted_total;
-    start_cycle = cycle;
+    idle_keys.start(offer_row);
     clk_wait(cycles);
     @(negedge clk);
-    accepted = accepted_total - start_accepted;
-    $display("FIGURE lookup_mps %0d", per_microsecond(accepted, cycle - start_cycle));
-    if (accepted != cycle - start_cycle)
-      fail($sformatf("%0d keys accepted in %0d cycles with nothing pending", accepted, cycle - start_cycle));
+    idle_keys.open = 1'b0;
+    check_offered(idle_keys, "with nothing pending");
+    if (every_cycle())
+      $display("FIGURE lookup_mps %0d", per_microsecond(idle_keys.accepted, idle_keys.cycles));
+    if (key_mpps > 0) begin
+      $display("FIGURE key_mpps_offered %0d", per_microsecond(idle_keys.offered, idle_keys.cycles));
+      $display("FIGURE key_mpps_accepted %0d", per_microsecond(idle_keys.accepted, idle_keys.cycles));
+    end
+    if (idle_keys.accepted != idle_keys.offered)
+      fail($sformatf("%0d of %0d keys accepted with nothing pending", idle_keys.accepted, idle_keys.offered));
+  endtask
+
+  // Only the refusals that arbitration allows, none at 875 keys per microsecond or less.
+  task automatic moving_keys_check();
+    check_offered(moving_keys, "with moves pending");
+    if (key_mpps > 0) begin
+      $display("FIGURE key_mpps_offered_moving %0d", per_microsecond(moving_keys.offered, moving_keys.cycles));
+      $display("FIGURE key_mpps_accepted_moving %0d", per_microsecond(moving_keys.accepted, moving_keys.cycles));
+    end
+    if (moving_keys.accepted < moving_keys.offered - moving_keys.allowed)
+      fail($sformatf("%0d of %0d keys accepted with moves pending, at least %0d expected: a key can be refused only after 7 accepted in a row",
+                     moving_keys.accepted, moving_keys.offered, moving_keys.offered - moving_keys.allowed));
+  endtask
+
+  // whole run, from the start of the bench
+  task automatic offered_share();
+    longint slots;
+    $display("%s: keys offered in %0d of %0d clk cycles (%0d.%0d%%)", test_name, offered_total, key_cycles,
+             offered_total * 100 / key_cycles, offered_total * 1000 / key_cycles % 10);
+    if (key_mpps == 0)
+      return;
+    $display("FIGURE key_offered_permille %0d", offered_total * 1000 / key_cycles);
+    slots = idle_keys.fewest(key_cycles);
+    if (offered_total > slots)
+      fail($sformatf("keys offered in %0d cycles of the run, more than the %0d that the rate gives", offered_total, slots));
   endtask
 
   // TESTS
@@ -1517,8 +1650,11 @@ module tb_lehigh_ttd;
   initial begin
     string name;
     bit [63:0] seed;
+    real period;
     model = new();
     port = new();
+    idle_keys = new();
+    moving_keys = new();
     source = new();
     types = new();
     foreach (shown_edge[i, j])
@@ -1546,6 +1682,17 @@ module tb_lehigh_ttd;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     test_name = name;
+    if (name == "line_rate")
+      key_mpps = PORT_MPPS;
+    if ($value$plusargs("key_mpps=%d", key_mpps) && !(name inside {"workload", "line_rate"}))
+      fail("+key_mpps applies to the workload and line_rate runs only");
+    if (key_mpps != 0) begin
+      period = 1.0;
+      void'($value$plusargs("period_ns=%f", period));
+      rate_step = longint'(key_mpps) * longint'($rtoi(period * 1000.0 + 0.5));
+      if (key_mpps < 1 || rate_step > 64'd1_000_000)
+        fail($sformatf("+key_mpps=%0d is not between one key per microsecond and one per clk cycle", key_mpps));
+    end
     seed = 64'd1;
     void'($value$plusargs("seed=%d", seed));
     traffic_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hD134_2543_DE82_EF95);
@@ -1554,8 +1701,8 @@ module tb_lehigh_ttd;
       void'(traffic_random());
       void'(software_random());
     end
-    if (!(name inside {"workload", "fill", "moving", "commands", "collide", "core_reset",
-                       "apb_reset", "apb_errors", "sparse", "both_resets", "queues", "clear"}))
+    if (!(name inside {"workload", "line_rate", "fill", "moving", "commands", "collide", "core_reset",
+                       "apb_reset", "apb_errors", "sparse", "both_resets", "clear"}))
       fail($sformatf("unknown test %s", name));
     check_model();
     started = 1'b1;
@@ -1575,14 +1722,22 @@ module tb_lehigh_ttd;
   // one process for each test keeps each compiled function small
   initial begin
     wait (started);
-    if (errors > 0 || !(test_name inside {"workload", "fill", "moving", "commands", "collide", "core_reset",
-                                          "apb_reset", "apb_errors", "sparse", "both_resets", "queues", "clear"}))
+    if (errors > 0 || !(test_name inside {"workload", "line_rate", "fill", "moving", "commands", "collide", "core_reset",
+                                          "apb_reset", "apb_errors", "sparse", "both_resets", "clear"}))
       finish_run();
   end
 
   initial begin
     wait (started);
     if (test_name == "workload") begin
+      run_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "line_rate") begin
       run_workload();
       end_test();
     end
@@ -1640,6 +1795,7 @@ module tb_lehigh_ttd;
     wait (started);
     if (test_name == "apb_errors") begin
       run_apb_errors();
+      queue_levels();
       end_test();
     end
   end
@@ -1648,14 +1804,6 @@ module tb_lehigh_ttd;
     wait (started);
     if (test_name == "sparse") begin
       run_sparse();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "queues") begin
-      run_queues();
       end_test();
     end
   end

@@ -214,8 +214,15 @@
     clk_wait(40);
     steal_count = 0;
     window_armed = 1'b1;
+    moving_keys.start(offer_row);
     drain();
     window_armed = 1'b0;
+    moving_keys.open = 1'b0;
+    moving_keys_check();
+
+    // at a lower rate the engine takes free cycles and key_ready stays high
+    if (!every_cycle())
+      return;
     if (steal_count < 2) begin
       fail("no engine slot seen in the moving window");
       return;
@@ -280,6 +287,7 @@
     // FINAL SWEEP
     traffic = TRAFFIC_FULL;
     sweep_pools();
+    offered_share();
   endtask
 
   // FILL TO FAILURE
@@ -1144,7 +1152,7 @@
 
   // QUEUE LEVELS
   // Both fill levels in STATUS, checked at rest after every step, while the pointers wrap.
-  task automatic run_queues();
+  task automatic queue_levels();
     command_t command;
     bit [31:0] data;
     bit        accepted;
@@ -1153,7 +1161,6 @@
     int        total;
     int        completed;
     int        queued;
-    power_up();
     traffic = TRAFFIC_SPARSE;
     traffic_percent = 60;
     hit_percent = 50;
