@@ -441,9 +441,9 @@ foreach chain $ordered {
       if {[set net [$output getNet]] eq "NULL"} {
         set net [odb::dbNet_create $block "[$inst getName]_scan"]
         $output connect $net
-      } elseif {[set port [output_port $net 0]] ne ""} {
+      } elseif {[set driven [output_port $net 0]] ne ""} {
         set net [add_tap "scan_tap_$taps" $inst $net]
-        puts "SCAN scan_tap_$taps after [$inst getName], which drives $port"
+        puts "SCAN scan_tap_$taps after [$inst getName], which drives $driven"
         incr taps
       }
       set previous $inst
