@@ -194,15 +194,31 @@ proc ports_matching {patterns} {
   return $names
 }
 
-place_pin -pin_name $pin_clock -layer $pin_layer_vertical \
-  -location [list [expr {($core_lx + $core_ux) / 2}] 0] -force_to_die_boundary
-set west_top [expr {$west_pin_top - $pin_corner_clearance}]
-set east_top [expr {$band_bottom - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:$core_ly-$west_top
-set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:$core_ly-$east_top
-set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not $pins_south $pin_clock]] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_clearance -min_distance 2 -min_distance_in_tracks
+# Every pin stays where release 1.0 put it, since the chip routes to it. The
+# plan was written from that release's abstract. A port that it does not name
+# goes on its side through the pin placer, the clock in the middle of the
+# south edge.
+source [file join [file dirname [info script]] $pin_plan]
+set unplaced {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+puts "PINS [expr {[llength [[block] getBTerms]] - [llength $unplaced]}] from the pin plan, [llength $unplaced] placed anew"
+if {[llength $unplaced]} {
+  if {$pin_clock in $unplaced} {
+    place_pin -pin_name $pin_clock -layer $pin_layer_vertical \
+      -location [list [expr {($core_lx + $core_ux) / 2}] 0] -force_to_die_boundary
+  }
+  set west_top [expr {$west_pin_top - $pin_corner_clearance}]
+  set east_top [expr {$band_bottom - $pin_corner_clearance}]
+  set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:$core_ly-$west_top
+  set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:$core_ly-$east_top
+  set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not $pins_south $pin_clock]] -region bottom:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_clearance -min_distance 2 -min_distance_in_tracks
+}
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

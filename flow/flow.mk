@@ -22,7 +22,7 @@ scan_stitch:  $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 place:        $(FLOW_DIR)/6_detail_place.odb
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pin_plan.tcl $(FLOW_COMMON)
 	@mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/floorplan.tcl
 

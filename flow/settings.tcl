@@ -37,6 +37,7 @@ set pins_west {key_*}
 set pins_east {dec_*}
 set pins_south {apb_* irq clk rst_n pclk presetn test_mode scan_*}
 set pin_clock clk
+set pin_plan pin_plan.tcl             ;# release 1.0's pins, written by scripts/pin_plan.py
 set pin_corner_clearance 3.0
 set pin_access_end 1               ;# abstract's pin notches reach this many pitches past the pin
 
