@@ -25,12 +25,20 @@ if {$setup_misses || $hold_misses} {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  # Port buffers are sized for the wire between pin and logic. Hold repair
+  # would otherwise resize one into a delay cell, too weak for that wire: on
+  # the first layout with the pin plan, scan_in[2]'s and key_tag[0]'s buffers
+  # became HB1xp67 and missed the 320 ps slew limit at SS. Held here, the
+  # repair puts its delay after them instead.
+  set port_buffers [port_buffers]
+  set_dont_touch $port_buffers
   if {$setup_misses} {
     repair_timing -setup -setup_margin 0
   }
   if {$hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+  unset_dont_touch $port_buffers
   read_path_to_lvt
   detailed_placement
   set touched {}
@@ -77,3 +85,4 @@ if {$changed} {
 }
 stage_report 10_eco [list eco_repairs $changed]
 check_clock_and_cells 10_eco each
+check_no_limit_violations $reports/10_eco.limits.rpt

@@ -298,6 +298,44 @@ proc check_clock_and_cells {name {lead_over mean} {judge_clock 1}} {
   check_limits $name $checks
 }
 
+# PORT BUFFERS
+# The cells on the nets of the block's ports, other than macros and cells
+# that are held already, such as the clock roots.
+proc port_buffers {} {
+  set cells {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        dict set cells [$inst getName] 1
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    error "no port buffers found"
+  }
+  puts "port buffers: [dict size $cells]"
+  return [get_cells [dict keys $cells]]
+}
+
+# SLEW, LOAD AND FANOUT
+# The last stage that changes cells fails on any limit that its report lists.
+proc check_no_limit_violations {report} {
+  if {![file exists $report]} {
+    error "no limits report $report"
+  }
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set violations [lsearch -all -inline $lines {*VIOLATED*}]
+  if {[llength $violations]} {
+    error "[llength $violations] pins over their slew, load or fanout limit, see $report:\n[join $violations \n]"
+  }
+  puts "limits: none violated in $report"
+}
+
 # LIMITS
 # A stage fails on what it must not pass. The limits are the targets of the
 # block, and each stage checks those that it can already judge.
