@@ -3,6 +3,7 @@
 # make model        model-check the move protocol (outside CI)
 # make bench        testbench on the RTL, through the sign-off command
 # make sim-verilator, sim-four-state   testbench runs in either simulator
+# make sim-rates, sim-rate-faults      the workload at set key rates, and two broken throttles that must fail
 # make synth        scan-ready netlist
 # make place        floorplan, scan, power grid and placement
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
@@ -48,7 +49,7 @@ ci-function:
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function place equivalence ci-early check_floorplan
+CI_STEPS := ci-function sim-rates sim-rate-faults place equivalence ci-early check_floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -48,3 +48,32 @@ sim-rates: $(TB_BUILD)/verilator/tb_lehigh_ttd
 	  printf '%-6s %6.2f s  %-10s %s\n' $$rate $$(echo "$$end - $$start" | bc) "$$last" "$$figures"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then fail=1; fi; \
 	done; exit $$fail
+
+# BROKEN THROTTLES
+# The workload run checks its own offered rate. Each copy of the bench from
+# tests/cases/break_key_throttle.py must fail at 595 keys per microsecond on
+# that check: one offers keys in every cycle, one in bursts at the right mean.
+THROTTLE_FAULTS := every burst
+TB_BENCH_MAIN   := tb/tb_lehigh_ttd.sv
+
+.PHONY: sim-rate-faults
+
+$(TB_BUILD)/throttle_%/tb_lehigh_ttd: $(TB_RTL) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh tests/cases/break_key_throttle.py
+	mkdir -p $(@D)
+	python3 tests/cases/break_key_throttle.py $* < $(TB_BENCH_MAIN) > $(@D)/tb_lehigh_ttd.sv
+	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Itb --top-module tb_lehigh_ttd -Mdir $(@D)/obj -o ../tb_lehigh_ttd \
+	  $(TB_RTL) $(CELL_MODEL) $(filter-out $(TB_BENCH_MAIN),$(TB_FILES)) $(@D)/tb_lehigh_ttd.sv \
+	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+
+sim-rate-faults: $(foreach kind,$(THROTTLE_FAULTS),$(TB_BUILD)/throttle_$(kind)/tb_lehigh_ttd)
+	@fail=0; for kind in $(THROTTLE_FAULTS); do \
+	  log=$(TB_BUILD)/throttle_$$kind/workload_595.log; \
+	  $(TB_BUILD)/throttle_$$kind/tb_lehigh_ttd +test=workload +key_mpps=595 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  reason=$$(grep -m1 -o 'keys offered in [0-9]* of .*' $$log); \
+	  if grep -q '^BENCH PASS' $$log || [ -z "$$reason" ]; then \
+	    echo "throttle $$kind: FAIL the broken throttle was not caught by the offered-rate check, see $$log"; fail=1; \
+	  else \
+	    echo "throttle $$kind: PASS the run failed: $$reason"; \
+	  fi; \
+	done; exit $$fail
