@@ -13,6 +13,7 @@
 #                   and the views' checks
 # make handoff      the hand-off views and their checks, after make signoff
 # make power-full-rate   sign-off's power check once more with keys offered every cycle, after make signoff
+# make model-changes     the timing models against release 1.1's, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -26,7 +27,7 @@ CONFIG    := signoff/$(TOP).toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate power-summary clean
+.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate power-summary model-changes clean
 
 all: place
 
@@ -97,6 +98,17 @@ power-summary:
 power-full-rate:
 	signoff run $(CONFIG) -j $(THREADS) --only power -D key_mpps=1000 --out $(BUILD)/signoff/power_full_rate
 	$(MAKE) --no-print-directory power-summary POWER_RUN=$(BUILD)/signoff/power_full_rate
+
+# MODEL CHANGES FOR THE CHIP
+# The timing models that make signoff wrote against those of an earlier
+# release, taken from its commit.
+MODELS_BEFORE      ?= 6b7a317
+MODELS_BEFORE_PATH ?= views/release_1.1
+
+model-changes:
+	rm -rf $(BUILD)/model_changes && mkdir -p $(BUILD)/model_changes
+	git archive $(MODELS_BEFORE) $(MODELS_BEFORE_PATH) | tar -x -C $(BUILD)/model_changes
+	python3 scripts/model_changes.py $(BUILD)/model_changes/$(MODELS_BEFORE_PATH) $(BUILD)/handoff
 
 clean:
 	rm -rf $(BUILD)/*
