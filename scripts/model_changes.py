@@ -6,8 +6,9 @@ Each model (default: func_SS and func_FF) is read from
 lehigh_ttd_MODEL.lib in both folders. Every arc is read at 20 ps slews and a
 10 fF load, the larger of rise and fall, and the script prints, per model, the
 largest key setup and hold requirement, the latest decision clock-to-output,
-the largest APB setup requirement and the clock tree arcs of each clock, old
-against new, and the largest change of a single arc. It fails when a model
+the largest APB setup requirement and clock-to-output, the clock tree arcs and
+minimum period of each clock, old against new, and the largest change of a
+single port arc. It fails when a model
 cannot be read, when an arc is in one release only, or when a group is empty.
 """
 import bisect
@@ -142,8 +143,12 @@ def main():
             low = lambda table: min(table[k] for k in keys)
             high = lambda table: max(table[k] for k in keys)
             print(f"  {clock + ' clock tree arcs':<36} {low(old):.1f}-{high(old):.1f} -> {low(new):.1f}-{high(new):.1f}")
-        moved = max(old, key=lambda key: abs(new[key] - old[key]))
-        print(f"  {'largest change of one arc':<36} {new[moved] - old[moved]:+8.1f}  {moved[0]} {moved[2]} {moved[1]}")
+        for key in sorted(key for key in old if key[2] == "minimum_period"):
+            print(f"  {key[0] + ' minimum period':<36} {old[key]:8.1f} -> {new[key]:8.1f}")
+        ports = [key for key in old if key[2] not in ("minimum_period", "min_pulse_width")
+                 and not key[2].endswith("clock_tree_path")]
+        moved = max(ports, key=lambda key: abs(new[key] - old[key]))
+        print(f"  {'largest change of one port arc':<36} {new[moved] - old[moved]:+8.1f}  {moved[0]} {moved[2]} {moved[1]}")
     print(f"model_changes: PASS {len(models)} models compared")
 
 
