@@ -14,18 +14,3 @@ lehigh_ttd,setup_slack_ns,0.093052
 lehigh_ttd,synth_cells,13209
 lehigh_ttd,timed_endpoints,25191
 lehigh_ttd,wire_length_um,320115
-lehigh_ttd_eco1,bench_lookup_mps,1000
-lehigh_ttd_eco1,bench_lookup_mps_moving,908
-lehigh_ttd_eco1,cell_area_um2,3333.41
-lehigh_ttd_eco1,core_area_um2,48658.5
-lehigh_ttd_eco1,die_area_um2,50700.6
-lehigh_ttd_eco1,excepted_endpoints,1158
-lehigh_ttd_eco1,exceptions,22
-lehigh_ttd_eco1,hold_slack_ns,0.008284
-lehigh_ttd_eco1,max_delays_ns,1
-lehigh_ttd_eco1,period_ns,1
-lehigh_ttd_eco1,power_mw,58.7694
-lehigh_ttd_eco1,setup_slack_ns,0.09304
-lehigh_ttd_eco1,synth_cells,13211
-lehigh_ttd_eco1,timed_endpoints,25239
-lehigh_ttd_eco1,wire_length_um,321211
