@@ -15,8 +15,8 @@ set units {
            {tier 2: R flops, key copy, compare}
   tier3    {^u_lookup\.u_tier3\.}
            {tier 3: R flops, key copy, compare}
-  decision {^u_lookup\.(r_|res_|dec_|hit_held|valid_held|u_r_gate\.|u_res_gate\.)}
-           {R control, resolver, D and read results}
+  decision {^u_lookup\.(r_|res_|dec_|hit_held|valid_held|u_r_gate\.|u_res_gate\.|u_type_sync\.)}
+           {R control, resolver, D, type-disable synchronisers and read results}
   engine   {^u_control\.u_engine\.}
            {engine}
   control  {^u_control\.(u_command_queue|u_result_queue|u_apb|u_reset_ctrl)\.}
