@@ -365,8 +365,9 @@ Both sides of each queue are reset by either reset, and neither side leaves rese
 Clocking, gating and scan
 -------------------------
 
-``clk`` (1.0 GHz) drives 4,121 flops and the 18 macro clock pins.
-``pclk`` (100 MHz, asynchronous to ``clk``) drives the APB block and the insertion queue's words, 1,184 flops.
+``clk`` (1.0 GHz) drives 4,129 flops and the 18 macro clock pins.
+``pclk`` (100 MHz, asynchronous to ``clk``) drives the APB block and the insertion queue's words, 1,188 flops.
+Release 1.0 had 4,121 and 1,184, and the type disable added 8 and 4.
 The budget is 350 ps of insertion delay and 80 ps of skew over flops and macro clock pins together, counting each macro's internal clock delay.
 That delay is zero in the ``fakeram`` Liberty, which is an abstract, typical-only model, so every figure that rests on it is an estimate.
 
@@ -382,12 +383,15 @@ Hold repair may use the kit's HB delay cells.
 
 Scan is muxed-D, 8 chains, every flop included.
 The chains are split between the clocks in proportion to their flops (6 start and end on ``clk`` and 2 on ``pclk``), each within 10% of the mean length.
-Chains of one clock each would leave the ``pclk`` chains 10.7% short of the mean, so one ``pclk`` chain carries the 143 ``clk`` flops left over from the other six, in its middle.
-Every chain then holds 663 or 664 flops.
+Chains of one clock each would leave the ``pclk`` chains 10.7% short of the mean, so one ``pclk`` chain carries the ``clk`` flops left over from the other six, in its middle (145 in release 1.2).
+Every chain then holds 664 flops, and the mixed chain 669.
 At each clock change a lockup latch (``DLLx1``) takes the clock of the flop before it and is open while that clock is low.
 It holds that flop's value through the high half of the cycle, so the next flop's clock may arrive up to half a period late.
 ASAP7 scan flops have only QN, so chains invert.
 Flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, and no chain ends on a synchroniser's first stage.
+A flop whose output also drives an output port, directly or through buffers and inverters, feeds its chain through a ``BUFx2`` tap of its own beside it, so that no scan input adds load or wire to a port path.
+Release 1.0 had 31 scan inputs on the nets of decision outputs, and release 1.1's ECO one more on ``dec_vrf[6]``, which cost that output 17.5 ps at SS.
+Release 1.2 has 34 taps, on the 33 decision outputs and ``key_ready``, and the floorplan check fails on any scan input on such a net.
 ``scan_in``, ``scan_en`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
 In shift the tester drives ``clk`` and ``pclk`` from one tester clock, in phase, at 10 ns, with ``test_mode`` and ``scan_en`` at 1.
@@ -403,7 +407,7 @@ Size
 
 Trial synthesis gave 11,729 cells at ``TIER1_SLOTS`` = 3, 12,442 at 4 and 13,187 at 5, against an estimate of about 48,000 in the requirements (run record 01).
 We chose 5, the nearest, and take about 13,200 cells after synthesis as the planned size.
-The design has 5,305 flops, 4,121 on ``clk`` and 1,184 on ``pclk``, 51 clock gates and 18 macros.
+The design has 5,305 flops in release 1.0 (4,121 on ``clk`` and 1,184 on ``pclk``) and 5,317 from release 1.1, 51 clock gates and 18 macros.
 Macros cover 22,472 um2 and cells after scan insertion 2,832 um2.
 
 Floorplan
@@ -429,6 +433,7 @@ A netlist that grows or shrinks by a sixth, or a flow that adds that much to clo
 * Each channel holds its two macros' ``R`` flops, slot compare and hold buffers.
 * Keys enter on the west edge and decisions leave on the east.
   APB, scan, reset and clock pins sit on the south edge, the clock in the middle.
+  The pin placer chose each pin's place within its side in release 1.0, and from release 1.2 the floorplan puts every pin back there from a plan written from that release's abstract, so the chip sees no pin move.
 * The logic of the south strip is placed by the timing-driven placer, with no region or fence.
 
 Placement against the data flow
@@ -437,7 +442,7 @@ Placement against the data flow
 .. image:: placement_units.png
    :width: 100%
 
-The picture shows the routed cells of run 09 coloured by unit.
+The picture shows the routed cells of release 1.2 coloured by unit (``make readme_unit_picture`` and ``make unit_table`` on the layout of run 17, which run 18 rebuilt identically).
 Cells keep their RTL names only for registers, clock gates and macros, so every other cell is counted with the unit of the registers it connects to, and the borders between units are approximate.
 
 .. list-table::
@@ -450,44 +455,47 @@ Cells keep their RTL names only for registers, clock gates and macros, so every 
      - middle 80% of cells, x and y (um)
    * - ``K``, hashing, ``H`` and ``M``
      - green
-     - 2,514
+     - 2,495
      - 447
-     - 108-144, 36-73
+     - 111-143, 38-109
    * - tier 1 ``R`` flops, key copy and compare
      - magenta
-     - 3,471
-     - 736
-     - 147-242, 62-90
+     - 3,491
+     - 735
+     - 148-227, 62-87
    * - tier 2 ``R`` flops, key copy and compare
      - dark magenta
-     - 1,213
-     - 239
-     - 47-106, 64-142
+     - 1,209
+     - 240
+     - 48-109, 62-141
    * - tier 3 ``R`` flops, key copy and compare
      - dark green
-     - 638
-     - 132
-     - 29-90, 28-68
-   * - ``R`` control, resolver and ``D``
+     - 636
+     - 133
+     - 55-91, 30-71
+   * - ``R`` control, resolver, ``D`` and the type-disable synchronisers
      - red
-     - 662
-     - 120
-     - 129-243, 24-67
+     - 716
+     - 125
+     - 132-260, 23-66
    * - engine
      - blue
-     - 2,501
-     - 567
-     - 108-159, 33-56
-   * - queues, APB and reset control
+     - 2,491
+     - 564
+     - 109-162, 33-58
+   * - queues, APB (the type-disable register among it) and reset control
      - cyan
-     - 2,665
+     - 2,660
      - 637
-     - 109-142, 6-30
+     - 110-143, 6-30
    * - clock tree, hold and repair buffers
      - yellow
-     - 5,703
-     - 447
-     - 89-202, 19-117
+     - 5,501
+     - 428
+     - 94-185, 19-121
+
+Release 1.0's picture (run 09) had the same units within a few percent of these counts, in the same places, with ``K`` and ``H`` held lower (36-73 um in y) and tier 3 further west (29-90 um in x).
+The reading below was made on release 1.0's layout and its paths (run 08); the paths of release 1.2 were not read against it point by point, only its worst paths (Release 1.2 below).
 
 The logic gathers in the middle of the south strip, below the tier 2 and tier 1 boundary of the band, and the east half holds little but the decision flops and the foot of tier 1's compare logic.
 We read the paths of run 08 and kept this placement.
@@ -580,99 +588,169 @@ The testbench is self-checking and written from this specification and the inter
 The kit's behavioural SRAM models OR each write into the old word, which breaks updates, deletes, moves and the clear.
 We use an overwrite model of each macro, with the kit's ports and otherwise its pin behaviour, in every simulation, and name it to the sign-off configuration.
 
+The workload run measures throughput and gives the activity for power.
+It takes the key rate as a plusarg (``+key_mpps=N``, keys per microsecond of ``clk``), and the ``line_rate`` run holds it at 595, the rate of a 400 Gb/s port at minimum frames.
+A key is offered in cycle k when floor((k+1)R) > floor(kR), where R is N keys per microsecond taken as keys per cycle, so any L cycles hold floor(LR) or ceil(LR) keys.
+A refused key is withdrawn, and the APB commands are those of the full-rate run.
+The run counts ``key_valid`` at the port, and fails when the keys offered over the idle window, over the moving window, or over any stretch from the start of either leave that range.
+With nothing pending every offered key must be accepted.
+With moves pending a key may be refused only after 7 keys accepted in a row, which allows no refusal at 875 keys per microsecond or less.
+At a set rate the run prints ``key_mpps_offered`` and ``key_mpps_accepted``, the same pair for the moving window (``_moving``), and ``key_offered_permille`` for the whole run.
+It prints ``lookup_mps`` and ``lookup_mps_moving`` only when a key is offered in every cycle.
+Without the plusarg a key is offered in every cycle, and the throughput goals are judged on that run (``lookup_mps`` 1000, ``lookup_mps_moving`` 908).
+The workload passes at every rate from 1 to 1000 keys per microsecond (``make sim-rates`` runs 1, 7, 595, 875, 876, 999 and 1000).
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0605653``, the RTL of the first full pass to GDS and sign-off.
-The first pass called for no RTL change: every path met timing after routing, and the structure, equivalence and crossing checks passed.
+The RTL of releases 1.0 and 1.1 is frozen at commit ``0605653``, the RTL of the first full pass to GDS and sign-off, which called for no RTL change.
+Release 1.1 changed it only through a patch applied to a copy.
+From release 1.2 the freeze is at commit ``81827dd``, which takes release 1.1's type disable into ``rtl/`` and ``tb/`` exactly as the patches held it.
+Every layout from release 1.2 on starts from RTL, so the sources must hold the function that was released.
+The first layout from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (run 16).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
-Release 1.1: type disable by ECO
---------------------------------
+Type disable
+------------
 
-Release 1.1 adds ``TYPE_DISABLE`` (Lehigh-TTD interface, Type disable).
-Release 1.0 keeps its RTL, testbench, flow and sign-off, and ``make`` still rebuilds it.
-The change is a patch in ``eco/``, applied by ``make eco-sources`` to a copy of ``rtl/``, ``tb/`` and ``design.json`` under ``build/eco/src``.
-The patched RTL is synthesised only so that sign-off can prove the ECO database equal to it.
-The layout change is a script on release 1.0's routed database (``make eco-layout``), with its own sign-off configuration, ``signoff/lehigh_ttd_eco1.toml``.
+Release 1.1 added ``TYPE_DISABLE`` (Lehigh-TTD interface, Type disable).
 
-Logic
-~~~~~
-
-* ``u_control.u_apb`` gains the register, four flops on ``pclk``.
+* ``u_control.u_apb`` holds the register, four flops on ``pclk``.
   It is reset by ``core_seen``, the core reset as the ``pclk`` side sees it, and never by the APB reset.
   A write at index 9 loads bits [3:0] unless queue accesses are blocked, in which case the access ends with ``apb_slverr``.
-  0x024 now decodes as a valid address, and its read data are the register.
-* ``u_lookup.u_type_sync`` is the existing two-flop synchroniser wrapper, four bits wide, on ``clk``.
-* At ``D`` the lookup's type comes from the tier 1 key copy, the ``R`` copy nearest the decision registers (tier 1's type bits stand 35 to 50 um west of the decision registers, tier 2's about 90 um and tier 3's about 100 um west and 30 um south).
+* ``u_lookup.u_type_sync`` is the two-flop synchroniser wrapper, four bits wide, on ``clk``.
+  The register and the synchronisers are on ungated clocks, since a gated clock would drop a write or stall a synchroniser until its group is enabled.
+* At ``D`` the lookup's type comes from the tier 1 key copy, the ``R`` copy nearest the decision registers.
   A 4-to-1 select picks the synchronised bit, and one AND gate on the D input of each of the 16 decision data flops (``dec_action``, ``dec_vrf``, ``dec_tier``) turns the decision into a miss.
   ``dec_valid`` and ``dec_tag`` are unchanged, so latency and tag are those of any lookup.
+* The crossing into each first stage is bounded by the constraint on every synchroniser's first stage (one ``clk`` cycle, no hold check).
 
-Cells of the change
-~~~~~~~~~~~~~~~~~~~
+Release 1.1 put the change in as an ECO on release 1.0's routed database: 69 cells made, placed and stitched by script, with a sign-off configuration of its own that froze release 1.0's placement and clock trees (runs 14 and 15).
+Its patches, ECO stages, configuration and views are at commit ``6b7a317``, where ``make signoff`` rebuilds releases 1.0 and 1.1.
 
-ASAP7 scan flops have QN only, so each true value is one inverter away, and the cells that the platform bars (``*xp*``) are not used.
+Release 1.2: the type disable built from RTL
+--------------------------------------------
+
+Release 1.2 has exactly release 1.1's function, synthesised and placed by the release 1.0 flow with its outline, pins, power grid and clock plan.
+The flow changed in two places, the port taps of the scan stitching (Clocking, gating and scan) and the pin plan (Floorplan).
+The first layout from the new sources (run 16) let the pin placer choose again, and it moved 172 of the 253 pins along their sides, so the pins are now placed from release 1.0's abstract.
+
+The placer put the type-disable logic along the path from the APB pins to the decision registers (``make type_disable_cells`` on the routed layout of run 17, which run 18 rebuilt identically; core 312.9 x 155.5 um, origin at the core's south-west corner):
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - cells
+   * - cells
      - count
-   * - register and its next state
-     - 4 scan flops, 4 inverters, 4 AO33 (hold, write, core reset)
-     - 12
-   * - APB decode and phases
-     - address 0x024 and index 9 (NOR2, AND3, OR5, OR3, NOR2, AND2, NAND2), ready and setup phase (AND2, NAND2, AND2), read strobe (INV, AND3), write strobe (AND4, AND3, INV)
-     - 15
-   * - read data and error
-     - 4 AO21 on ``rdata_q[3:0]``, NAND2, NOR2 and AO22 on ``slverr_q``
-     - 7
+     - centre (um)
+     - x and y range (um)
+   * - register
+     - 4
+     - 135.9, 16.5
+     - 135.6-136.1, 15.5-17.4
    * - synchronisers
-     - 8 scan flops, 4 inverters between the stages
-     - 12
-   * - type select
-     - 2 inverters at the tier 1 key copy as the type bits' own buffer, 2 inverters and 3 AO22 at the select
-     - 7
-   * - decision gates
-     - 16 AND2
+     - 8
+     - 146.8, 33.1
+     - 144.8-148.6, 28.8-51.4
+   * - select and decision gates, the synchronisers' forward cone
+     - 32
+     - 189.4, 62.6
+     - 148.0-202.7, 22.5-69.0
+   * - decision registers fed by the gates
      - 16
-   * - total
+     - 203.4, 65.0
+     - 198.2-212.1, 60.9-68.7
+
+The register stands with the APB block at the south edge, the synchronisers above it in the middle of the strip, a few select cells beside them, and the AND gates beside the decision registers, which sit below the band under tier 1.
+In release 1.1 the ECO had put the synchronisers at (131.0, 68.2) um on a leaf of the decision registers, and the gates beside their flops around (182.8, 63.8) um.
+On the first layout from RTL (run 16), with pins placed anew, the decision registers stood at (168.2, 60.5) um; with release 1.0's pins they move 35 um east, towards the decision pins on the east edge.
+
+The AND gate sits on the ``R`` to ``D`` path.
+``make tier-slack`` gives the worst setup slack at SS from each tier's ``R`` flops and key copy to the decision registers, against release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.1 (run 15)
+     - release 1.2, pins placed anew (run 16)
+     - release 1.2 (runs 17 and 18)
+   * - tier 1 ``R`` to ``D``
+     - +121.2 ps
+     - +245.3 ps
+     - +87.2 ps
+   * - tier 2 ``R`` to ``D``
+     - +153.8 ps
+     - +291.8 ps
+     - +174.0 ps
+   * - tier 3 ``R`` to ``D``
+     - +183.8 ps
+     - +254.1 ps
+     - +148.4 ps
+   * - synchronisers to ``D``
      -
-     - 69
+     - +449.4 ps
+     - +490.8 ps
 
-The ECO may add at most 90 cells, the 69 above and 21 (30%) for buffers that timing repair might need, and moves no start cell.
-Both are goals of the ECO's sign-off configuration.
+Each tier's worst endpoint is ``dec_action[1]``.
+Tiers 1 and 3 lose 34.0 and 35.4 ps against release 1.1 and tier 2 gains 20.2 ps: the decision registers now stand 35 um further east than in run 16, near their pins, and the compare results cross that distance inside the cycle.
+Run 16 shows what the same logic gains with the decision registers nearer the compare, at the price of 172 pins moved, which the chip would have to follow.
+Every tier keeps over 85 ps, and the block's worst path is elsewhere (Release 1.2 results below).
 
-Placement
-~~~~~~~~~
+Release 1.2 results
+~~~~~~~~~~~~~~~~~~~
 
-New cells are created by script, placed beside their loads and legalised with every start cell locked.
-Fillers are lifted for the legalisation and put back wherever no new cell stands.
+The worst setup path at SS is ``u_lookup.m_bucket1[0]`` to the engine's ``victim_slot_q[1]``, +51.7 ps, 22 cells of logic (release 1.1: the same family of paths, +93.0 ps).
+The clock costs this path 51 ps: the launching flop sits behind the ``M`` clock gate, whose branch arrives at 300 ps against 249 ps at the capturing engine flop (release 1.1's arrivals on this pair were not read).
+The tree is balanced over all flops (skew 74.3 ps at SS, within 80), not towards this pair, and the path still has over 50 ps.
+Hold at FF is +8.1 ps.
+The routed-database repair stage holds the port buffers while it repairs hold: on the first layout with the pin plan it had turned the buffers of ``scan_in[2]`` and ``key_tag[0]`` into HB1xp67 delay cells, which missed the 320 ps slew limit at SS, and the stage now also fails on any slew, load or fanout limit that its report lists.
 
-* The register flops and their next-state gates stand beside the APB staging registers, the APB decode at the middle of those flops, the read data and error gates beside ``rdata_q`` and ``slverr_q``.
-* The synchroniser pairs stand together, each pair beside a sink of mid-range clock arrival on its leaf.
-* The type buffers stand at the key copy, the select at the middle of the decision registers, and each AND gate beside its decision flop.
+Power at the line rate
+~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks and scan
-~~~~~~~~~~~~~~~
+From release 1.2 power is stated at the line rate that the block must carry, 595 M lookups/s.
+Sign-off's power and IR checks run the workload with ``+key_mpps=595`` (the ``[power]`` table of the sign-off configuration), and ``make power-full-rate`` repeats the power check with keys in every cycle for comparison with releases 1.0 and 1.1.
+``make power-summary`` prints sign-off's split of the power and the share of the workload in which each macro's chip enable is high, read from the activity that sign-off's power check simulated.
 
-New flops hang on ungated leaves only, since a gated leaf would drop a write or stall a synchroniser until its group is enabled.
-The register takes the ``pclk`` leaf that drives the most APB staging registers.
-The synchronisers take the leaf of the decision registers whose latest sink is earliest, so that the added load cannot raise the clock's latest arrival.
-The script checks that each leaf reaches its clock port through buffers alone.
-No tree buffer is moved or resized, and only the leaf nets that gain sinks are routed again.
+On the layout of release 1.2 (runs 17 and 18; every figure rests on the abstract SRAM view and is an estimate):
 
-Each new flop goes into a chain of its own clock, in front of the nearest flop whose neighbour before it in the chain is a flop of the same clock, so no lockup latch is added and no chain ends on a synchroniser's first stage.
-Chains stay within 10% of their mean.
+.. list-table::
+   :header-rows: 1
 
-Budgets
-~~~~~~~
+   * - figure at SS
+     - 595 keys per microsecond (sign-off)
+     - a key in every cycle (``make power-full-rate``)
+   * - power
+     - 57.91 mW
+     - 58.92 mW
+   * - macros
+     - 51.83 mW
+     - 50.93 mW
+   * - clock tree
+     - 1.76 mW
+     - 2.27 mW
+   * - sequential cells
+     - 2.68 mW
+     - 3.68 mW
+   * - combinational cells
+     - 1.63 mW
+     - 2.04 mW
+   * - leakage (in the lines above)
+     - 2.51 mW
+     - 2.51 mW
+   * - macro chip enables high, share of the workload's cycles
+     - 59.4 to 60.3%, mean 59.6%
+     - 97.1 to 98.0%, mean 97.3%
 
-The AND gate sits on the ``R`` to ``D`` path, the tightest cycle, which had +93.1 ps at SS in release 1.0.
-The kit's Liberty gives an LVT AND2x2 23 to 27.3 ps at SS for the slews and loads there, 28.7 ps with the 5% late derate, so we allow a tier to lose at most 30 ps.
-The first budget of 25 ps rested on an estimate of 15 ps for the gate and was missed by 0.1 to 3.5 ps on the first ECO layout (run 14).
-The gates are LVT, as the rest of the cycle is, because every tier keeps over 120 ps.
-The select settles early in the cycle, from the key copy loaded at ``R`` and the synchronisers, long before the compare.
-The crossing into each first stage is bounded by the existing constraint on every synchroniser's first stage (one ``clk`` cycle, no hold check).
-Setup and hold are mended by ECO buffers only; the repair stage stops if any cell changes size.
+Power hardly falls with the rate because the SRAM Liberty charges its internal power on every clock edge, whether the chip enable is high or not; the logic alone falls from 8.00 to 6.08 mW.
+The macros' figure is slightly higher at 595 than at full rate, mostly from the switching of the nets that they drive (0.91 against 0.18 mW in sign-off's instance power), which counts apart from the per-edge internal power (48.60 against 48.43 mW).
+
+Release 1.3's power goal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 clocks each SRAM only in the cycles in which its chip enable is high.
+Its goal is sign-off's power at SS on the same workload at 595 keys per microsecond, fixed from release 1.2's own sign-off figures: the logic power (6.08 mW, all but the macros), plus each macro's power with its internal power scaled by its enable share and its switching and leakage kept (32.22 mW over the 18 macros), plus 10%.
+That gives 38.29 mW, and a goal of **42.1 mW** or less, against 57.91 mW in release 1.2.
+``make power-summary`` computes the same figures from any sign-off run's report and activity.
+The 10% covers the 18 clock gates, their wires and the enables' extra load; static IR drop is expected to fall with the power.
