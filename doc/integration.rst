@@ -436,5 +436,56 @@ For the chip:
 * Decision port: every decision output but one moved by under 2 ps. ``dec_vrf[6]`` is 17.5 ps slower at SS (slack +174 ps against its 500 ps budget), because the ECO hung a synchroniser flop's scan input on the net that also drives that output's buffers, which added wire and load to it. The release 1.1 models carry these figures and must be used with a release 1.1 block.
 * The hand-off SDC of each mode has the same structure as release 1.0's, with reference registers chosen again on the ECO layout.
 
-``make eco-handoff-views`` writes every view of release 1.1 into ``build/eco/handoff/``, and ``make eco-handoff-checks`` runs the same checks as for release 1.0: the chip routing trial of the abstract, the plain SDC timed alone within 1 ps of sign-off, and the models no kinder than flat timing.
-The LEF and the six timing models of release 1.1 are committed in ``views/release_1.1/``.
+The views of release 1.1 are built by ``make signoff`` at commit ``6b7a317``, where they are committed in ``views/release_1.1/``.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, built from RTL by the release 1.0 flow, and replaces release 1.1 on the chip.
+For the chip:
+
+* Register map, ports and reset behaviour are release 1.1's.
+* Pins and abstract: unchanged. The floorplan puts every pin where release 1.0 put it, and the release 1.2 LEF is byte for byte that of releases 1.0 and 1.1, obstructions included, since every routed wire stays under the obstructions that the abstract draws over the whole block.
+* Timing models: the arcs change, because the logic is placed and the clock tree built anew, and the release 1.2 models must be used with a release 1.2 block.
+  ``make model-changes`` reads every arc of the ``func`` models at 20 ps slews and a 10 fF load against release 1.1's, old to new:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - arc
+       - SS (ps)
+       - FF (ps)
+     * - ``key_*`` setup requirement, largest
+       - 154.4 to 144.4
+       - 66.7 to 61.9
+     * - ``key_*`` hold requirement, largest
+       - 178.3 to 184.7
+       - 114.6 to 116.1
+     * - ``dec_*`` clock-to-output, latest
+       - 564.8 to 575.9
+       - 329.0 to 318.6
+     * - APB setup requirement, largest
+       - 700.1 to 728.9
+       - 326.8 to 338.1
+     * - APB clock-to-output, latest
+       - 554.7 to 542.0
+       - 285.5 to 278.5
+     * - ``clk`` clock tree arcs
+       - 239.6-288.5 to 249.5-285.9
+       - 145.1-172.4 to 150.0-175.4
+     * - ``pclk`` clock tree arcs
+       - 116.7-142.7 to 130.7-156.3
+       - 67.5-82.5 to 76.4-89.7
+     * - ``clk`` minimum period
+       - 908.7 to 952.9
+       - 491.7 to 507.1
+
+  The largest change of a single port arc is ``key_dst[20]``'s setup requirement, 113.9 ps lower at SS.
+  The ``key_*`` hold requirement rose by 6.4 ps at SS and 1.5 ps at FF, which the chip's hold budget on the key bus must allow.
+  The models are held to the block's flat timing by the same check as before, and sign-off's port budgets hold.
+* ``dec_vrf[6]`` no longer carries the 17.5 ps of release 1.1: no scan input hangs on a net that drives an output port.
+* The hand-off SDC of each mode has the same structure, with reference registers chosen again on the new layout.
+
+``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as for release 1.0.
+The LEF and the six timing models of release 1.2 are committed in ``views/``.
+The figures above compare the committed models of release 1.1 (at ``6b7a317``) with those of release 1.2 in ``views/``, which ``make signoff`` built in run 17 and run 18 rebuilt identically.
