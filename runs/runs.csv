@@ -16,3 +16,5 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 13,ed6d940 (release 1.0: b6120f0),whole sign-off from a clean rebuild with hand-off views and the release run,5,+93.1,0,+8.3,0,0,3324,19377,SIGNOFF PASS: 29 checks; release run SIGNOFF PASS; power 58.75 mW; IR 1.048% on VSS; all own checks and view checks pass,13_release.rst
 14,910ff7d to 572fc41 (development build),ECO of release 1.1 on run 13's layout and its sign-off,5,+93.0,0,+8.3,0,0,3333,19446,69 cells added and 0 moved; 30 sign-off checks pass and record not yet written; own and view checks pass; R to D budget corrected to 30 ps,14_type_disable_eco.rst
 15,ce30e18 (record: 6b7a317),fresh clone: releases 1.0 and 1.1 with views and release runs,5,+93.0,0,+8.3,0,0,3333,19446,1.0: SIGNOFF PASS 29 checks and release run PASS 30; 1.1: SIGNOFF PASS 30 checks and release run PASS 31; all own and view checks pass,15_release_1_1.rst
+16,81827dd to 00ed699 (development build),first layout of the type disable from RTL; pins placed anew; whole sign-off,5,+119.5,0,+0.45,0,0,,,SIGNOFF FAIL on rebuilt and record only (views and figures still of the earlier releases); 172 of 253 pins moved; power at 595 keys/us 58.21 mW,16_first_layout_from_rtl.rst
+17,39326c9 and 14b9c33 (development build),layout from RTL with release 1.0's pins; whole sign-off,5,+51.7,0,+8.1,0,0,3308,19209,first pass: electrical failed on 2 slews after the routed-database repair (mended in 14b9c33); second: SIGNOFF FAIL on rebuilt and record only; all own and view checks pass; power at 595 keys/us 57.91 mW,17_pin_plan_layout.rst
