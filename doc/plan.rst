@@ -607,7 +607,7 @@ The RTL of releases 1.0 and 1.1 is frozen at commit ``0605653``, the RTL of the 
 Release 1.1 changed it only through a patch applied to a copy.
 From release 1.2 the freeze is at commit ``81827dd``, which takes release 1.1's type disable into ``rtl/`` and ``tb/`` exactly as the patches held it.
 Every layout from release 1.2 on starts from RTL, so the sources must hold the function that was released.
-The first layout from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (run 16).
+The layouts from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (runs 16 to 18).
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Type disable
@@ -632,7 +632,7 @@ Release 1.2: the type disable built from RTL
 --------------------------------------------
 
 Release 1.2 has exactly release 1.1's function, synthesised and placed by the release 1.0 flow with its outline, pins, power grid and clock plan.
-The flow changed in two places, the port taps of the scan stitching (Clocking, gating and scan) and the pin plan (Floorplan).
+The flow changed in three places: the port taps of the scan stitching (Clocking, gating and scan), the pin plan (Floorplan), and the routed-database repair, which now holds the port buffers and fails on any slew, load or fanout limit (Release 1.2 results below).
 The first layout from the new sources (run 16) let the pin placer choose again, and it moved 172 of the 253 pins along their sides, so the pins are now placed from release 1.0's abstract.
 
 The placer put the type-disable logic along the path from the APB pins to the decision registers (``make type_disable_cells`` on the routed layout of run 17, which run 18 rebuilt identically; core 312.9 x 155.5 um, origin at the core's south-west corner):
