@@ -18,3 +18,4 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 15,ce30e18 (record: 6b7a317),fresh clone: releases 1.0 and 1.1 with views and release runs,5,+93.0,0,+8.3,0,0,3333,19446,1.0: SIGNOFF PASS 29 checks and release run PASS 30; 1.1: SIGNOFF PASS 30 checks and release run PASS 31; all own and view checks pass,15_release_1_1.rst
 16,81827dd to 00ed699 (development build),first layout of the type disable from RTL; pins placed anew; whole sign-off,5,+119.5,0,+0.45,0,0,,,SIGNOFF FAIL on rebuilt and record only (views and figures still of the earlier releases); 172 of 253 pins moved; power at 595 keys/us 58.21 mW,16_first_layout_from_rtl.rst
 17,39326c9 and 14b9c33 (development build),layout from RTL with release 1.0's pins; whole sign-off,5,+51.7,0,+8.1,0,0,3308,19209,first pass: electrical failed on 2 slews after the routed-database repair (mended in 14b9c33); second: SIGNOFF FAIL on rebuilt and record only; all own and view checks pass; power at 595 keys/us 57.91 mW,17_pin_plan_layout.rst
+18,225df6b (record: e570134),fresh clone: release 1.2 with views and the release run,5,+51.7,0,+8.1,0,0,3308,19209,SIGNOFF PASS 28 checks (lock not applicable outside the project folder) and release run PASS 30; all own and view checks pass; power 57.91 mW at 595 keys/us and 58.92 mW at full rate,18_release_1_2.rst
