@@ -16,11 +16,14 @@ PERIOD_NS  ?= 1.0
 
 tb-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
 
+# $(1) folder of the binary, its objects and build.log; $(2) bench sources
+verilate_bench = verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Itb --top-module tb_lehigh_ttd -Mdir $(1)/obj -o ../tb_lehigh_ttd \
+	  $(TB_RTL) $(CELL_MODEL) $(2) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+
 $(TB_BUILD)/verilator/tb_lehigh_ttd: $(TB_RTL) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh
 	mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb --top-module tb_lehigh_ttd -Mdir $(TB_BUILD)/verilator/obj -o ../tb_lehigh_ttd \
-	  $(TB_RTL) $(CELL_MODEL) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || (tail -20 $(TB_BUILD)/verilator/build.log; false)
+	$(call verilate_bench,$(TB_BUILD)/verilator,$(TB_FILES))
 
 # one log for each run, and a summary line for each
 sim-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
@@ -61,10 +64,7 @@ TB_BENCH_MAIN   := tb/tb_lehigh_ttd.sv
 $(TB_BUILD)/throttle_%/tb_lehigh_ttd: $(TB_RTL) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh tests/cases/break_key_throttle.py
 	mkdir -p $(@D)
 	python3 tests/cases/break_key_throttle.py $* < $(TB_BENCH_MAIN) > $(@D)/tb_lehigh_ttd.sv
-	verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb --top-module tb_lehigh_ttd -Mdir $(@D)/obj -o ../tb_lehigh_ttd \
-	  $(TB_RTL) $(CELL_MODEL) $(filter-out $(TB_BENCH_MAIN),$(TB_FILES)) $(@D)/tb_lehigh_ttd.sv \
-	  > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+	$(call verilate_bench,$(@D),$(filter-out $(TB_BENCH_MAIN),$(TB_FILES)) $(@D)/tb_lehigh_ttd.sv)
 
 sim-rate-faults: $(foreach kind,$(THROTTLE_FAULTS),$(TB_BUILD)/throttle_$(kind)/tb_lehigh_ttd)
 	@fail=0; for kind in $(THROTTLE_FAULTS); do \

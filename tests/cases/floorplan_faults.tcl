@@ -86,46 +86,40 @@ foreach {first second} $pairs {
   swap_nets $first $second
 }
 
-# LOCKUP ON THE WRONG CLOCK
-set lockup ""
-foreach inst [[block] getInsts] {
-  if {[string match DLL* [[$inst getMaster] getName]]} {
-    set lockup $inst
-    break
+# The first instance whose name and master match the patterns.
+proc first_instance {what name_pattern master_pattern} {
+  foreach inst [[block] getInsts] {
+    if {[string match $name_pattern [$inst getName]] && [string match $master_pattern [[$inst getMaster] getName]]} {
+      return $inst
+    }
   }
+  error "the design has no $what"
 }
-if {$lockup eq ""} {
-  error "the design has no lockup latch"
+
+# The one scan input that an instance's output pin drives.
+proc sole_scan_input {inst pin} {
+  set inputs [scan_inputs [[$inst findITerm $pin] getNet] 0]
+  if {[llength $inputs] != 1} {
+    error "[$inst getName] drives [llength $inputs] scan inputs"
+  }
+  return [lindex $inputs 0]
 }
-set capture [scan_inputs [[$lockup findITerm Q] getNet] 0]
-if {[llength $capture] != 1} {
-  error "[$lockup getName] drives [llength $capture] scan inputs"
-}
+
+# LOCKUP ON THE WRONG CLOCK
+set lockup [first_instance "lockup latch" * DLL*]
+set capture [sole_scan_input $lockup Q]
 set latch_clock [$lockup findITerm CLK]
 set launch_net [$latch_clock getNet]
 $latch_clock disconnect
-$latch_clock connect [[[[lindex $capture 0] getInst] findITerm CLK] getNet]
+$latch_clock connect [[[$capture getInst] findITerm CLK] getNet]
 puts "[$lockup getName] clocked from [[$latch_clock getNet] getName] in place of [$launch_net getName]"
 write_def $fault_dir/lockup_clock.def
 $latch_clock disconnect
 $latch_clock connect $launch_net
 
 # SCAN INPUT ON A PORT NET
-set tap ""
-foreach inst [[block] getInsts] {
-  if {[string match scan_tap_* [$inst getName]]} {
-    set tap $inst
-    break
-  }
-}
-if {$tap eq ""} {
-  error "the design has no port tap"
-}
-set after [scan_inputs [[$tap findITerm Y] getNet] 0]
-if {[llength $after] != 1} {
-  error "[$tap getName] drives [llength $after] scan inputs"
-}
-set scan_input [lindex $after 0]
+set tap [first_instance "port tap" scan_tap_* *]
+set scan_input [sole_scan_input $tap Y]
 set tap_net [$scan_input getNet]
 $scan_input disconnect
 $scan_input connect [[$tap findITerm A] getNet]
