@@ -9,14 +9,22 @@ ir_drop_pct = 2.0                  # static drop per rail
 top_layer = "M7"                   # signals M1 to M7
 top_supply_layer = "M9"            # supply straps on M8 and M9
 
+# Keys per microsecond of clk in the power workload: 595 is a 400 Gb/s port
+# at minimum frames. A run with -D key_mpps=1000 offers a key in every cycle.
+[vars]
+key_mpps = "595"
+
 [power]
 corner = "SS"                      # targets are stated at SS
+workload = "test=workload +key_mpps=$key_mpps"
 # SRAM power. The kit's SRAM views give each macro 1.345 pJ on every clock
 # edge, 2.69 mW at 1 GHz before any access, which is more than the 2.0 mW
 # (256x128) and 1.2 mW (256x64) of the specification. Sign-off adds any
 # macro_mw on top of the Liberty power and accepts no zero, so macro_mw is
 # left out: each SRAM counts with its Liberty power alone, at least the
-# specified figure while the SRAM clocks run every cycle.
+# specified figure while the SRAM clocks run every cycle. With the SRAM
+# clocks gated, a 256x128 SRAM takes less than 2.0 mW at 595, so the drop at
+# the specified SRAM power is judged by a run with a key in every cycle.
 
 # CLOCKS
 [[timing.clock]]
@@ -96,3 +104,11 @@ min = 875
 figure = "die_area_um2"
 min = 50190
 max = 50701
+
+# POWER AT THE LINE RATE (release 1.3, SRAM clocks gated while idle)
+# Release 1.2 at 595 keys per microsecond (run 18): 6.08 mW of logic, and
+# 32.22 mW of SRAMs clocked only in the 59.6% of cycles with their chip
+# enable high, together 38.29 mW; with 10% this gives 42.1 mW.
+[[goal]]
+figure = "power_mw"
+max = 42.1

@@ -2,19 +2,10 @@ include = "signoff/lehigh_ttd.limits.toml"
 design = "design.json"
 patience = 2
 
-# Keys per microsecond of clk in the power workload: 595 is a 400 Gb/s port
-# at minimum frames. make power-full-rate sets 1000.
-[vars]
-key_mpps = "595"
-
 [files]
 synth = "build/synth/lehigh_ttd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
-
-# POWER
-[power]
-workload = "test=workload +key_mpps=$key_mpps"
 
 # MODES
 [[mode]]
