@@ -4,6 +4,7 @@
 # make bench        testbench on the RTL, through the sign-off command
 # make sim-verilator, sim-four-state   testbench runs in either simulator
 # make sim-rates, sim-rate-faults      the workload at set key rates, and two broken throttles that must fail
+# make sim-enable-fault                a lookup whose SRAM chip enables hold through idle cycles, which must fail
 # make synth        scan-ready netlist
 # make place        floorplan, scan, power grid and placement
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
@@ -46,11 +47,35 @@ bench:
 ci-function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
+# IDLE CHIP ENABLES
+# The lookup asserts that the SRAM chip enables are 0 after every cycle with
+# nothing issued, since each SRAM is clocked only while its enable is high. A
+# copy of the lookup from tests/cases/hold_chip_enables.py holds the enables
+# through idle cycles, and the workload at the line rate must fail on that
+# assertion.
+ENABLE_FAULT_DIR := $(TB_BUILD)/hold_chip_enables
+
+$(ENABLE_FAULT_DIR)/tb_lehigh_ttd: TB_RTL := $(subst rtl/ttd_lookup.sv,$(ENABLE_FAULT_DIR)/ttd_lookup.sv,$(RTL_FILES))
+$(ENABLE_FAULT_DIR)/tb_lehigh_ttd: $(RTL_FILES) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh tests/cases/hold_chip_enables.py
+	mkdir -p $(@D)
+	python3 tests/cases/hold_chip_enables.py < rtl/ttd_lookup.sv > $(@D)/ttd_lookup.sv
+	$(call verilate_bench,$(@D),$(TB_FILES))
+
+.PHONY: sim-enable-fault
+sim-enable-fault: $(ENABLE_FAULT_DIR)/tb_lehigh_ttd
+	@log=$(ENABLE_FAULT_DIR)/workload_595.log; \
+	$< +test=workload +key_mpps=595 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'Assertion failed in .*a_idle_chip_enables' $$log; then \
+	    echo "idle chip enables: PASS the held enables failed the assertion: $$(grep -m1 -o 'Assertion failed in [^:]*' $$log)"; \
+	else \
+	    echo "idle chip enables: FAIL the held enables were not caught by the assertion, see $$log"; exit 1; \
+	fi
+
 # CI AFTER PLACEMENT
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function sim-rates sim-rate-faults place equivalence ci-early check_floorplan
+CI_STEPS := ci-function sim-rates sim-rate-faults sim-enable-fault place equivalence ci-early check_floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -576,4 +576,13 @@ module ttd_lookup
     $onehot0({k_op == OP_READ, h_op == OP_READ, m_eng_read, r_read})
   );
 
+  // Each SRAM is clocked only while its chip enable is high. The chip enables
+  // are therefore loaded on the free clock in every cycle and are 0 in every
+  // cycle after one in which nothing was issued; held through idle cycles,
+  // they would keep the macros clocked.
+  a_idle_chip_enables: assert property (
+    @(posedge clk) disable iff (rst_pipe !== 1'b0)
+    (!k_lookup && k_op == OP_NONE) |=> (h_ce1 == '0 && h_ce2 == '0 && h_ce3 == '0)
+  );
+
 endmodule

@@ -71,6 +71,7 @@ module ttd_tier #(
         .MACRO_BITS(MACRO_BITS)
       ) u_sram (
         .clk(clk),
+        .test_mode(test_mode),
         .chip_enable(chip_enable[t][s]),
         .write_enable(write_enable[t][s]),
         .address(bucket[t]),
