@@ -19,13 +19,13 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
 # CELLS
 # Flops must map to LVT DFFHQN, which has a scan twin for layout to swap in. The platform's own bars come first.
-# The clock gate that the RTL places stays usable.
+# The clock gates that the RTL places stay usable: ICGx1 for the register gates, ICGx8DC for the SRAM gates.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
     DFFHQN*_ASAP7_75t_R
 }
-unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use {ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
 # DESIGN
 # Registers keep their names and polarity, and equal or constant ones stay, so that the sign-off comparison
