@@ -140,6 +140,26 @@ proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
 
+# SRAM CLOCK GATES
+# The clock gate of an SRAM, found from the macro: the one cell on its clock
+# pin's net, an integrated clock gate whose output drives that pin alone.
+proc sram_clock_gate {macro} {
+  global macro_clock_pin sram_gate_pattern
+  set pin [$macro findITerm $macro_clock_pin]
+  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
+    error "macro [$macro getName] has no net on its clock pin $macro_clock_pin"
+  }
+  set others [lsearch -all -inline -not -exact [$net getITerms] $pin]
+  if {[llength $others] != 1 || [llength [$net getBTerms]]} {
+    error "the clock pin of macro [$macro getName] shares its net [$net getName] with [expr {[llength $others] - 1}] more pins"
+  }
+  set gate [[lindex $others 0] getInst]
+  if {![string match $sram_gate_pattern [[$gate getMaster] getName]] || [[[lindex $others 0] getMTerm] getName] ne "GCLK"} {
+    error "the clock pin of macro [$macro getName] is driven by [$gate getName] ([[$gate getMaster] getName]), not by its clock gate"
+  }
+  return $gate
+}
+
 # Every shape of a routed wire, each as a list of {layer x1 y1 x2 y2} boxes:
 # one box for a segment, one for each layer of a via, cut layers included.
 proc wire_shapes {wire} {

@@ -5,26 +5,31 @@ open_checkpoint
 set block [block]
 set db [ord::get_db]
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would balance the SRAMs on a tree of their own, apart from
-# the flops. Their clock pins are taken off the clock net here and get a tree
-# from the register tree's root once that is built.
+# SRAM CLOCK GATES OFF THE TREE
+# Each SRAM is clocked through its own gate, fixed beside its clock pin, and
+# the gate is a cell of the SRAM tree. The tree builder would balance the gates
+# on a tree of their own, apart from the flops. Their clock pins are taken off
+# the clock net here and get a tree from the register tree's root once that is
+# built.
 set macro_clock_nets {}
 set macro_iterms {}
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm $macro_clock_pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "macro [$inst getName] has no clock on its pin $macro_clock_pin"
+  set gate [sram_clock_gate $inst]
+  set iterm [$gate findITerm CLK]
+  if {[$iterm getNet] eq "NULL"} {
+    error "the clock gate [$gate getName] of macro [$inst getName] has no clock"
   }
   dict lappend macro_clock_nets [[$iterm getNet] getName] $iterm
   lappend macro_iterms $iterm
+  lappend macros $inst
   $iterm disconnect
 }
 if {[dict keys $macro_clock_nets] ne $pin_clock} {
-  error "SRAM clock pins are on the nets [dict keys $macro_clock_nets], not on $pin_clock alone"
+  error "SRAM clock gates are on the nets [dict keys $macro_clock_nets], not on $pin_clock alone"
 }
 
 # CLOCK TREES
@@ -33,9 +38,11 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 estimate_parasitics -placement
 
 # SRAM CLOCK TREE
-# The SRAM clock pins get a tree of their own, balanced among themselves, that
+# The SRAM clock gates get a tree of their own, balanced among themselves, that
 # starts at the output of the register tree's root buffer. A buffer there
-# drives it, and the tree builder is run again on that net alone.
+# drives it, and the tree builder is run again on that net alone. Each gate has
+# the same cell and load, so gates balanced at their clock pins balance the
+# SRAM clock pins after them.
 set port_net [[$block findBTerm $pin_clock] getNet]
 set root_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 if {[llength $root_loads] != 1} {
@@ -68,8 +75,7 @@ estimate_parasitics -placement
 # floor. Any lead beyond that counts against the skew budget at SS, so the
 # lead is kept as near the floor as the delay steps allow.
 set launch_pins {}
-foreach iterm $macro_iterms {
-  set inst [$iterm getInst]
+foreach inst $macros {
   dict set launch_pins [get_pins [$inst getName]/$macro_clock_pin] [macro_launch_pins $inst]
 }
 

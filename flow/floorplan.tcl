@@ -224,5 +224,89 @@ if {[llength $unplaced]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# SRAM CLOCK GATES
+# Each SRAM's clock gate stands beside the macro's clock pin, in the channel
+# that the pin faces, on the free site nearest the pin in the pin's row or the
+# rows next to it, and is fixed there before placement. Its output net reaches
+# the pin alone, and no buffer may be put on it.
+proc box_overlaps {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other u1 v1 u2 v2
+    if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set rows [$block getRows]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [sram_clock_gate $inst]
+  set pin_box [[$inst findITerm $macro_clock_pin] getBBox]
+  set macro_box [$inst getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  # the side that the pin faces: west if it lies on the macro's west edge
+  set west [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]}]
+  set choices {}
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set row_mid [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    set distance [expr {abs($row_mid - $pin_y)}]
+    if {$distance > ($sram_gate_rows + 0.5) * $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    # sites of the row, nearest the macro edge first
+    if {$west} {
+      if {[$row_box xMax] > [$pin_box xMin]} {
+        continue
+      }
+      set start [expr {[$row_box xMin] + (([$row_box xMax] - [$row_box xMin] - $width) / $site) * $site}]
+      set step [expr {-$site}]
+    } else {
+      if {[$row_box xMin] < [$pin_box xMax]} {
+        continue
+      }
+      set start [$row_box xMin]
+      set step $site
+    }
+    for {set x $start} {$x >= [$row_box xMin] && $x + $width <= [$row_box xMax]} {incr x $step} {
+      set box [list $x [$row_box yMin] [expr {$x + $width}] [expr {[$row_box yMin] + $height}]]
+      if {![box_overlaps $box $taken]} {
+        lappend choices [list [expr {abs($x + $width / 2 - ($west ? [$pin_box xMin] : [$pin_box xMax])) + $distance}] $row $x]
+        break
+      }
+    }
+  }
+  if {![llength $choices]} {
+    error "no free site for the clock gate [$gate getName] within $sram_gate_rows rows of the clock pin of [$inst getName]"
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] reach row x
+  set y [[$row getBBox] yMin]
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x $y
+  $gate setPlacementStatus LOCKED
+  [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  incr gate_count
+  puts [format "FLOORPLAN gate %s at (%.3f, %.3f), %.3f um from the clock pin of %s" [$gate getName] [microns $x] [microns $y] \
+    [microns $reach] [$inst getName]]
+}
+puts "FLOORPLAN $gate_count SRAM clock gates fixed beside their macros' clock pins"
+
 report_design_area
 save_checkpoint

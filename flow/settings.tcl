@@ -80,6 +80,8 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_wire_layer M5              ;# clock trunks are estimated on M5
 set cts_max_skew 20                ;# ps over the flops alone, which leaves the rest of the budget to the SRAM lead
 set macro_clock_pin clk
+set sram_gate_pattern ICGx*_ASAP7_75t_*  ;# each SRAM's own clock gate, which drives its clock pin alone
+set sram_gate_rows 4               ;# rows searched above and below a macro clock pin for a free site for its gate
 set macro_tree_root BUFx12f_ASAP7_75t_L
 set macro_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_tree_max_skew 20         ;# ps over the SRAM clock pins
