@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] checks_common.tcl]
 
-# One mode at one corner: each SRAM's clock arrival and the worst setup and
-# hold slack over its data pins, written as tab-separated rows.
+# One mode at one corner: each SRAM's clock arrival, the worst setup and hold
+# slack over its data pins, and its clock gate with the gate's enable slack and
+# the slew at the SRAM clock pin, written as tab-separated rows.
 set mode [need_env CHECK_MODE]
 set corner [need_env CHECK_CORNER]
 set output [need_env CHECK_OUT]
@@ -79,17 +80,56 @@ foreach inst [[block] getInsts] {
   if {$setup eq "" || $hold eq ""} {
     error "$name: no constrained data pin in mode $mode"
   }
-  lappend rows [list $name [[$inst getMaster] getName] $time $setup $setup_pin $hold $hold_pin]
+
+  # CLOCK GATE
+  # The gate is found on the SRAM's clock net, not by its name. The only other
+  # pin on that net must be the output of a clock gating cell. Any other net is
+  # written as a gate fault, for the table to fail on.
+  set gate -
+  set gate_master -
+  set gate_fault -
+  set enable -
+  set clock_iterm [$inst findITerm clk]
+  set clock_net [$clock_iterm getNet]
+  if {$clock_net eq "NULL"} {
+    set gate_fault "clock pin unconnected"
+  } else {
+    set others [lsearch -all -inline -not -exact [$clock_net getITerms] $clock_iterm]
+    set ports [llength [$clock_net getBTerms]]
+    if {[llength $others] != 1 || $ports} {
+      set gate_fault "[llength $others] cell pins and $ports ports beside the SRAM on net [$clock_net getName]"
+    } else {
+      set driver [lindex $others 0]
+      set gate [[$driver getInst] getName]
+      set gate_master [[[$driver getInst] getMaster] getName]
+      if {[get_property [get_cells $gate] is_clock_gate] != 1} {
+        set gate_fault "$gate_master is no clock gating cell"
+      } elseif {![$driver isOutputSignal]} {
+        set gate_fault "net [$clock_net getName] meets the gate at its input [[$driver getMTerm] getName]"
+      } else {
+        set enable [lindex [worst_pin [get_pins -quiet $gate/ENA] slack_max] 0]
+      }
+    }
+  }
+  set slew [get_property $clock_pin slew_max]
+  if {![string is double -strict $slew]} {
+    error "$name: no slew at its clock pin in mode $mode"
+  }
+  lappend rows [list $name [[$inst getMaster] getName] $time $setup $setup_pin $hold $hold_pin \
+    $gate $gate_master $gate_fault $enable $slew]
 }
 if {![llength $rows]} {
   error "the design has no macros"
 }
 
 set channel [open $output w]
-puts $channel [join {record mode corner name master arrival_ps setup_ps setup_pin hold_ps hold_pin} \t]
+puts $channel [join {record mode corner name master arrival_ps setup_ps setup_pin hold_ps hold_pin
+  gate gate_master gate_fault enable_ps clock_slew_ps} \t]
 foreach row [lsort -index 0 $rows] {
-  lassign $row name master time setup setup_pin hold hold_pin
-  puts $channel [join [list macro $mode $corner $name $master [ps $time] [ps $setup] $setup_pin [ps $hold] $hold_pin] \t]
+  lassign $row name master time setup setup_pin hold hold_pin gate gate_master gate_fault enable slew
+  set enable [expr {[string is double -strict $enable] ? [ps $enable] : "-"}]
+  puts $channel [join [list macro $mode $corner $name $master [ps $time] [ps $setup] $setup_pin [ps $hold] $hold_pin \
+    $gate $gate_master $gate_fault $enable [ps $slew]] \t]
 }
 puts $channel [join [list design $mode $corner * * "" [ps [design_worst max]] "" [ps [design_worst min]] ""] \t]
 puts $channel [join [list parasitics $mode $corner $parasitics] \t]

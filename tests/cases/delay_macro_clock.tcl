@@ -28,6 +28,10 @@ set net [$pin getNet]
 if {$net eq "NULL"} {
   error "[$macro getName] has no clock net"
 }
+
+# The net from the SRAM's clock gate to its pin takes no buffer in the flow,
+# so the copy clears that mark before the stages go in.
+$net setDoNotTouch 0
 $pin disconnect
 
 # The new stages have no wires, and extraction refuses a layout with open

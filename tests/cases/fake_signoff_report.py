@@ -18,7 +18,7 @@ for path in sys.argv[4:]:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "macro":
-                _, mode, corner, name, _, _, setup, setup_pin, hold, hold_pin = fields
+                _, mode, corner, name, _, _, setup, setup_pin, hold, hold_pin = fields[:10]
                 rows = tables.setdefault((mode, corner), [])
                 rows.append(f"slack\tmax\tsetup\t0\t{(float(setup) + offset) / 1000.0}\t{name}/{setup_pin}\tstart")
                 rows.append(f"slack\tmin\thold\t0\t{(float(hold) + offset) / 1000.0}\t{name}/{hold_pin}\tstart")
