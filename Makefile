@@ -13,8 +13,9 @@
 # make signoff      every stage to GDS, the hand-off views, then the whole sign-off run, the own checks
 #                   and the views' checks
 # make handoff      the hand-off views and their checks, after make signoff
-# make power-full-rate   sign-off's power check once more with keys offered every cycle, after make signoff
-# make model-changes     the timing models against release 1.1's, after make signoff
+# make power-full-rate   sign-off's power and IR checks with a key in every cycle, and each SRAM against its
+#                        specified power (part of make signoff)
+# make model-changes     the timing models against release 1.2's, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -104,31 +105,44 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	$(MAKE) --no-print-directory power-summary || status=1; \
+	$(MAKE) --no-print-directory power-full-rate || status=1; \
 	exit $$status
 
 # POWER SPLIT AND MACRO ENABLES
-# Sign-off's power figures and the share of the workload in which each macro's
-# chip enable is high, from the run's activity.
+# Sign-off's power figures and each SRAM's power, share of cycles clocked and
+# share with its chip enable high, from the run's instance power and activity.
+# Fails when an SRAM is clocked in idle cycles, more than 1 point over its
+# enable share.
 POWER_RUN ?= $(BUILD)/signoff/$(TOP)
 
 power-summary:
-	@mkdir -p $(BUILD)/checks
-	@python3 scripts/power_summary.py $(POWER_RUN) > $(BUILD)/checks/power_$(notdir $(POWER_RUN)).txt; \
-	status=$$?; cat $(BUILD)/checks/power_$(notdir $(POWER_RUN)).txt; exit $$status
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/power_summary.py $(POWER_RUN) > $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; \
+	status=$$?; cat $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; exit $$status
 
 # FULL-RATE POWER
-# The configuration's power check runs the workload at the line rate. This run
-# repeats it with keys offered every cycle, on the same layout and extraction,
-# for comparison with the releases before the line-rate workload.
+# Sign-off's power and IR checks with a key in every cycle, on the same layout
+# and extraction, then the power summary of that run. The static IR-drop target
+# is stated with each SRAM at its specified power, and with their clocks gated
+# the 256x128 SRAMs take less at the line rate, so this run must also show each
+# SRAM at or above that power, and that check must fail on a copy of the run
+# with one SRAM below it.
+FULL_RATE_RUN := $(BUILD)/signoff/power_full_rate
+
 power-full-rate:
-	signoff run $(CONFIG) -j $(THREADS) --only power -D key_mpps=1000 --out $(BUILD)/signoff/power_full_rate
-	$(MAKE) --no-print-directory power-summary POWER_RUN=$(BUILD)/signoff/power_full_rate
+	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D key_mpps=1000 --out $(FULL_RATE_RUN); status=$$?; \
+	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) || status=1; \
+	mkdir -p $(CHECK_DIR); \
+	python3 scripts/sram_power_floor.py $(FULL_RATE_RUN) > $(CHECK_DIR)/sram_power_floor.txt; \
+	floor=$$?; cat $(CHECK_DIR)/sram_power_floor.txt; [ $$floor -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory sram-power-floor-fault || status=1; \
+	exit $$status
 
 # MODEL CHANGES FOR THE CHIP
 # The timing models that make signoff wrote against those of an earlier
 # release, taken from its commit.
-MODELS_BEFORE      ?= 6b7a317
-MODELS_BEFORE_PATH ?= views/release_1.1
+MODELS_BEFORE      ?= e570134
+MODELS_BEFORE_PATH ?= views
 
 model-changes:
 	rm -rf $(BUILD)/model_changes && mkdir -p $(BUILD)/model_changes

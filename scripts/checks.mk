@@ -95,6 +95,7 @@ hold-buffers slvt-share m7-reservation:
 # SRAM TABLE
 # Clock arrival and worst slack of each SRAM in every mode at both corners, on
 # the layout that sign-off times and with its parasitics, held against its report.
+# Each SRAM's clock gate with its enable slack and the clock pin slew, in func at SS.
 MACRO_ROWS := $(foreach mode,$(MODES_CHECKED),$(foreach corner,$(CORNERS_CHECKED),$(CHECK_DIR)/macro/$(mode)_$(corner).tsv))
 
 # $(1) layout, $(2) folder of sign-off's SPEF files or none, $(3) output folder
@@ -121,7 +122,8 @@ macro-table:
 FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
-                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault
+                  m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault \
+                  macro-table-gate-fault power-summary-fault
 
 .PHONY: $(FAULTS)
 
@@ -196,7 +198,8 @@ FAULT_LAYOUT_hold-buffers   := tests/cases/hold_buffer_area.def
 FAULT_LAYOUT_slvt-share     := tests/cases/slvt_share.def
 FAULT_LAYOUT_m7-reservation := tests/cases/m7_reserved_track.def
 
-# A sign-off report whose worst slacks lie 50 ps from the table's own.
+# A sign-off report whose worst slacks lie 50 ps from the table's own. Any
+# other FAIL line, such as a clock gate fault, means the offset went unseen.
 macro-table-fault:
 	@$(call macro_rows,$(CHECK_DB),none,$(FAULT_DIR)/macro)
 	@rm -rf $(FAULT_DIR)/signoff_offset
@@ -204,6 +207,26 @@ macro-table-fault:
 	@python3 scripts/macro_table.py $(FAULT_DIR)/macro_table $(FAULT_DIR)/signoff_offset/report.json $(FAULT_DIR)/macro/*.tsv \
 	    > $(FAULT_DIR)/macro_table.log 2>&1; \
 	$(call expect_failure,macro_table,$(FAULT_DIR)/macro_table.log)
+	@grep -q '^macro_table: FAIL .*disagreements with' $(FAULT_DIR)/macro_table.log \
+	    && ! grep '^FAIL ' $(FAULT_DIR)/macro_table.log | grep -qv 'ps at sign-off$$' \
+	    || { echo "fault missed: macro_table failed for more than the offset, see $(FAULT_DIR)/macro_table.log"; exit 1; }
+
+# A copy of the layout with a buffer between the first SRAM's clock gate and
+# its clock pin, against a sign-off report that agrees with the table. The
+# table must fail on the missing gate and on nothing else.
+macro-table-gate-fault:
+	@mkdir -p $(FAULT_DIR)
+	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) FAULT_DB=$(FAULT_DIR)/buffered_macro_clock$(suffix $(CHECK_DB)) \
+	    $(CHECK_PNR) tests/cases/buffer_sram_clock.tcl > $(FAULT_DIR)/buffered_macro_clock.log 2>&1 \
+	    || { echo "macro_table: FAIL the bad input was not written, see $(FAULT_DIR)/buffered_macro_clock.log"; exit 1; }
+	@$(call macro_rows,$(FAULT_DIR)/buffered_macro_clock$(suffix $(CHECK_DB)),none,$(FAULT_DIR)/macro_gate)
+	@rm -rf $(FAULT_DIR)/signoff_agreeing
+	@python3 tests/cases/fake_signoff_report.py 0 $(CHECK_DB) $(FAULT_DIR)/signoff_agreeing $(FAULT_DIR)/macro_gate/*.tsv
+	@python3 scripts/macro_table.py $(FAULT_DIR)/macro_table_gate $(FAULT_DIR)/signoff_agreeing/report.json \
+	    $(FAULT_DIR)/macro_gate/*.tsv > $(FAULT_DIR)/macro_table_gate.log 2>&1; \
+	$(call expect_failure,macro_table,$(FAULT_DIR)/macro_table_gate.log)
+	@grep -q '^macro_table: FAIL clock gate faults on 1 of' $(FAULT_DIR)/macro_table_gate.log \
+	    || { echo "fault missed: macro_table failed for another reason, see $(FAULT_DIR)/macro_table_gate.log"; exit 1; }
 
 # Copies of the placed layout: chains 0 and 1 trade a piece of 300 flops for
 # one of 10, a lockup latch on the capturing clock, a latch outside the chains,
@@ -258,6 +281,28 @@ tier-slack-fault:
 	@python3 tests/cases/shift_tier_slack.py tier1 300 < $(TIER_DIR)/slack.tsv > $(FAULT_DIR)/tier_slack.tsv
 	@python3 scripts/tier_slack.py $(FAULT_DIR)/tier_slack.tsv $(TIER_REFERENCE) > $(FAULT_DIR)/tier_slack.log 2>&1; \
 	$(call expect_failure,tier_slack,$(FAULT_DIR)/tier_slack.log)
+
+# Every SRAM clock pin of the sign-off run free-running, 2e9 toggles a second,
+# as if each clock gate were open in every cycle.
+power-summary-fault:
+	@$(call need_file,$(SIGNOFF_RUN)/activity/activity.tcl,power_summary)
+	@rm -rf $(FAULT_DIR)/ungated_sram_clocks
+	@python3 tests/cases/ungate_sram_clocks.py $(SIGNOFF_RUN) $(FAULT_DIR)/ungated_sram_clocks
+	@python3 scripts/power_summary.py $(FAULT_DIR)/ungated_sram_clocks > $(FAULT_DIR)/power_summary.log 2>&1; \
+	$(call expect_failure,power_summary,$(FAULT_DIR)/power_summary.log)
+
+# The full-rate run's instance power with the first SRAM 0.1 mW below its
+# specified power. At the line rate the gated 256x128 SRAMs are below it
+# already, so this fault takes the full-rate run and make power-full-rate runs
+# it, not own-checks-faults.
+.PHONY: sram-power-floor-fault
+
+sram-power-floor-fault:
+	@$(call need_file,$(FULL_RATE_RUN)/power/instances.tsv,sram_power_floor)
+	@mkdir -p $(FAULT_DIR)/low_sram_power/power
+	@python3 tests/cases/lower_sram_power.py < $(FULL_RATE_RUN)/power/instances.tsv > $(FAULT_DIR)/low_sram_power/power/instances.tsv
+	@python3 scripts/sram_power_floor.py $(FAULT_DIR)/low_sram_power > $(FAULT_DIR)/sram_power_floor.log 2>&1; \
+	$(call expect_failure,sram_power_floor,$(FAULT_DIR)/sram_power_floor.log)
 
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which

@@ -1,60 +1,135 @@
-"""Sign-off's power split, each macro's chip-enable share, and the block's power with each SRAM clocked only while enabled, from one sign-off run."""
 import json
+import math
+import os
 import re
 import sys
 
 SPLIT = ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
          "leakage_power_mw", "internal_power_mw", "switching_power_mw", "workload_ns")
-ENABLE = re.compile(r'^set "::so::activity\((\S+)\.u_sram\.g_macro\.u_ram\.ce_in\)" \{(\S+) (\S+)\}$')
 MACROS = 18
+# An SRAM may be clocked in this many more points of the cycles than its enable
+# is high: the gate's enable and the chip enable are one register, so the two
+# shares differ by edge effects alone.
+MARGIN_POINTS = 1.0
+SRAM_PIN = re.compile(r'^set "::so::activity\((\S+)\.u_sram\.g_macro\.u_ram\.(clk|ce_in)\)" ')
+ACTIVITY = re.compile(r'\{(\S+) (\S+)\}$')
+DESIGN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
 
+
+def fail(text):
+    print(f"power_summary: FAIL {text}")
+    sys.exit(1)
+
+
+def clock_hz(figures):
+    """clk's frequency from the run's figures, else from design.json."""
+    if figures.get("period_clk_ns", 0) > 0:
+        return 1e9 / figures["period_clk_ns"]
+    try:
+        clocks = json.load(open(DESIGN))["clocks"]
+        return 1e9 / next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")
+    except (OSError, KeyError, ValueError, StopIteration, ZeroDivisionError) as error:
+        fail(f"no clk period in the figures or in {DESIGN} ({error!r})")
+
+
+def read_activity(path):
+    """Toggle rate and share of time high of each SRAM's clk and ce_in, by SRAM."""
+    pins = {"clk": {}, "ce_in": {}}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                match = SRAM_PIN.match(line)
+                if not match:
+                    continue
+                values = ACTIVITY.search(line.strip())
+                try:
+                    rate, high = float(values.group(1)), float(values.group(2))
+                except (AttributeError, ValueError):
+                    fail(f"unparsed line {number} of {path}")
+                if not (math.isfinite(rate) and math.isfinite(high)):
+                    fail(f"unparsed line {number} of {path}")
+                sram = match.group(1).replace("\\", "")
+                if sram in pins[match.group(2)]:
+                    fail(f"{sram}.{match.group(2)} twice in {path}")
+                pins[match.group(2)][sram] = (rate, high)
+    except OSError as error:
+        fail(f"no activity ({error})")
+    return pins
+
+
+def read_srams(path):
+    """Internal, switching, leakage and total power in mW of each SRAM macro, by SRAM."""
+    srams = {}
+    try:
+        with open(path) as handle:
+            if handle.readline().split() != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+                fail(f"{path} has no header")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    fail(f"unparsed line {number} of {path}")
+                if not fields[1].startswith("fakeram_"):
+                    continue
+                sram = fields[0].replace("\\", "").split(".u_sram.")[0]
+                if sram in srams:
+                    fail(f"{sram} twice in {path}")
+                try:
+                    srams[sram] = [1000 * float(value) for value in fields[2:6]]
+                except ValueError:
+                    fail(f"unparsed line {number} of {path}")
+                if not all(math.isfinite(value) for value in srams[sram]):
+                    fail(f"unparsed line {number} of {path}")
+    except OSError as error:
+        fail(f"no instance power ({error})")
+    return srams
+
+
+if len(sys.argv) != 2:
+    sys.exit("usage: power_summary.py RUN")
 run = sys.argv[1]
 try:
     figures = json.load(open(f"{run}/report.json"))["figures"]
 except (OSError, KeyError, ValueError) as error:
-    raise SystemExit(f"power_summary: FAIL no figures in {run}/report.json ({error})")
+    fail(f"no figures in {run}/report.json ({error})")
 missing = [name for name in SPLIT if name not in figures]
 if missing:
-    raise SystemExit(f"power_summary: FAIL report lacks {', '.join(missing)}")
+    fail(f"report lacks {', '.join(missing)}")
 for name in SPLIT:
     unit = "ns" if name.endswith("_ns") else "mW"
     print(f"{name:<24} {figures[name]:>10.2f} {unit}")
 
-shares = {}
-try:
-    with open(f"{run}/activity/activity.tcl") as handle:
-        for line in handle:
-            match = ENABLE.match(line.strip())
-            if match:
-                shares[match.group(1).replace("\\", "")] = float(match.group(3))
-except OSError as error:
-    raise SystemExit(f"power_summary: FAIL no activity ({error})")
-if len(shares) != MACROS:
-    raise SystemExit(f"power_summary: FAIL {len(shares)} chip enables in the activity, not {MACROS}")
-print(f"{'macro':<40} {'enable high':>11}")
-for name in sorted(shares):
-    print(f"{name:<40} {100 * shares[name]:>10.1f}%")
-mean = sum(shares.values()) / len(shares)
+# SRAM TABLE
+# Clocked share: the clock pin's toggles per second over two per cycle of clk.
+# Enable share: the time the chip enable is high.
+hz = clock_hz(figures)
+print(f"{'clk':<24} {hz / 1e9:>10.2f} GHz")
+pins = read_activity(f"{run}/activity/activity.tcl")
+srams = read_srams(f"{run}/power/instances.tsv")
+for label, names in (("SRAMs in the instance power", srams), ("SRAM clock pins in the activity", pins["clk"]),
+                     ("SRAM chip enables in the activity", pins["ce_in"])):
+    if len(names) != MACROS:
+        fail(f"{len(names)} {label}, not {MACROS}")
+if not set(srams) == set(pins["clk"]) == set(pins["ce_in"]):
+    odd = sorted(set(srams) ^ set(pins["clk"]) | set(srams) ^ set(pins["ce_in"]))
+    fail(f"SRAM names differ between the instance power and the activity: {', '.join(odd[:3])}")
 
-# GATED ESTIMATE
-# The SRAM view charges its internal power on every clock edge, so with each
-# macro clocked only while its enable is high that part scales with the share;
-# leakage and the output nets stay. The rest of the block stays as measured.
-macros = {}
-try:
-    with open(f"{run}/power/instances.tsv") as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) == 6 and fields[1].startswith("fakeram_"):
-                macros[fields[0].split(".u_sram.")[0]] = [float(value) * 1000 for value in fields[2:5]]
-except OSError as error:
-    raise SystemExit(f"power_summary: FAIL no instance power ({error})")
-if sorted(macros) != sorted(shares):
-    raise SystemExit(f"power_summary: FAIL {len(macros)} macros in the instance power do not match the chip enables")
-gated = sum(internal * shares[name] + switching + leakage for name, (internal, switching, leakage) in macros.items())
-logic = figures["power_mw"] - figures["macro_power_mw"]
-print(f"{'logic, all but the macros':<40} {logic:>10.2f} mW")
-print(f"{'macros clocked only while enabled':<40} {gated:>10.2f} mW")
-print(f"{'block with the SRAM clocks gated':<40} {logic + gated:>10.2f} mW, with 10% {1.1 * (logic + gated):.2f} mW")
-print(f"power_summary: {figures['power_mw']:.2f} mW, chip enables high in {100 * min(shares.values()):.1f} to "
-      f"{100 * max(shares.values()):.1f}% of the workload, mean {100 * mean:.1f}%")
+print(f"{'SRAM':<30} {'mW':>6} {'int':>6} {'sw':>6} {'leak':>6} {'clocked':>8} {'enable':>8}")
+clocked = {}
+enabled = {}
+for sram in sorted(srams):
+    internal, switching, leakage, total = srams[sram]
+    clocked[sram] = 100 * pins["clk"][sram][0] / (2 * hz)
+    enabled[sram] = 100 * pins["ce_in"][sram][1]
+    over = "  clocked while idle" if clocked[sram] > enabled[sram] + MARGIN_POINTS else ""
+    print(f"{sram.removeprefix('u_lookup.'):<30} {total:>6.2f} {internal:>6.2f} {switching:>6.2f} {leakage:>6.2f} "
+          f"{clocked[sram]:>7.1f}% {enabled[sram]:>7.1f}%{over}")
+
+idle = [sram for sram in srams if clocked[sram] > enabled[sram] + MARGIN_POINTS]
+worst = max(srams, key=lambda sram: clocked[sram] - enabled[sram])
+if idle:
+    fail(f"{len(idle)} of {MACROS} SRAMs clocked through idle cycles, worst {worst.removeprefix('u_lookup.')} "
+         f"clocked in {clocked[worst]:.1f}% of cycles with its enable high in {enabled[worst]:.1f}%")
+print(f"power_summary: PASS {figures['power_mw']:.2f} mW, {sum(row[3] for row in srams.values()):.2f} mW in the "
+      f"{MACROS} SRAMs, none clocked over {MARGIN_POINTS:.0f} point beyond its enable "
+      f"(clocked {min(clocked.values()):.1f} to {max(clocked.values()):.1f}%, "
+      f"enables {min(enabled.values()):.1f} to {max(enabled.values()):.1f}%)")
