@@ -190,7 +190,10 @@ OpenROAD writes it from the project's constraints on the routed layout with sign
 Times are in ps and loads in fF, and the file's ``set_units`` line makes OpenSTA warn when its libraries use other units.
 
 Each port delay counts from the clock arrival at one named register, given as ``-reference_pin`` on that register's clock pin, and not from the block's clock pin.
-The register is the one nearest the mean arrival over the block's registers at SS and FF together, by the rule that sign-off applies at each corner alone.
+Sign-off, one corner at a time, counts from the register nearest the mean arrival over the block's registers at that corner.
+A timer adds the late arrival of the reference to a setup budget and the early one to a hold budget, and two registers of the same mean can split early and late differently by more than 1 ps.
+From release 1.3 the hand-off register is therefore the one whose early and late arrivals lie nearest those of sign-off's register at SS and FF together, among the registers within 2 ps of the mean (0.67 ps for ``clk`` and 0.19 ps for ``pclk`` on the run 19 layout).
+Releases 1.0 to 1.2 took the register nearest the mean at both corners, which on the release 1.3 layout put the ``clk`` port budgets 1.18 ps from sign-off's at SS.
 A timer adds that register's arrival to the port delay, the late arrival for setup and the early one for hold, so the chip balances its tree against these two registers.
 The resets count from the clock edge at the pin, with no reference register.
 

@@ -101,6 +101,82 @@ foreach {quantity option} {time -time capacitance -capacitance resistance -resis
 set at [lsearch -glob $kept "current_design *"]
 set kept [linsert $kept [expr {$at + 1}] $units]
 
+# REFERENCE REGISTERS
+# A timer adds the reference register's late arrival to a setup budget and its
+# early arrival to a hold budget. Sign-off, one corner at a time, counts from
+# the register nearest the mean at that corner, and two registers of equal mean
+# can split early and late differently by over 1 ps. Each reference is
+# therefore the register whose early and late arrivals lie nearest those of
+# sign-off's own register, at SS and FF together.
+proc edges {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set found [::clock_arrival::edges $vertex rise $side]
+    if {![dict exists $found [list $clock $corner rise]]} {
+      error "no rising arrival of $clock at [get_full_name $pin] at $corner"
+    }
+    lappend times [dict get $found [list $clock $corner rise]]
+  }
+  return $times
+}
+
+proc reference_register {clock} {
+  global corners
+  lassign [::clock_arrival::measure $clock] name pins means
+  set candidates {}
+  foreach corner $corners {
+    set ranked {}
+    dict for {pin times} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} {
+        continue
+      }
+      set off [expr {abs([dict get $rising $name $corner] - [dict get $means $corner])}]
+      lappend ranked [list $off [get_full_name $pin] $pin]
+      if {$off < 2e-12} {
+        dict set candidates [get_full_name $pin] $pin
+      }
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    dict set target $corner [edges $chosen $name $corner]
+  }
+  set best ""
+  dict for {label pin} $candidates {
+    set gap 0
+    foreach corner $corners {
+      foreach edge [edges $pin $name $corner] aim [dict get $target $corner] {
+        set gap [expr {max($gap, abs($edge - $aim))}]
+      }
+    }
+    if {$best eq "" || $gap < $best_gap} {
+      set best $label
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "no register of $clock within 2 ps of the mean"
+  }
+  puts [format "handoff_sdc: %s reference %s, early and late within %.2f ps of sign-off's register's" $name $best \
+    [expr {$best_gap * 1e12}]]
+  return $best
+}
+
+set moved {}
+foreach command $kept {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> clock pin]
+      && ![dict exists $moved $pin]} {
+    dict set moved $pin [reference_register $clock]
+  }
+}
+set kept [lmap command $kept {
+  if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $command -> pin]} {
+    string map [list "\{$pin\}" "\{[dict get $moved $pin]\}"] $command
+  } else {
+    set command
+  }
+}]
+
 set references {}
 foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [join $kept \n]] {
   lappend references $pin
@@ -108,7 +184,8 @@ foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\
 
 set channel [open $output w]
 puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc. Each port delay counts from the clock arrival"
-puts $channel "# at its -reference_pin register, the one nearest the mean arrival at [join $corners { and }]."
+puts $channel "# at its -reference_pin register, whose early and late arrivals at [join $corners { and }] lie nearest those of the"
+puts $channel "# register nearest the mean at each corner."
 puts $channel [join $kept \n]
 close $channel
 puts "handoff_sdc: $output, mode $mode, corners $corners, [llength [lsearch -all -not $kept #*]] commands, $repeated repeated ones left out"
