@@ -372,6 +372,7 @@ The budget is 350 ps of insertion delay and 80 ps of skew over flops and macro c
 That delay is zero in the ``fakeram`` Liberty, which is an abstract, typical-only model, so every figure that rests on it is an estimate.
 
 Clock gates are the kit's ICG behind a wrapper, one per register group: ``K``, ``H``, ``M``, each macro's ``R``, the engine's path and the queue words.
+From release 1.3 each macro also has its own gate, which drives its clock pin (Release 1.3: SRAM clocks gated while idle).
 ``test_mode`` forces every gate open.
 
 The SRAM inputs need 50 ps of hold (+10%) at FF, more than a flop's clock-to-Q.
@@ -608,6 +609,8 @@ Release 1.1 changed it only through a patch applied to a copy.
 From release 1.2 the freeze is at commit ``81827dd``, which takes release 1.1's type disable into ``rtl/`` and ``tb/`` exactly as the patches held it.
 Every layout from release 1.2 on starts from RTL, so the sources must hold the function that was released.
 The layouts from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (runs 16 to 18).
+From release 1.3 the freeze is at commit ``f6d1698``, which adds the SRAM clock gates and the assertion on the idle chip enables, because release 1.3's power goal cannot be met while the macros are clocked in every cycle.
+The testbench is the one of release 1.2 and was not changed with it.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Type disable
@@ -710,7 +713,8 @@ Power at the line rate
 ~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.2 power is stated at the line rate that the block must carry, 595 M lookups/s.
-Sign-off's power and IR checks run the workload with ``+key_mpps=595`` (the ``[power]`` table of the sign-off configuration), and ``make power-full-rate`` repeats the power check with keys in every cycle for comparison with releases 1.0 and 1.1.
+Sign-off's power and IR checks run the workload with ``+key_mpps=595``, and ``make power-full-rate`` repeats them with keys in every cycle for comparison with releases 1.0 and 1.1.
+The workload stood in the ``[power]`` table of the sign-off configuration in release 1.2 and stands in the locked limits from release 1.3.
 ``make power-summary`` prints sign-off's split of the power and the share of the workload in which each macro's chip enable is high, read from the activity that sign-off's power check simulated.
 
 On the layout of release 1.2 (runs 17 and 18; every figure rests on the abstract SRAM view and is an estimate):
@@ -754,3 +758,31 @@ Its goal is sign-off's power at SS on the same workload at 595 keys per microsec
 That gives 38.29 mW, and a goal of **42.1 mW** or less, against 57.91 mW in release 1.2.
 ``make power-summary`` computes the same figures from any sign-off run's report and activity.
 The 10% covers the 18 clock gates, their wires and the enables' extra load; static IR drop is expected to fall with the power.
+
+Release 1.3: SRAM clocks gated while idle
+------------------------------------------
+
+Each of the 18 macros is clocked through its own gate, ``u_sram.u_clock_gate`` in the SRAM wrapper, so that it is clocked only in the cycles in which its chip enable is high.
+The gate is an ICGx8DC.
+The wrapper takes the drive as a parameter (``GATE_DRIVE``) and refuses less than 5, because the gate drives the 25 fF clock pin alone and an ICGx1 there would give 371 ps of slew at SS.
+The enable is the ``H`` register output that also drives the macro's ``ce_in``, and ``test_mode`` opens the gate.
+
+* The chip enables stay on the free clock and are loaded in every cycle, so they are 0 in every cycle after one in which nothing was issued.
+  Held through idle cycles, as behind ``H``'s gate, they would keep the macros clocked in about 97% of the cycles at 595 keys per microsecond with no change at any output.
+  The assertion ``a_idle_chip_enables`` in the lookup states the rule in every testbench run, and ``make sim-enable-fault`` builds a lookup that holds the enables and must fail on it.
+* Function and latency do not change.
+  A macro's read data were already undefined after a cycle with its enable low, and each ``R`` group loads only after an enabled read, so nothing reads what the stopped clock leaves at the macro outputs.
+* The floorplan finds each gate from its macro, as the one cell on the macro clock pin's net, and fixes it on the free site nearest the pin in the channel that the pin faces, about 2.5 um from the pin.
+  No buffer may be put on the gate's output net.
+* The SRAM tree ends at the 18 gates' clock pins.
+  Every gate has the same cell and load, so gates balanced at their clock pins balance the macro clock pins after them.
+  The lead loop still times the macro pins after their gates, and the gate's delay (about 46 ps at SS) is paid by one more delay buffer ahead of the register tree (4 against 3 in release 1.2).
+* The enable meets the gate's setup check at the gate's clock pin, a gate delay earlier than the macro pin, and the longest enable wire runs from ``H`` in the south strip to the north end of the band.
+  The per-SRAM table (``make macro-table``) gives each gate's enable slack at SS and the slew at its macro's clock pin.
+* Sign-off's power check runs the workload at 595 keys per microsecond, and the goal is 42.1 mW at SS (Release 1.3's power goal).
+  ``make power-summary`` sets the share of cycles in which each macro clock pin is clocked, from the workload's activity, against the share in which its chip enable is high, and fails on any macro clocked more than one point beyond its enable.
+* The specification states the static IR drop with 2.0 mW in each 256x128 macro and 1.2 mW in each 256x64 macro.
+  Gated at 595, a macro takes about 1.75 mW, so the drop at the line rate no longer stands for that condition.
+  ``make power-full-rate`` therefore runs sign-off's power and IR checks once more with a key in every cycle, where the enables are high in about 97% of the cycles, and ``scripts/sram_power_floor.py`` shows from that run's instance power that every macro takes at least its specified figure.
+  ``make signoff`` runs it and fails on a miss.
+
