@@ -155,7 +155,7 @@ Releases 1.2 and 1.3
 
 The plans for release 1.2 (the type disable in the RTL, and the line-rate workload) and release 1.3 (SRAM clocks gated when idle) were reviewed in the same way.
 The cases worked on release 1.2 (the clear after reset, each reset alone, the first cycle after each reset, ``test_mode`` with scan shift, the workload at 1000 and at 595 keys per microsecond, and the type-disable window) showed no fault.
-The three findings are in the power plan of release 1.3.
+The four findings are in the power plan of release 1.3, and the last column names what covers each on release 1.3 (runs 19 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +170,19 @@ The three findings are in the power plan of release 1.3.
      - An ICGx1 beside each macro drives the 25 fF clock pin with 188 ps of delay and 371 ps of slew at SS, beyond the macro's 227 ps slew table and the clock-pin slew limit, and its branch would have to arrive about 190 ps earlier.
      - S
      - The SRAM wrapper takes the gate's size as a parameter and uses ICGx5 or larger (ICGx8DC gives about 46 ps of delay and 32 ps of slew). The enable path's cost is about 110 ps at SS, within its slack.
-     - sign-off's slew and slack checks, the own clock-tree check with the SRAM lead window at FF, and the per-SRAM table on release 1.3
+     - the wrapper refuses a drive below 5 at elaboration; sign-off's ``electrical`` and ``slack`` checks; the own clock-tree check with the SRAM lead window at FF; the per-SRAM table (``make macro-table``), which gives each gate's enable slack and the slew at its SRAM clock pin (39.5 ps at SS at most in run 19) and fails on a missing gate (``make macro-table-gate-fault``)
    * - P2
      - With keys at 595 per microsecond, a key in cycle n and none in n+1: chip enables held behind ``H``'s gate keep the lookup's 1s through idle cycles, so the macros are clocked in about 97% of the cycles (about 55 mW against a goal of about 42 mW), and no output shows it.
      - S
      - The chip enables stay on the ungated clock, loaded in every cycle and 0 in every cycle with nothing issued, and an RTL assertion states it.
-     - the assertion in every testbench run; the toggle rate of each macro clock pin in release 1.3's power report, set against the share of cycles with an operation
+     - the assertion ``a_idle_chip_enables`` in every testbench run, which fails on a lookup that holds the enables (``make sim-enable-fault``, in CI); ``make power-summary``, which sets each SRAM clock pin's share of cycles clocked in sign-off's activity against its enable share and fails on one clocked more than a point beyond it (59.4 to 60.3% against 59.4 to 60.3% in run 19), and fails on free-running SRAM clocks (``power-summary-fault``)
    * - P3
      - The plan counted 16 macros in its earlier sections and 18 in the power section; at 16 the logic would take about 13.6 mW rather than about 8.
      - m
      - The plan states the built count (18 at ``TIER1_SLOTS`` = 5), and release 1.3's goal is fixed from release 1.2's own sign-off power at 595, not from the estimate.
      - release 1.2's power at 595 and at full rate in its run record
+   * - P4
+     - Gated at 595 keys per microsecond, a 256x128 macro enabled in 59.6% of the cycles takes 1.60 mW plus 0.13 mW of leakage, under the 2.0 mW with which the specification states the static drop, so sign-off's IR check at 595 no longer stands for the specified condition.
+     - S
+     - A second run of sign-off's power and IR checks with a key in every cycle, part of ``make signoff``, and a script that shows every SRAM at or above its specified power in that run.
+     - ``make power-full-rate`` (sign-off's ``power`` and ``ir`` with ``-D key_mpps=1000``, then ``scripts/sram_power_floor.py``, which fails on an SRAM lowered below its figure); in run 19 every SRAM took 2.74 mW or more and the drop was 1.084%
