@@ -492,3 +492,74 @@ For the chip:
 ``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as for release 1.0.
 The LEF and the six timing models of release 1.2 are committed in ``views/``.
 The figures above compare the committed models of release 1.1 (at ``6b7a317``) with those of release 1.2 in ``views/``, which ``make signoff`` built in run 17 and run 18 rebuilt identically.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function and clocks each SRAM only in the cycles in which its chip enable is high, through a clock gate beside the SRAM's clock pin (``doc/plan.rst``, Release 1.3).
+It replaces release 1.2 on the chip.
+For the chip:
+
+* Register map, ports, latency and reset behaviour are release 1.2's.
+* Pins and abstract: unchanged. The release 1.3 LEF is byte for byte that of releases 1.0 to 1.2.
+* Timing models: the arcs change, because the block is placed and its clock tree built anew, and the release 1.3 models must be used with a release 1.3 block.
+  ``make model-changes`` reads every arc of the ``func`` models at 20 ps slews and a 10 fF load against release 1.2's, old to new:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - arc
+       - SS (ps)
+       - FF (ps)
+     * - ``key_*`` setup requirement, largest
+       - 144.4 to 75.1
+       - 61.9 to 29.7
+     * - ``key_*`` hold requirement, largest
+       - 184.7 to 197.7
+       - 116.1 to 119.9
+     * - ``dec_*`` clock-to-output, latest
+       - 575.9 to 554.5
+       - 318.6 to 306.1
+     * - APB setup requirement, largest
+       - 728.9 to 721.1
+       - 338.1 to 329.9
+     * - APB clock-to-output, latest
+       - 542.0 to 457.3
+       - 278.5 to 239.8
+     * - ``clk`` clock tree arcs
+       - 249.5-285.9 to 253.5-286.5
+       - 150.0-175.4 to 148.7-172.3
+     * - ``pclk`` clock tree arcs
+       - 130.7-156.3 to 139.5-160.7
+       - 76.4-89.7 to 79.9-94.4
+     * - ``clk`` minimum period
+       - 952.9 to 874.1
+       - 507.1 to 468.6
+
+  The largest change of a single port arc is ``apb_addr[5]``'s setup requirement, 157.2 ps lower at SS.
+  The ``key_*`` hold requirement rose by 13.0 ps at SS and 3.8 ps at FF, which the chip's hold budget on the key bus must allow.
+* The hand-off SDC names new reference registers (``u_lookup.h_key[30]`` for ``clk`` and ``u_control.u_command_queue.g_word[1].word_q[34]`` for ``pclk`` on the run 19 layout), chosen by early and late arrival against sign-off's own registers (Hand-off constraints).
+* Power for the chip's budget, at SS, from sign-off's power check on the workload (estimates, since the SRAM view is abstract):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - workload
+       - release 1.2
+       - release 1.3
+       - SRAMs in release 1.3
+     * - 595 keys per microsecond, the line rate
+       - 57.91 mW
+       - 37.14 mW
+       - 31.49 mW
+     * - a key in every cycle
+       - 58.92 mW
+       - 57.31 mW
+       - 49.62 mW
+
+  The block's current now follows the key rate, so the chip's supply sees up to 20 mW of change between an idle port and a port at the full rate.
+  The block's own static drop is 0.82% at the line rate and 1.08% with a key in every cycle.
+
+``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as before.
+The LEF and the six timing models of release 1.3 are committed in ``views/``, which ``make signoff`` built in run 19.
+The model figures above compare the committed models of release 1.2 (at ``e570134``) with those in ``views/``.
