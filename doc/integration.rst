@@ -557,7 +557,7 @@ For the chip:
        - 57.31 mW
        - 49.62 mW
 
-  The block's current now follows the key rate, so the chip's supply sees up to 20 mW of change between an idle port and a port at the full rate.
+  The block's current now follows the key rate: 20.2 mW more with a key in every cycle than at the line rate, and less than at the line rate when keys are fewer (not measured).
   The block's own static drop is 0.82% at the line rate and 1.08% with a key in every cycle.
 
 ``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as before.
