@@ -1,5 +1,5 @@
 Run 19: the first layout with the SRAM clock gates
-=================================================
+==================================================
 
 Run 19 built release 1.3 in the development build folder, on 8 threads, from the RTL with one clock gate per SRAM (``f6d1698``) and the flow of commit ``1e84c26``.
 The layout takes about 2.5 minutes from synthesis to GDS.
