@@ -26,7 +26,10 @@ Sign-off
     sram_power_floor: PASS all 18 SRAMs at or above their specified power, least margin +0.74 mW at u_tier1.g_table[0].g_slot[1] 2.74 mW against 2.00 mW
 
 The full-rate run (``signoff run --only power,ir -D key_mpps=1000``) passed power and IR, and its bad input (an SRAM lowered to 1.90 mW) failed the SRAM check.
-The release run is in the README (Release 1.3).
+The release run (``signoff run signoff/lehigh_ttd.toml --release``) on a clone of ``0433bcb`` inside the project folder, with run 20's build, took 16.4 minutes::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lehigh_ttd: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Power
 -----

@@ -20,3 +20,4 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 17,39326c9 and 14b9c33 (development build),layout from RTL with release 1.0's pins; whole sign-off,5,+51.7,0,+8.1,0,0,3308,19209,first pass: electrical failed on 2 slews after the routed-database repair (mended in 14b9c33); second: SIGNOFF FAIL on rebuilt and record only; all own and view checks pass; power at 595 keys/us 57.91 mW,17_pin_plan_layout.rst
 18,225df6b (record: e570134),fresh clone: release 1.2 with views and the release run,5,+51.7,0,+8.1,0,0,3308,19209,SIGNOFF PASS 28 checks (lock not applicable outside the project folder) and release run PASS 30; all own and view checks pass; power 57.91 mW at 595 keys/us and 58.92 mW at full rate,18_release_1_2.rst
 19,f6d1698 to 1e84c26 (development build),first layout with the SRAM clock gates; whole sign-off and full-rate power and IR,5,+126.0,0,+9.0,0,0,3298,18984,SIGNOFF FAIL on rebuilt and record only (views not yet written and figures of release 1.2); all own and view checks pass after the hand-off SDC reference mend; power at 595 keys/us 37.14 mW and 57.31 mW at full rate,19_sram_clock_gates.rst
+20,01073c3 (record: 0433bcb),fresh clone: release 1.3 with views and the release run,5,+126.0,0,+9.0,0,0,3298,18984,SIGNOFF PASS 29 checks with every own and view check and the full-rate power and IR run; release run PASS 30; power 37.14 mW at 595 keys/us (goal 42.1) and 57.31 mW at full rate,20_release_1_3.rst
