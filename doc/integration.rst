@@ -561,5 +561,5 @@ For the chip:
   The block's own static drop is 0.82% at the line rate and 1.08% with a key in every cycle.
 
 ``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as before.
-The LEF and the six timing models of release 1.3 are committed in ``views/``, which ``make signoff`` built in run 19.
+The LEF and the six timing models of release 1.3 are committed in ``views/``, which ``make signoff`` built in run 19 and run 20 rebuilt identically.
 The model figures above compare the committed models of release 1.2 (at ``e570134``) with those in ``views/``.

@@ -48,8 +48,9 @@ handoff-copies: handoff-inputs
 # CONSTRAINTS
 # Each mode's constraints as plain SDC, written by the timer once it has read
 # the project's files on the routed layout with sign-off's SPEF. Every port
-# budget then names the register whose clock arrival it counts from, chosen
-# nearest the mean at SS and FF together. OpenROAD writes them, since its
+# budget then names the register whose clock arrival it counts from, the one
+# whose early and late arrivals at SS and FF lie nearest those of sign-off's
+# own register at each corner (flow/handoff_sdc.tcl). OpenROAD writes them, since its
 # timer is sign-off's and picks sign-off's registers, where the layout tool's
 # own clock arrivals pick others (tools/README.rst).
 HANDOFF_SDC_CORNERS := SS FF
