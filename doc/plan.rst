@@ -715,7 +715,7 @@ Power at the line rate
 From release 1.2 power is stated at the line rate that the block must carry, 595 M lookups/s.
 Sign-off's power and IR checks run the workload with ``+key_mpps=595``, and ``make power-full-rate`` repeats them with keys in every cycle for comparison with releases 1.0 and 1.1.
 The workload stood in the ``[power]`` table of the sign-off configuration in release 1.2 and stands in the locked limits from release 1.3.
-``make power-summary`` prints sign-off's split of the power and the share of the workload in which each macro's chip enable is high, read from the activity that sign-off's power check simulated.
+``make power-summary`` prints sign-off's split of the power, each macro's power, and the share of the workload in which each macro's chip enable is high, read from the activity that sign-off's power check simulated.
 
 On the layout of release 1.2 (runs 17 and 18; every figure rests on the abstract SRAM view and is an estimate):
 
@@ -756,7 +756,7 @@ Release 1.3's power goal
 Release 1.3 clocks each SRAM only in the cycles in which its chip enable is high.
 Its goal is sign-off's power at SS on the same workload at 595 keys per microsecond, fixed from release 1.2's own sign-off figures: the logic power (6.08 mW, all but the macros), plus each macro's power with its internal power scaled by its enable share and its switching and leakage kept (32.22 mW over the 18 macros), plus 10%.
 That gives 38.29 mW, and a goal of **42.1 mW** or less, against 57.91 mW in release 1.2.
-``make power-summary`` computes the same figures from any sign-off run's report and activity.
+Release 1.2's power summary (at ``e570134``) computed these figures from that release's report and activity; from release 1.3 it gives each macro's measured power and clock share instead.
 The 10% covers the 18 clock gates, their wires and the enables' extra load; static IR drop is expected to fall with the power.
 
 Release 1.3: SRAM clocks gated while idle
