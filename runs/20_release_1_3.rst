@@ -176,7 +176,7 @@ Timing, clock and layout
      - 5.22%, 0.06%
 
 Synthesis gives 42 more cells: the 18 gates, and 24 from a mapping of the rest that differs from release 1.2's in many small ways (more inverters and XOR gates, fewer XNOR and AO332 gates).
-The ``R`` to ``D`` slack of every tier rose by 80 to 104 ps against release 1.2, although the pins and the outline did not move.
+The ``R`` to ``D`` slack of every tier rose by 82 to 104 ps against release 1.2, although the pins and the outline did not move.
 We have not traced the cause; the rebuilt tree is one candidate, since the skew over flops and SRAM pins fell by 30.4 ps at SS.
 
 The worst path of release 1.2 read again
