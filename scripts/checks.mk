@@ -216,8 +216,8 @@ macro-table-fault:
 # table must fail on the missing gate and on nothing else.
 macro-table-gate-fault:
 	@mkdir -p $(FAULT_DIR)
-	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) FAULT_DB=$(FAULT_DIR)/buffered_macro_clock$(suffix $(CHECK_DB)) \
-	    $(CHECK_PNR) tests/cases/buffer_sram_clock.tcl > $(FAULT_DIR)/buffered_macro_clock.log 2>&1 \
+	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) FAULT_DB=$(FAULT_DIR)/buffered_macro_clock$(suffix $(CHECK_DB)) FAULT_STAGES=1 \
+	    $(CHECK_PNR) tests/cases/delay_macro_clock.tcl > $(FAULT_DIR)/buffered_macro_clock.log 2>&1 \
 	    || { echo "macro_table: FAIL the bad input was not written, see $(FAULT_DIR)/buffered_macro_clock.log"; exit 1; }
 	@$(call macro_rows,$(FAULT_DIR)/buffered_macro_clock$(suffix $(CHECK_DB)),none,$(FAULT_DIR)/macro_gate)
 	@rm -rf $(FAULT_DIR)/signoff_agreeing

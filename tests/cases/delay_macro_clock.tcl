@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] .. .. scripts checks_common.tcl]
 
-# Writes a copy of a clock-tree database in which the first SRAM's clock pin
-# hangs behind a string of buffers, so that it arrives far later than every
-# flop. The clock tree check must fail on the copy.
-set stages 12
+# Writes a copy of a layout in which the first SRAM's clock pin hangs behind a
+# string of buffers after its clock gate. With the default 12 stages it arrives
+# far later than every flop, and the clock tree check must fail on the copy.
+# With FAULT_STAGES=1 the pin has no clock gate on its net, and the per-SRAM
+# table must fail.
+set stages [expr {[info exists ::env(FAULT_STAGES)] ? $::env(FAULT_STAGES) : 12}]
 set buffer BUFx2_ASAP7_75t_R
 
 open_design [need_env CHECK_DB]
@@ -37,9 +39,9 @@ $pin disconnect
 # The new stages have no wires, and extraction refuses a layout with open
 # nets, so the copy loses all its signal wires and the check estimates every
 # net from placement. The stages stand in a row beside the SRAM.
-foreach net [[block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach other [[block] getNets] {
+  if {[$other getSigType] ni {POWER GROUND} && [$other getWire] ne "NULL"} {
+    odb::dbWire_destroy [$other getWire]
   }
 }
 set box [$macro getBBox]
