@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from sram_power_floor import read_sram_power
+
 SPLIT = ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
          "leakage_power_mw", "internal_power_mw", "switching_power_mw", "workload_ns")
 MACROS = 18
@@ -57,33 +59,6 @@ def read_activity(path):
     return pins
 
 
-def read_srams(path):
-    """Internal, switching, leakage and total power in mW of each SRAM macro, by SRAM."""
-    srams = {}
-    try:
-        with open(path) as handle:
-            if handle.readline().split() != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-                fail(f"{path} has no header")
-            for number, line in enumerate(handle, 2):
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 6:
-                    fail(f"unparsed line {number} of {path}")
-                if not fields[1].startswith("fakeram_"):
-                    continue
-                sram = fields[0].replace("\\", "").split(".u_sram.")[0]
-                if sram in srams:
-                    fail(f"{sram} twice in {path}")
-                try:
-                    srams[sram] = [1000 * float(value) for value in fields[2:6]]
-                except ValueError:
-                    fail(f"unparsed line {number} of {path}")
-                if not all(math.isfinite(value) for value in srams[sram]):
-                    fail(f"unparsed line {number} of {path}")
-    except OSError as error:
-        fail(f"no instance power ({error})")
-    return srams
-
-
 if len(sys.argv) != 2:
     sys.exit("usage: power_summary.py RUN")
 run = sys.argv[1]
@@ -104,7 +79,12 @@ for name in SPLIT:
 hz = clock_hz(figures)
 print(f"{'clk':<24} {hz / 1e9:>10.2f} GHz")
 pins = read_activity(f"{run}/activity/activity.tcl")
-srams = read_srams(f"{run}/power/instances.tsv")
+srams = {}
+for instance, (cell, power) in read_sram_power(f"{run}/power/instances.tsv", fail).items():
+    sram = instance.split(".u_sram.")[0]
+    if sram in srams:
+        fail(f"{sram} twice in {run}/power/instances.tsv")
+    srams[sram] = power
 for label, names in (("SRAMs in the instance power", srams), ("SRAM clock pins in the activity", pins["clk"]),
                      ("SRAM chip enables in the activity", pins["ce_in"])):
     if len(names) != MACROS:

@@ -14,8 +14,9 @@ def fail(text):
     sys.exit(1)
 
 
-def read_srams(path):
-    """Cell and total power in mW of each SRAM macro, by instance."""
+def read_sram_power(path, fail):
+    """Cell, and internal, switching, leakage and total power in mW, of each SRAM macro in sign-off's
+    instance power, by instance. fail takes the message of a table that cannot be read."""
     srams = {}
     try:
         with open(path) as handle:
@@ -27,17 +28,16 @@ def read_srams(path):
                     fail(f"unparsed line {number} of {path}")
                 if not fields[1].startswith("fakeram_"):
                     continue
-                if fields[1] not in SPECIFIED_MW:
-                    fail(f"no specified power for {fields[1]} ({fields[0]})")
-                if fields[0] in srams:
-                    fail(f"{fields[0]} twice in {path}")
+                instance = fields[0].replace("\\", "")
+                if instance in srams:
+                    fail(f"{instance} twice in {path}")
                 try:
-                    power = 1000 * float(fields[5])
+                    power = [1000 * float(value) for value in fields[2:6]]
                 except ValueError:
                     fail(f"unparsed line {number} of {path}")
-                if not math.isfinite(power):
+                if not all(math.isfinite(value) for value in power):
                     fail(f"unparsed line {number} of {path}")
-                srams[fields[0]] = (fields[1], power)
+                srams[instance] = (fields[1], power)
     except OSError as error:
         fail(f"no instance power ({error})")
     return srams
@@ -50,7 +50,11 @@ def short(instance):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: sram_power_floor.py RUN")
-    srams = read_srams(f"{sys.argv[1]}/power/instances.tsv")
+    srams = {}
+    for instance, (cell, power) in read_sram_power(f"{sys.argv[1]}/power/instances.tsv", fail).items():
+        if cell not in SPECIFIED_MW:
+            fail(f"no specified power for {cell} ({instance})")
+        srams[instance] = (cell, power[3])
     counts = {cell: sum(1 for kind, _ in srams.values() if kind == cell) for cell in COUNT}
     if counts != COUNT:
         fail("SRAMs " + ", ".join(f"{counts[cell]} {cell}" for cell in COUNT) + ", not "
