@@ -1,5 +1,5 @@
-lassign $argv platform out_dir top threads tier1_slots
-set rtl_files [lrange $argv 5 end]
+lassign $argv platform out_dir top threads tier1_slots flow_sdc
+set rtl_files [lrange $argv 6 end]
 set_thread_count $threads
 
 # LIBRARIES
@@ -40,7 +40,7 @@ if {$tier1_slots eq ""} {
 }
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+read_sdc -read_dir /opt/signoff $flow_sdc
 
 # BUILD
 synthesize -stages $out_dir/stages

@@ -5,7 +5,8 @@ PNR_LOG  = -log $(basename $@).log
 # SYNTHESIS
 # TIER1_SLOTS left empty keeps the RTL's own value.
 SYNTH_DIR   ?= $(BUILD)/synth
-SYNTH_SDC   := constraints/flow.sdc constraints/common.sdc constraints/core_ports.sdc
+SYNTH_FLOW  ?= constraints/flow.sdc
+SYNTH_SDC   := $(SYNTH_FLOW) constraints/common.sdc constraints/core_ports.sdc
 TIER1_SLOTS ?=
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -13,7 +14,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(PLATFORM) $(SYNTH_DIR) $(TOP) $(THREADS) '$(TIER1_SLOTS)' $(RTL_FILES) \
+	gatesyn tools/synth.tcl $(PLATFORM) $(SYNTH_DIR) $(TOP) $(THREADS) '$(TIER1_SLOTS)' $(SYNTH_FLOW) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[012]' $(SYNTH_DIR)/synth.log || true
 
