@@ -29,7 +29,7 @@ CONFIG    := signoff/$(TOP).toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all model bench synth place ci ci-function ci-early signoff power-full-rate power-summary model-changes clean
+.PHONY: all model bench synth place ci ci-function ci-function-1g2 ci-early signoff power-full-rate power-summary model-changes clean
 
 all: place
 
@@ -71,6 +71,41 @@ sim-enable-fault: $(ENABLE_FAULT_DIR)/tb_lehigh_ttd
 	else \
 	    echo "idle chip enables: FAIL the held enables were not caught by the assertion, see $$log"; exit 1; \
 	fi
+
+# 1.2 GHZ GRADE FILES
+# design_1g2.json, the two functional SDCs at 0.833 ns and the grade's sign-off
+# configuration are written by scripts/speed_grade.py and must equal what it
+# writes now. Each file changed in one more place by
+# tests/cases/alter_speed_grade.py must fail the comparison.
+GRADE_FILES     := design_1g2.json constraints/func_1g2.sdc constraints/flow_1g2.sdc signoff/$(TOP)_1g2.toml
+GRADE_FAULT_DIR := $(BUILD)/speed_grade_fault
+
+.PHONY: speed-grade speed-grade-faults
+
+speed-grade:
+	python3 scripts/speed_grade.py --check
+
+speed-grade-faults:
+	@fail=0; for file in $(GRADE_FILES); do \
+	    rm -rf $(GRADE_FAULT_DIR); \
+	    mkdir -p $(GRADE_FAULT_DIR)/constraints $(GRADE_FAULT_DIR)/signoff; \
+	    cp design.json design_1g2.json $(GRADE_FAULT_DIR)/; \
+	    cp constraints/func.sdc constraints/flow.sdc constraints/func_1g2.sdc constraints/flow_1g2.sdc $(GRADE_FAULT_DIR)/constraints/; \
+	    cp signoff/$(TOP).toml signoff/$(TOP)_1g2.toml $(GRADE_FAULT_DIR)/signoff/; \
+	    python3 tests/cases/alter_speed_grade.py $(GRADE_FAULT_DIR)/$$file || exit 1; \
+	    if python3 scripts/speed_grade.py --root $(GRADE_FAULT_DIR) --check > $(GRADE_FAULT_DIR).log 2>&1; then \
+	        echo "speed grade fault $$file: FAIL the altered file passed"; fail=1; \
+	    elif grep -q "FAIL $$file is not" $(GRADE_FAULT_DIR).log; then \
+	        echo "speed grade fault $$file: PASS $$(grep -m1 FAIL $(GRADE_FAULT_DIR).log)"; \
+	    else \
+	        echo "speed grade fault $$file: FAIL the comparison failed for another reason:"; cat $(GRADE_FAULT_DIR).log; fail=1; \
+	    fi; \
+	done; exit $$fail
+
+# FUNCTION AT 1.2 GHZ
+# Sign-off's bench at the grade's 0.833 ns clock.
+ci-function-1g2:
+	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1g2
 
 # CI AFTER PLACEMENT
 ci-early: $(PLACED_DEF)
