@@ -34,7 +34,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # A reset has no clock of its own. An arrival at the clock edge gives the bound below a start point.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-# Both resets are asynchronous and reach only the first stages of two-flop synchronisers, so one core cycle bounds them.
+# Both resets are asynchronous and reach only the first stages of two-flop synchronisers, which resolve a release
+# whenever it arrives. The bound of 1 ns keeps their trees short at both speed grades.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
 # A reset is held for 30 ns and its synchronisers resolve it, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -42,8 +43,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # CROSSINGS
 # clk and pclk are asynchronous. A path between them ends at the data pin of a synchroniser's first stage, or starts
 # at a queue word that is read only behind its synchronised write pointer. The chain input of a first stage is left
-# out, so that shift paths into it keep their checks. One core cycle bounds each path, so the bits of a Gray
-# pointer reach the other side within one cycle of the faster clock and a word settles before its pointer is seen.
+# out, so that shift paths into it keep their checks. Each path is bounded at 1 ns. The clk side of each Gray pointer
+# steps at most once in three cycles (the engine pops a command in IDLE and pushes a record in RECORD, with START
+# between them), which is 2.5 ns at 0.833 ns, and the pclk side at most once in 10 ns, so every bit of one step has
+# arrived before the next step starts. A queue word is read no sooner than two clk cycles after the first stage
+# can see its pointer, 1.67 ns at 0.833 ns, so it has settled by then.
 set first_stages [get_pins *.meta_q*/D]
 set command_words [get_cells u_control.u_command_queue.g_word*.word_q*]
 set result_words [get_cells u_control.u_result_queue.g_word*.word_q*]
