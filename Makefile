@@ -126,6 +126,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# 1.2 GHZ TRIAL
+# Release 1.3's RTL and flow with the 0.833 ns constraints, from synthesis to
+# global route, in a folder of its own, and sign-off's early check of the grade
+# on the placed design. scripts/trial_paths.tcl then reads the path families.
+TRIAL_DIR  := $(BUILD)/trial_1g2
+TRIAL_VARS := SYNTH_DIR=$(TRIAL_DIR)/synth SYNTH_FLOW=constraints/flow_1g2.sdc FLOW_DIR=$(TRIAL_DIR)/flow \
+              FLOW_NETLIST=$(TRIAL_DIR)/synth/$(TOP).v FLOW_SDC=constraints/flow_1g2.sdc
+
+.PHONY: trial-1g2 trial-1g2-early trial-1g2-routed
+
+trial-1g2:
+	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/8_global_route.odb
+
+# The same trial carried on through detailed routing, the ECO and finishing.
+trial-1g2-routed:
+	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/final.gds
+
+trial-1g2-early:
+	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/6_detail_place.def
+	signoff run signoff/$(TOP)_1g2.toml --early $(TRIAL_DIR)/flow/6_detail_place.def --out $(TRIAL_DIR)/early
+
 # SIGN-OFF
 # The whole run compares the committed hand-off views with views built from
 # sign-off's own extraction, so a run of the extraction alone and the views
