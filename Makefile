@@ -134,7 +134,7 @@ TRIAL_DIR  := $(BUILD)/trial_1g2
 TRIAL_VARS := SYNTH_DIR=$(TRIAL_DIR)/synth SYNTH_FLOW=constraints/flow_1g2.sdc FLOW_DIR=$(TRIAL_DIR)/flow \
               FLOW_NETLIST=$(TRIAL_DIR)/synth/$(TOP).v FLOW_SDC=constraints/flow_1g2.sdc
 
-.PHONY: trial-1g2 trial-1g2-early trial-1g2-routed
+.PHONY: trial-1g2 trial-1g2-paths trial-1g2-early trial-1g2-routed tier-path-trace
 
 trial-1g2:
 	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/8_global_route.odb
@@ -142,6 +142,33 @@ trial-1g2:
 # The same trial carried on through detailed routing, the ECO and finishing.
 trial-1g2-routed:
 	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/final.gds
+
+# Path families on the trial's clock tree and global route, each after the
+# flow's own repair at that stage and on that stage's parasitics.
+TRIAL_PATHS_ENV = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=constraints/flow_1g2.sdc TRIAL_SETUP_MARGIN=50 TRIAL_HOLD_MARGIN=5
+
+trial-1g2-paths: trial-1g2
+	@for stage in 7_cts:placement 8_global_route:global_route; do \
+	    name=$${stage%%:*}; out=$(TRIAL_DIR)/paths/$$name; mkdir -p $$out; \
+	    $(TRIAL_PATHS_ENV) FLOW_REPORTS=$$out FLOW_IN=$(TRIAL_DIR)/flow/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
+	        $(PNR) -log $$out/paths.log scripts/trial_paths.tcl > /dev/null || { tail -n 20 $$out/paths.log; exit 1; }; \
+	    python3 scripts/trial_families.py $$out "after the flow's repair at $$name" > $$out/families.rst || exit 1; \
+	    echo "$$out/families.rst"; \
+	done
+
+# The worst path from each tier's read registers to the decision registers,
+# and from them to the decision ports, stage by stage, on a routed build with
+# sign-off's extraction (TRACE_BUILD, such as a release's build folder).
+TRACE_BUILD ?= $(BUILD)
+TRACE_OUT   ?= $(TRACE_BUILD)/checks/tier_path_trace/trace
+
+tier-path-trace:
+	@test -f $(TRACE_BUILD)/flow/final.def || { echo "tier_path_trace: no routed DEF in $(TRACE_BUILD)"; exit 1; }
+	@mkdir -p $(dir $(TRACE_OUT))
+	$(CHECK_ENV) CHECK_DB=$(TRACE_BUILD)/flow/final.def CHECK_SPEF=$(TRACE_BUILD)/signoff/extraction/parasitics/SS.spef \
+	    CHECK_MODE=func CHECK_OUT=$(TRACE_OUT) $(CHECK_PNR) scripts/tier_path_trace.tcl > $(TRACE_OUT).log 2>&1 \
+	    || { tail -n 20 $(TRACE_OUT).log; exit 1; }
+	@column -t -s "$$(printf '\t')" $(TRACE_OUT).tsv
 
 trial-1g2-early:
 	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/6_detail_place.def

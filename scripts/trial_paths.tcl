@@ -128,6 +128,7 @@ close $output
 
 # NAMED FAMILIES AT SS
 set output [open $::env(TRIAL_OUT)/families.tsv w]
+set reports [open $::env(TRIAL_OUT)/families.rpt w]
 puts $output [join [concat family failing_ends marginal_ends tns_ps $columns] \t]
 foreach {name from to start_pattern end_pattern} $families {
   set from_objects [{*}$from]
@@ -152,5 +153,11 @@ foreach {name from to start_pattern end_pattern} $families {
     }
   }
   puts $output [join [concat $name $failing $marginal [format %.1f $total] [path_figures [lindex $worst 0]]] \t]
+  with_output_to_variable report {
+    report_checks -path_delay max -scenes ss -from $from_objects -to $to_objects -group_path_count 1 \
+      -format full_clock_expanded -fields {slew capacitance fanout}
+  }
+  puts $reports "FAMILY $name\n$report"
 }
 close $output
+close $reports
