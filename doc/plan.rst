@@ -786,3 +786,108 @@ The enable is the ``H`` register output that also drives the macro's ``ce_in``, 
   ``make power-full-rate`` therefore runs sign-off's power and IR checks once more with a key in every cycle, where the enables are high in about 97% of the cycles, and ``scripts/sram_power_floor.py`` shows from that run's instance power that every macro takes at least its specified figure.
   ``make signoff`` runs it and fails on a miss.
 
+
+Release 1.4: the 1.2 GHz speed grade
+-------------------------------------
+
+Release 1.4 is one layout with release 1.3's function, pins, outline and power grid, signed off with ``clk`` at 0.833 ns (``signoff/lehigh_ttd_1g2.toml``) and at 1.0 ns (``signoff/lehigh_ttd.toml``).
+Port delays, uncertainty, skew, insertion delay, the SRAM lead window and the cell-type limits keep their absolute values at both grades.
+The power goal stays 42.1 mW at SS at 595 keys per microsecond, now with ``clk`` at 1.2 GHz.
+
+The grade's files are written from the 1.0 GHz ones by ``scripts/speed_grade.py`` and compared with them in CI (``make speed-grade``):
+
+* ``design_1g2.json`` differs from ``design.json`` in ``clk``'s period and target alone, because sign-off's testbench runs at the period of the design file's first clock.
+* ``constraints/func_1g2.sdc`` and ``constraints/flow_1g2.sdc`` differ from ``func.sdc`` and ``flow.sdc`` in the ``clk`` period alone (833 ps). The shift SDC is shared.
+* ``signoff/lehigh_ttd_1g2.toml`` differs from ``signoff/lehigh_ttd.toml`` in its limits, design file and functional SDC alone.
+
+The crossings keep their 1 ns bounds at both grades.
+The ``clk`` side of each Gray pointer steps at most once in three cycles (the engine pops a command in ``IDLE`` and pushes a record in ``RECORD``, with ``START`` between them), 2.5 ns at 0.833 ns, and a queue word is read no sooner than two ``clk`` cycles after the first stage can see its pointer, 1.67 ns at 0.833 ns.
+
+Release 1.3 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 21 laid out release 1.3's RTL unchanged with release 1.3's flow at 0.833 ns.
+After the flow's own repair no setup endpoint fails at the clock tree or at global route (worst +4.0 and +23.2 ps), and detailed routing reached +14.8 ps on the flow's extraction before its SRAM lead check stopped it (40.1 ps over the 40 ps window at FF).
+The repairs so far cost 31.1 um2 of cell area against release 1.3 at the same stage.
+Many families keep less than +50 ps, and tier 1's ``R`` to ``D`` moved 82 to 104 ps between releases 1.2 and 1.3 with the same logic, because nothing holds the decision registers in place (``runs/21_trial_1g2.rst``).
+A release that passes only by the repair's luck on one layout is not closed, so release 1.4 changes the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 40 36
+
+   * - family (run 21, global route)
+     - slack
+     - change
+     - why it works, and the expected gain
+   * - tier ``R`` to ``D`` (tier 1 +49.8 ps, +14.8 ps after detailed routing; tier 3 +36.3 ps)
+     - marginal
+     - One key copy for each table of tier 1, registered beside that table's channel, in place of one copy for both.
+       The slot priority built as a two-level tree (first hit within a table, then table 0 over table 1) in place of the ripple through all ten slots, and the data select as a one-hot AND-OR tree.
+       The type-disable enable (``r_lookup`` and not ``disabled``, both early) kept as the last two-input gate before ``D``.
+     - The trial's tier 1 path spends 168 ps in a three-stage fanout tree after the key flop, which drives the comparators of ten SRAM words; a copy per table halves the fanout and the wire and removes one stage (about 50 ps).
+       After the compare, the slot priority, the tier select and the data select take 351 ps over ten gates; built as balanced trees about half of those levels remain (we expect 40 ps or more).
+       The copies add 98 scan flops, about 36 um2.
+   * - ``D`` to ``dec_*`` (+29.1 ps, 10 endpoints under +50 ps)
+     - marginal
+     - The decision registers fixed in a region beside the select (where release 1.3's placement put them, x = 173 to 186 um), the wire to the east edge driven by one buffer sized for it, and the port buffers of ``dec_*`` at least ``BUFx4``.
+     - The trial's port buffer is a ``BUFx2`` that takes 102.7 ps into the 10 fF load; a ``BUFx4`` has twice its drive.
+       The region stops the drift of ``D`` that moved ``R`` to ``D`` by up to 104 ps between layouts, and keeps the select's gates off long wires, which they drive far worse than a buffer does.
+   * - engine state to the write target (+23.2 ps), engine tier to its cursor (+32.7 ps), engine into ``K`` (+28.4 ps)
+     - marginal
+     - The engine's state register made one-hot, with the same states and transitions.
+     - Each of these paths starts with a 3-bit state decode: in the trial ``state_q[2]`` passes an inverter, a hold buffer, an ``AND2``, a ``NAND2`` and an ``OR2`` (about 220 ps) before the step's own logic. One-hot state turns the decode into one flop output (about 100 to 150 ps).
+       No cycle of the engine changes.
+   * - ``key_valid`` to the engine's state (+46.7 ps, 164 um), to the ``K`` clock gate (+30.8 ps) and the key ports into ``K`` (+28.3 ps, 36 endpoints)
+     - marginal
+     - The ``K`` registers fixed in a region between the west edge and the hash logic, the key ports' input buffers sized for their wire, ``key_accept`` formed beside each group of ``K`` registers from ``key_valid`` and a local copy of the ``key_ready`` flop, and the engine's next state computed for both outcomes of the grant and chosen by ``eng_grant`` at the state flops' inputs.
+     - The key ports sit on the west edge and ``K`` 115 um inside it, so 141 to 164 um of wire and the fanout of ``key_accept`` to 196 multiplexers come after the 400 ps outside. A late select leaves ``eng_grant`` two gates from each state flop.
+       The grant and ``key_ready`` still decide on ``key_valid`` in its own cycle, so the arbitration rule and the issue order do not change.
+   * - hash ``K`` to ``H`` (+25.6 ps)
+     - marginal
+     - The ``H`` hash registers fixed beside ``K``, and LVT to SLVT swaps on the XOR trees if still needed.
+     - The path fell from +55.5 to +25.6 ps between the clock tree and global route, on wire, not logic (8 cells, 41 um). Fixing ``K`` near the west edge must not stretch it.
+   * - capture select into the result word (+33.2 ps, 133 to 146 um)
+     - marginal
+     - ``r_cap_table`` and ``r_cap_slot`` registered once for each tier, each copy beside its tier's ``R`` registers.
+     - One set of four flops at x = 148 um selects the capture word of all three tiers for the 113 result bits, whose registers sit 40 um west, between the tiers (10 cells and 133 to 146 um of wire on the worst paths). A copy for each tier keeps each select beside the words it chooses from (8 more flops).
+   * - engine's victim choice (+41.7 ps; +38.8 ps after detailed routing)
+     - met
+     - None, unless release 1.4's first layout puts it under +20 ps. Then the eligible mask and its count are registered in the cycle before the choice, and ``r mod m`` becomes a table on the count and three LFSR bits.
+     - The flow's repair holds it at about +40 ps. The registered mask would add one cycle to each move of an insertion, which the engine steps in Insertion engine must then state.
+   * - SRAM clock lead at FF (40.1 ps over the latest launching flop, detailed routing)
+     - fails the flow's check
+     - The SRAM tree aimed at the middle of the window over each SRAM's launching flops: about 10 ps later than in the trial, where the lead over the earliest launching flop was 12.5 ps and over the latest 40.1 ps.
+     - The window is 0 to 40 ps over every launching flop; the trial's flop tree spread those flops over 21 ps at FF.
+   * - SRAM gate enables (+289.5 ps) and the address cycle (+138.6 ps)
+     - met
+     - None.
+     -
+
+The chain ports are timed in the flow constraints at the functional clocks with 500 ps outside, half of the 1.0 ns period, and sign-off times them only as static ports and at 10 ns in shift.
+At 0.833 ns those 500 ps leave 333 ps inside, so the flow repairs paths that no check reads (worst +24.4 ps after repair).
+Release 1.4 states those budgets in ``flow.sdc`` as half of the ``clk`` period, so that the two flow SDCs still differ in the period alone.
+
+Latency
+~~~~~~~
+
+The two cycles from ``R`` to the decision ports hold about +20 ps each after the changes above, so the latency stays four cycles at both grades.
+The trial held +36.3 and +29.1 ps at global route after repair without any change, and +14.8 ps on ``R`` to ``D`` after detailed routing.
+We expect the changes to add about 90 ps to ``R`` to ``D`` and several tens of ps to ``D`` to the ports, and the region for ``D`` removes the drift between layouts that the trial traced. These gains are estimates from run 21's paths, to be measured on release 1.4's layouts.
+If release 1.4's first two layouts still leave either cycle under +20 ps at sign-off, a reserve cycle carries the wire from ``D`` to the east edge and the latency becomes five at both grades, stated here, in the interface and in the integration notes.
+The testbench takes the latency from the first decision of each run and holds every decision to it, so it needs no change for either choice, and release 1.4's locked limits bound it as a figure.
+
+Engine and arbitration
+~~~~~~~~~~~~~~~~~~~~~~
+
+No change above lets the engine learn a cycle late that it lost the slot: the grant and ``key_ready`` still decide on ``key_valid`` in its own cycle, and the engine's next state is chosen by the grant at its flops.
+Should a later change need a late signal, the move-protocol model must be run again with it and pass before the RTL changes, and no operation may issue before an earlier one or twice.
+Release 1.4 adds an RTL assertion that holds the arbitration rule in both directions: with lookups open and no reset, ``key_ready`` is low exactly in the cycle after the wait count reaches 7.
+The present assertion ``a_wait_bound`` checks only the low side, and the testbench checks refusals only from below, so an 8-in-9 rule would pass both today.
+
+Power
+~~~~~
+
+We have no power figure at 1.2 GHz yet (run 21).
+At 595 keys per microsecond the SRAMs take the same energy per second at both grades, and the clock tree and the flops' clock pins take 20% more, so release 1.3's 37.14 mW becomes about 38 mW, an estimate on the abstract SRAM view against the 42.1 mW goal.
+The static drop at the specified SRAM power is judged at 1.2 GHz with ``-D key_mpps=1200``, the worst case of both grades.
