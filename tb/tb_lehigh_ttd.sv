@@ -102,15 +102,52 @@ module tb_lehigh_ttd;
   int        errors = 0;
   int        cycle = 0;        // clk rising edges so far
   int        pclk_edges = 0;   // pclk rising edges so far
+  longint    clk_rise_ps = 0;  // time of the latest clk rising edge
+  longint    clk_tick_ps = 0;  // clk period as simulated, between the last two rising edges
+  longint    pclk_tick_ps = 0;
+  longint    pclk_rise_ps = 0;
   bit [63:0] traffic_state = 64'h0;
   bit [63:0] software_state = 64'h0;
   table_model model;
 
-  always @(posedge clk)
-    cycle = cycle + 1;
+  // $realtime is copied first, because Verilator 5.046 takes it as whole ns inside a product
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
-  always @(posedge pclk)
+  // The simulator rounds each half period to 1 ps, so the clocks are timed from their
+  // edges and not from +period_ns (0.833 ns runs at 834 ps).
+  always @(posedge clk) begin
+    if (cycle > 0)
+      clk_tick_ps = now_ps() - clk_rise_ps;
+    clk_rise_ps = now_ps();
+    cycle = cycle + 1;
+  end
+
+  always @(posedge pclk) begin
+    if (pclk_edges > 0)
+      pclk_tick_ps = now_ps() - pclk_rise_ps;
+    pclk_rise_ps = now_ps();
     pclk_edges = pclk_edges + 1;
+  end
+
+  // clk cycles that last at least the given time
+  function automatic int cycles_for(real span_ns);
+    longint span;
+    span = longint'(span_ns * 1000.0);
+    return int'((span + clk_tick_ps - 1) / clk_tick_ps);
+  endfunction
+
+  // clk rising edges counted by a later time, from the simulated clock
+  function automatic int edges_by(longint time_ps);
+    return cycle + int'((time_ps - clk_rise_ps) / clk_tick_ps);
+  endfunction
+
+  function automatic bit on_clk_edge(longint time_ps);
+    return (time_ps - clk_rise_ps) % clk_tick_ps == 0;
+  endfunction
 
   initial begin
     clk_period = 1.0;

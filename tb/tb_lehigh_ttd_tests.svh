@@ -571,9 +571,12 @@
   // The first lookup after at least 1 us without lookups or engine work, decided at c0 to c5 in
   // turn. The APB driver starts a request at the next falling pclk edge, so a write requested
   // at a rising edge completes two pclk cycles later.
+  // A P that falls on a clk edge is skipped, because which of the two the simulator takes
+  // first is not defined.
   task automatic after_idle(key_t typed [$]);
     key_t     key;
     bit [1:0] tunnel;
+    longint   written_ps;
     int       planned;
     int       quiet;
     for (int offset = 0; offset <= 5; offset++) begin
@@ -581,15 +584,19 @@
       tunnel = key.tunnel;
       traffic = TRAFFIC_OFF;
       focus_percent = 0;
-      clk_wait(1100);
+      clk_wait(cycles_for(1100.0));
       if (engine_busy())
         fail("commands outstanding in the idle time");
-      @(posedge pclk);
-      planned = cycle + 2 * int'(pclk_period / clk_period);
+      do begin
+        @(posedge pclk);
+        written_ps = now_ps() + 2 * pclk_tick_ps;
+      end while (on_clk_edge(written_ps));
+      planned = edges_by(written_ps);
       traffic_start = planned + offset - 5;
       quiet = traffic_start + 1 - last_key_cycle;
-      if (real'(quiet) * clk_period < 1000.0)
-        fail($sformatf("only %0d cycles without lookups before the first key", quiet));
+      if (longint'(quiet) * clk_tick_ps < 64'd1_000_000)
+        fail($sformatf("only %0d cycles (%0d ps) without lookups before the first key",
+                       quiet, longint'(quiet) * clk_tick_ps));
       sweep.push_back(key);
       traffic = TRAFFIC_FULL;
       write_types(type_register ^ (4'd1 << tunnel));
