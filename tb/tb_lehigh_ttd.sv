@@ -1425,6 +1425,17 @@ module tb_lehigh_ttd;
     drain();
   endtask
 
+  // A region can fill up before such an insertion turns up, and the random sequence that
+  // picks it depends on the clk period, so up to three regions of the shape are tried.
+  task automatic load_regions(int tier, int size, int moves, int limit, output region_t region,
+                              output command_t command, output bit found);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 3 && !found; attempt++) begin
+      region = make_region(tier, size, size);
+      load_region(region, moves, limit, command, found);
+    end
+  endtask
+
   // lookup keys of the entries a walk will move, and of the new key
   function automatic void focus_on_walk(plan_t result, command_t command);
     key_t fill;

@@ -442,8 +442,7 @@
     sweep_keys(keys);
 
     // MOVED ENTRIES
-    region = make_region(2, 4, 4);
-    load_region(region, 3, 60, command, found);
+    load_regions(2, 4, 3, 60, region, command, found);
     if (!found) begin
       fail("no insertion with 3 moves found");
       return;
@@ -625,8 +624,7 @@
     focus_percent = 30;
     write_types(4'hF);
     checked = disabled_checked;
-    region = make_region(2, 4, 4);
-    load_region(region, 3, 60, command, found);
+    load_regions(2, 4, 3, 60, region, command, found);
     if (!found) begin
       fail("no insertion with 3 moves found");
       return;
@@ -906,8 +904,7 @@
     traffic = TRAFFIC_FULL;
     hit_percent = 70;
     populate(30);
-    region = make_region(2, 5, 5);
-    load_region(region, MAX_MOVES, 100, command, found);
+    load_regions(2, 5, MAX_MOVES, 100, region, command, found);
     if (!found) begin
       fail("no insertion with 8 moves found");
       return;
@@ -993,8 +990,7 @@
     traffic = TRAFFIC_FULL;
     hit_percent = 70;
     populate(20);
-    region = make_region(2, 5, 5);
-    load_region(region, MAX_MOVES, 100, command, found);
+    load_regions(2, 5, MAX_MOVES, 100, region, command, found);
     if (!found) begin
       fail("no insertion with 8 moves found");
       return;
@@ -1265,8 +1261,11 @@
     traffic = TRAFFIC_FULL;
     hit_percent = 60;
     populate(16);
-    region = make_region(2, 5, 5);
-    load_region(region, 4, 60, command, found);
+    load_regions(2, 5, 4, 60, region, command, found);
+    if (!found) begin
+      fail("no insertion with 4 moves found");
+      return;
+    end
     write_types(4'b1100);
     push(command, EXPECT_OK, accepted);
     clk_wait(30);
