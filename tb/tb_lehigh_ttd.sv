@@ -18,6 +18,7 @@ module tb_lehigh_ttd;
 
   localparam int EXPECT_OK = 0;
   localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_EITHER = 2;   // judged afterwards from STATUS
 
   localparam int ACCESS_NONE = 0;
   localparam int ACCESS_READ = 1;
@@ -855,6 +856,7 @@ module tb_lehigh_ttd;
   bit           apb_result_error [16];
   int           apb_result_edge [16];   // the pclk edge that prepared the response
   int           apb_prepared = 0;       // that edge for the access that just ended
+  bit           apb_refused = 1'b0;     // and its apb_slverr
   int           apb_issued = 0;
   int           apb_completed = 0;
 
@@ -1028,6 +1030,7 @@ module tb_lehigh_ttd;
       read_data = apb_result_data[ticket % 16];
       error = apb_result_error[ticket % 16];
       apb_prepared = apb_result_edge[ticket % 16];
+      apb_refused = error === 1'b1;
       if (error === 1'b1 && read_data !== 32'd0)
         fail($sformatf("access to %h ended in apb_slverr with apb_rdata %h, not 0", address, read_data));
     endtask
@@ -1189,7 +1192,8 @@ module tb_lehigh_ttd;
         write_register(CMD_FIELDS, fields);
     endtask
 
-    // A push completing with OKAY during a core reset is ended without a record, so it is not modelled.
+    // A push completing with OKAY during a core reset is ended without a record, so it is not
+    // modelled. One accepted once the clear is over runs like any other.
     task automatic push(inout command_t command, input int expect_error, output bit accepted);
       bit [31:0] read_data;
       bit        error;
@@ -1204,7 +1208,7 @@ module tb_lehigh_ttd;
       else if (expect_error == EXPECT_ERROR && error !== 1'b1)
         fail($sformatf("push of id %0d accepted, expected apb_slverr", command.id));
       accepted = error === 1'b0;
-      if (accepted && core_phase == CORE_RUN && block == BLOCK_NONE)
+      if (accepted && core_phase == CORE_RUN && block != BLOCK_MUST)
         note_push(command);
     endtask
 

@@ -892,6 +892,37 @@
     expect_irq_status(2'b00);
   endtask
 
+  // A push and a TYPE_DISABLE write between two STATUS reads, judged as software would judge
+  // them from STATUS. Blocked in both reads, both must end in apb_slverr, and open in the
+  // first, both must complete and the push must return its record. The error of each is
+  // decided at the end of its setup phase, after the first read and before the second.
+  task automatic status_accesses(bit [3:0] value, output bit push_refused, output bit write_refused);
+    command_t  command;
+    bit [31:0] earlier;
+    bit [31:0] later;
+    bit        accepted;
+    bit        written;
+    command = random_insert(3, staged_key(3, random_key()));
+    port.stage(command);
+    read_register(STATUS, earlier);
+    push(command, EXPECT_EITHER, accepted);
+    write_types(value, EXPECT_EITHER);
+    written = !apb_refused;
+    read_register(STATUS, later);
+    if (!earlier[8] && !accepted)
+      fail($sformatf("push of id %0d ended in apb_slverr after STATUS showed queue accesses open", command.id));
+    if (!earlier[8] && !written)
+      fail("TYPE_DISABLE write ended in apb_slverr after STATUS showed queue accesses open");
+    if (later[8] && accepted)
+      fail($sformatf("push of id %0d accepted between two STATUS reads that show queue accesses blocked", command.id));
+    if (later[8] && written)
+      fail("TYPE_DISABLE write accepted between two STATUS reads that show queue accesses blocked");
+    if (accepted && !written)
+      fail("TYPE_DISABLE write ended in apb_slverr after a push that was accepted");
+    push_refused = later[8] && !accepted;
+    write_refused = later[8] && !written;
+  endtask
+
   task automatic run_core_reset();
     region_t   region;
     command_t  command;
@@ -899,6 +930,8 @@
     bit        accepted;
     bit [31:0] data;
     bit        error;
+    bit        push_refused;
+    bit        write_refused;
 
     power_up();
     traffic = TRAFFIC_FULL;
@@ -915,9 +948,10 @@
     push(command, EXPECT_OK, accepted);
     clk_wait(60);
 
-    // reset with the walk under way, and queue accesses once the reset is seen
+    // Reset with the walk under way, and queue accesses once the reset is seen. The reset
+    // outlasts those accesses, so that the ones after it come early in the clear.
     fork
-      core_reset_pulse(120.3, 1'b1);
+      core_reset_pulse(240.3, 1'b1);
       begin
         pclk_wait(5);
         write_types(4'b0101, EXPECT_ERROR);
@@ -932,10 +966,24 @@
         read_register(STATUS, data);
       end
     join
-    pclk_wait(10);
-    read_register(STATUS, data);
-    command = random_insert(3, staged_key(3, random_key()));
-    push(command, EXPECT_ERROR, accepted);
+
+    // QUEUE ACCESSES IN THE CLEAR
+    // Made at once, so that they fall inside the clear at 0.8 ns too (256 cycles, 205 ns).
+    status_accesses(4'b0101, push_refused, write_refused);
+    if (!push_refused || !write_refused)
+      fail($sformatf("in the clear, %0s ended in apb_slverr while STATUS showed queue accesses blocked",
+                     push_refused ? "no TYPE_DISABLE write" : write_refused ? "no push" : "neither a push nor a TYPE_DISABLE write"));
+    read_register(TYPE_DISABLE, data);
+
+    // and once STATUS shows the clear over
+    data[8] = 1'b1;
+    for (int polls = 0; polls < 100 && data[8]; polls++)
+      read_register(STATUS, data);
+    if (data[8])
+      fail("STATUS[8] still set after 100 reads in the clear");
+    status_accesses(4'b0110, push_refused, write_refused);
+    read_register(TYPE_DISABLE, data);
+    drain();
     await_core_run();
 
     // after the clear
