@@ -383,7 +383,7 @@ module tb_lehigh_ttd;
   typedef enum int {TRAFFIC_OFF, TRAFFIC_FULL, TRAFFIC_SPARSE} traffic_t;
 
   typedef struct packed {
-    bit [31:0]        due;
+    bit [31:0]        taken;   // the clk edge that took the key
     bit [15:0]        tag;
     bit [1:0]         tunnel;
     bit [4:0]         count;
@@ -398,6 +398,16 @@ module tb_lehigh_ttd;
   key_t      focus [$];
   key_t      sweep [$];
   expected_t expected [$];
+
+  // LATENCY
+  // The first decision of a run sets the latency, from the edge that took its key to the
+  // edge that registered it, and every later decision must keep it. The interface gives
+  // four cycles, and the requirement allows up to six.
+  localparam int LATENCY_MIN = 4;
+  localparam int LATENCY_MAX = 6;
+
+  int        latency = 0;          // 0 until the first decision
+  int        held_edge = -1;       // D edge at which a core reset can leave a dropped decision's fields
   bit        key_taken = 1'b0;
   bit        clk_checks_on = 1'b0;
   bit [15:0] tag_counter = 16'd0;
@@ -501,7 +511,7 @@ module tb_lehigh_ttd;
     end
   endfunction
 
-  function automatic expected_t expect_lookup(key_t key, bit [15:0] tag, int due);
+  function automatic expected_t expect_lookup(key_t key, bit [15:0] tag, int taken);
     expected_t entry;
     value_t    values [3][8];
     int        sizes [3];
@@ -511,7 +521,7 @@ module tb_lehigh_ttd;
     bit        known;
 
     entry = '0;
-    entry.due = due;
+    entry.taken = taken;
     entry.tag = tag;
     entry.tunnel = key.tunnel;
     for (int t = 0; t < 3; t++) begin
@@ -583,14 +593,28 @@ module tb_lehigh_ttd;
       return;
     end
     types.settle(cycle);
-    while (expected.size() > 0 && expected[0].due < cycle) begin
-      fail($sformatf("decision for tag %h due in cycle %0d never came", expected[0].tag, expected[0].due));
+
+    // the first decision sets the latency, and is then checked like every other
+    if (latency == 0 && expected.size() > 0) begin
+      if (dec_valid === 1'b1) begin
+        latency = cycle - int'(expected[0].taken);
+        if (latency < LATENCY_MIN)
+          fail($sformatf("first decision %0d cycles after the key of tag %h was taken, the least allowed is %0d",
+                         latency, expected[0].tag, LATENCY_MIN));
+      end else if (cycle - int'(expected[0].taken) >= LATENCY_MAX) begin
+        fail($sformatf("no decision for tag %h within %0d cycles of its key", expected[0].tag, LATENCY_MAX));
+        void'(expected.pop_front());
+      end
+    end
+
+    while (latency > 0 && expected.size() > 0 && int'(expected[0].taken) + latency < cycle) begin
+      fail($sformatf("decision for tag %h due in cycle %0d never came", expected[0].tag, int'(expected[0].taken) + latency));
       void'(expected.pop_front());
     end
-    if (expected.size() > 0 && expected[0].due == cycle) begin
+    if (latency > 0 && expected.size() > 0 && int'(expected[0].taken) + latency == cycle) begin
       entry = expected.pop_front();
       if (dec_valid !== 1'b1) begin
-        fail($sformatf("no decision for tag %h four cycles after its key was taken", entry.tag));
+        fail($sformatf("no decision for tag %h %0d cycles after its key was taken", entry.tag, latency));
         return;
       end
       if (dec_tag !== entry.tag)
@@ -633,7 +657,7 @@ module tb_lehigh_ttd;
       lookups_checked++;
     end else begin
       // the fields of D may take one more edge than dec_valid to reset
-      exempt = core_phase == CORE_RESET && cycle == core_fall_cycle + 3;
+      exempt = core_phase == CORE_RESET && cycle == held_edge;
       if (dec_valid !== 1'b0)
         fail($sformatf("dec_valid high with no lookup due (tag %h)", dec_tag));
       else if (!exempt && {dec_tag, dec_action, dec_vrf, dec_tier} !== '0)
@@ -836,7 +860,7 @@ module tb_lehigh_ttd;
       if (sweep.size() > 0 && offered == sweep[0])
         void'(sweep.pop_front());
       if (core_phase == CORE_RUN)
-        expected.push_back(expect_lookup(offered, key_tag, cycle + 5));
+        expected.push_back(expect_lookup(offered, key_tag, cycle + 1));
     end else
       streak = 0;
   endfunction
@@ -1007,6 +1031,11 @@ module tb_lehigh_ttd;
     repeat (count)
       @(posedge clk);
   endtask
+
+  // cycles after a key is taken until its decision has been checked
+  function automatic int decision_wait();
+    return (latency > 0 ? latency : LATENCY_MAX) + 2;
+  endfunction
 
   // SOFTWARE PORT
   // Register and queue steps live in a class so that each is compiled once; copied into
@@ -1324,7 +1353,7 @@ module tb_lehigh_ttd;
     foreach (keys[i])
       sweep.push_back(keys[i]);
     wait (sweep.size() == 0);
-    clk_wait(6);
+    clk_wait(decision_wait());
   endtask
 
   task automatic sweep_pools();
@@ -1474,8 +1503,14 @@ module tb_lehigh_ttd;
     next_last = 4;
     core_fall_cycle = cycle;
     core_phase = CORE_RESET;
-    while (expected.size() > 0 && expected[$].due >= core_fall_cycle + 3)
+    if (latency == 0 && expected.size() > 0)
+      fail("core reset with lookups in flight before the first decision gave the latency");
+    held_edge = -1;
+    while (expected.size() > 0 && int'(expected[$].taken) + latency >= core_fall_cycle + 3) begin
+      if (int'(expected[$].taken) + latency == core_fall_cycle + 3)
+        held_edge = core_fall_cycle + 3;
       void'(expected.pop_back());
+    end
     irq_may[1] = 1'b1;
     block = BLOCK_MAYBE;
     type_held = type_register;
@@ -1762,10 +1797,14 @@ module tb_lehigh_ttd;
 
   task automatic end_test();
     traffic = TRAFFIC_OFF;
-    repeat (8)
+    repeat (decision_wait() + 2)
       @(posedge clk);
     if (expected.size() != 0)
       fail($sformatf("%0d decisions still due at the end", expected.size()));
+    if (latency == 0)
+      fail("no decision in the run, so no latency");
+    else
+      $display("FIGURE latency_cycles %0d", latency);
     $display("%s: %0d lookups checked, %0d clk cycles", test_name, lookups_checked, cycle);
     $display("%s: %0d valid slot writes checked against the hash", test_name, slot_writes);
     finish_run();

@@ -591,7 +591,7 @@
         written_ps = now_ps() + 2 * pclk_tick_ps;
       end while (on_clk_edge(written_ps));
       planned = edges_by(written_ps);
-      traffic_start = planned + offset - 5;
+      traffic_start = planned + offset - latency - 1;
       quiet = traffic_start + 1 - last_key_cycle;
       if (longint'(quiet) * clk_tick_ps < 64'd1_000_000)
         fail($sformatf("only %0d cycles (%0d ps) without lookups before the first key",
