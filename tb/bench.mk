@@ -36,8 +36,11 @@ sim-verilator: $(TB_BUILD)/verilator/tb_lehigh_ttd
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(TB_BUILD)/verilator/$$test.log; then fail=1; fi; \
 	done; exit $$fail
 
-# the workload run at each key rate in Mkeys/s, and at the default of a key in every cycle
-RATES ?= 1 7 595 875 876 999 1000
+# The workload run at each key rate in Mkeys/s, and at the default of a key in every cycle.
+# The rates follow the clk period: 1, 7 and 595, the most that leaves no refusal (7 keys
+# in 8 cycles) and one more, and one less than a key in every cycle and that rate
+# (875, 876, 999 and 1000 at 1.0 ns).
+RATES ?= $(shell python3 -c 'import sys; ps = round(float(sys.argv[1]) * 1000); seven, every = 875000 // ps, 1000000 // ps; print(1, 7, 595, seven, seven + 1, every - 1, every)' $(PERIOD_NS))
 
 sim-rates: $(TB_BUILD)/verilator/tb_lehigh_ttd
 	@fail=0; for rate in $(RATES) every; do \

@@ -1704,7 +1704,7 @@ module tb_lehigh_ttd;
       fail($sformatf("%0d of %0d keys accepted with nothing pending", idle_keys.accepted, idle_keys.offered));
   endtask
 
-  // Only the refusals that arbitration allows, none at 875 keys per microsecond or less.
+  // Only the refusals that arbitration allows, none at 7 keys in 8 cycles or fewer.
   task automatic moving_keys_check();
     check_offered(moving_keys, "with moves pending");
     if (key_mpps > 0) begin
