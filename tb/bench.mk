@@ -1,5 +1,6 @@
 # TESTBENCH IN VERILATOR
-# make sim-verilator [TESTS="workload fill"] or make sim-rates [RATES="595 1000"], from the top Makefile, which gives
+# make sim-verilator [TESTS="workload fill"], make sim-rates [RATES="595 1000"] or make sim-periods
+# [PERIODS="0.833"], from the top Makefile, which gives
 # RTL_FILES and PLATFORM. The runs are those of design.json, and the four-state
 # runs in tools/sim.mk take the same settings.
 
@@ -53,6 +54,35 @@ sim-rates: $(TB_BUILD)/verilator/tb_lehigh_ttd
 	  figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
 	  printf '%-6s %6.2f s  %-10s %s\n' $$rate $$(echo "$$end - $$start" | bc) "$$last" "$$figures"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then fail=1; fi; \
+	done; exit $$fail
+
+# EVERY CLK PERIOD
+# The runs of design.json and the workload at 595 keys per microsecond at each clk period
+# the bench must hold at (make sim-periods [PERIODS="0.833"]), one summary line per run.
+# The design.json workload run is the one with a key in every cycle.
+PERIODS     ?= 0.8 0.833 1.0 1.25
+PERIOD_RUNS := python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; print("\n".join(runs + ["+test=workload +key_mpps=595"]))'
+
+.PHONY: sim-periods
+
+sim-periods: $(TB_BUILD)/verilator/tb_lehigh_ttd
+	@fail=0; for period in $(PERIODS); do \
+	  mkdir -p $(TB_BUILD)/verilator/period_$$period; \
+	  count=0; \
+	  while read -r run; do \
+	    count=$$((count + 1)); \
+	    name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	    log=$(TB_BUILD)/verilator/period_$$period/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(TB_BUILD)/verilator/tb_lehigh_ttd $$run +period_ns=$$period < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    end=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	    figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
+	    printf '%-6s %-28s %6.2f s  %-10s %s\n' $$period $$name $$(echo "$$end - $$start" | bc) "$$last" "$$figures"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then fail=1; fi; \
+	  done < <($(PERIOD_RUNS)); \
+	  if [ $$count -eq 0 ]; then echo "$$period no runs read from design.json"; fail=1; fi; \
 	done; exit $$fail
 
 # BROKEN THROTTLES
