@@ -29,7 +29,7 @@ CONFIG    := signoff/$(TOP).toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all model bench synth place ci ci-function ci-function-1g2 ci-early signoff power-full-rate power-summary model-changes clean
+.PHONY: all model bench synth place ci ci-function ci-function-1g2 sim-faults-1g2 ci-early signoff power-full-rate power-summary model-changes clean
 
 all: place
 
@@ -103,15 +103,20 @@ speed-grade-faults:
 	done; exit $$fail
 
 # FUNCTION AT 1.2 GHZ
-# Sign-off's bench at the grade's 0.833 ns clock.
+# Sign-off's bench at the grade's 0.833 ns clock, and the broken throttles and
+# the held chip enables, which must fail at that clock as at 1.0 ns.
 ci-function-1g2:
 	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1g2
+
+sim-faults-1g2:
+	$(MAKE) --no-print-directory sim-rate-faults sim-enable-fault PERIOD_NS=0.833
 
 # CI AFTER PLACEMENT
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function sim-rates sim-rate-faults sim-enable-fault place equivalence ci-early check_floorplan
+CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault \
+            sim-faults-1g2 place equivalence ci-early check_floorplan
 
 ci:
 	@passed=0; failed=0; \
