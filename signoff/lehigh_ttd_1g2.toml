@@ -71,6 +71,18 @@ scheme = "qualified"
 from = ["u_control.u_result_queue.g_word[*].word_q"]
 reason = "result queue records, written on clk and read on pclk only behind the synchronised write pointer"
 
+# LATENCY
+# The testbench takes the latency from the first decision of each run and
+# holds every later decision to it. The interface gives four cycles, so the
+# least and the most over the runs are held to four.
+[[goal]]
+figure = "bench_min_latency_cycles"
+min = 4
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 4
+
 # HAND-OFF VIEWS
 # Written by make handoff (flow/abstract.tcl, and flow/timing_model.tcl with
 # flow/port_timing.tcl and scripts/model_margins.py) from the routed database
