@@ -186,3 +186,45 @@ The four findings are in the power plan of release 1.3, and the last column name
      - S
      - A second run of sign-off's power and IR checks with a key in every cycle, part of ``make signoff``, and a script that shows every SRAM at or above its specified power in that run.
      - ``make power-full-rate`` (sign-off's ``power`` and ``ir`` with ``-D key_mpps=1000``, then ``scripts/sram_power_floor.py``, which fails on an SRAM lowered below its figure); in run 19 every SRAM took 2.74 mW or more and the drop was 1.084%
+
+Release 1.4: the 1.2 GHz speed grade
+------------------------------------
+
+The plan for the 1.2 GHz grade was reviewed with release 1.3's testbench run by sign-off at 0.833 ns on release 1.3's RTL.
+The reviewer found no limit kinder than the requirements and checked the throughput floors at 0.833 ns (1200 and 1050 lookups per microsecond), the key rates of 595 and 1200 per microsecond, the power estimate (about 38 mW) and the full-rate IR estimate (about 1.3%).
+The last column names what covers each finding now, or the release 1.4 step that will.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 4 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - S1
+     - Release 1.3's testbench fails two of its twelve runs at 0.833 ns, both on its own assumptions of a 1 ns clock: ``commands`` waits 1,100 cycles for at least 1 us without lookups (916 ns), and ``core_reset`` expects ``apb_slverr`` on a push made a fixed number of ``pclk`` cycles after a core reset, when the clear, counted in ``clk`` cycles, has ended.
+     - S
+     - The testbench is made correct at any ``clk`` period from 0.8 to 1.25 ns before it is locked again, with no check dropped or loosened; the grade names its own design file with ``clk`` at 0.833 ns.
+     - the testbench after commits ``bbfbfd1`` to ``cf8eeed``: every run at 0.8, 0.833, 1.0 and 1.25 ns and the workload at 595 keys per microsecond at each (``make sim-periods``), and sign-off's ``bench`` for both configurations (``make ci-function``, ``make ci-function-1g2``), all in CI; ``core_reset`` fails unless a push and a ``TYPE_DISABLE`` write end in ``apb_slverr`` while ``STATUS`` shows queue accesses blocked, seen to fail with the accesses made 40 ``pclk`` cycles later; run 22 (release 1.3's figures at 1.0 ns unchanged)
+   * - S2
+     - An engine that learns a cycle late that it lost the slot either issues a later operation first or issues one twice; a wait counter on the same late signal lowers ``key_ready`` after 8 keys, and the testbench checks refusals only from below.
+     - S
+     - The grant and ``key_ready`` decide on ``key_valid`` in its own cycle; any late signal is model-checked first; an RTL assertion holds the arbitration rule in both directions.
+     - release 1.4: none of the changes in the plan (Release 1.4, Engine and arbitration) uses a late signal, so no new model run is due; the two-sided assertion is added with release 1.4's RTL change and runs in every testbench run
+   * - S3
+     - ``after_idle`` predicts the completing ``clk`` edge of a ``TYPE_DISABLE`` write as twice the ratio of the periods, 26 edges at 0.8 ns against the 25 in 20 ns, and 23 or 24 by phase at 0.833 ns, so a locked testbench could pass once and fail after a change of phase.
+     - S
+     - Predicted edges are counted from the simulated clocks, accesses meant to fall inside the clear are made early enough at 0.8 ns, and the testbench is locked again only once it is correct at every period.
+     - ``after_idle`` counts the ``clk`` edges from the simulated clock and moves a write that would complete on a ``clk`` edge to the next ``pclk`` edge; ``make sim-periods`` at the four periods, in CI
+   * - S4
+     - With ``D`` where it stands, the two cycles from ``R`` to the decision ports leave about +39 ps between them at 0.833 ns, and ``R`` to ``D`` moved 82 to 104 ps between releases 1.2 and 1.3 with the same logic; a testbench that checks a latency of exactly four leaves no fallback.
+     - S
+     - The trial traces the movement and measures the pair; four cycles stay unless the restructured logic cannot hold about +20 ps on each cycle on two layouts, in which case a reserve cycle gives a latency of five at both grades. The testbench takes the latency from the first decision and fails over six.
+     - run 21 (the movement traced to the place of the decision registers; the pair at +36.3 and +29.1 ps after global route, four cycles kept); the ``latency_cycles`` figure of every testbench run; release 1.4's layouts and its locked latency goal
+   * - S5
+     - The crossings' maximum delays were argued as one ``clk`` cycle of 1.0 ns; every repair at 1.2 GHz must fit in about 250 um2 since release 1.3 placed at 52.48%; the locked period of 0.833 ns is a ceiling, so an SDC at 0.8333 ns would fail it.
+     - m
+     - The bounds are restated from what holds them, the trial measures the repairs' area, and the SDC uses 833 ps.
+     - the comment on the crossings in ``constraints/common.sdc``; run 21 (31.1 um2 added by the repairs at global route); ``make speed-grade`` and sign-off's ``sdc`` check of the grade (passed in run 21's early check)
