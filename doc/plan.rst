@@ -601,6 +601,11 @@ It prints ``lookup_mps`` and ``lookup_mps_moving`` only when a key is offered in
 Without the plusarg a key is offered in every cycle, and the throughput goals are judged on that run (``lookup_mps`` 1000, ``lookup_mps_moving`` 908).
 The workload passes at every rate from 1 to 1000 keys per microsecond (``make sim-rates`` runs 1, 7, 595, 875, 876, 999 and 1000).
 
+The testbench holds at any ``clk`` period from 0.8 to 1.25 ns with ``pclk`` at 10 ns.
+Waits stated in time are converted with the simulated period, edges are predicted from the simulated clocks rather than from a ratio of periods, and queue accesses around the clear are judged from ``STATUS``, as software would judge them.
+It takes the decision latency from the first decision of each run, holds every later decision to exactly that latency, fails a latency under four or over six cycles, and prints ``latency_cycles``; sign-off's goals hold the least and the most over the runs at four.
+``make sim-periods`` runs every run and the workload at 595 keys per microsecond at 0.8, 0.833, 1.0 and 1.25 ns, and ``make sim-rates`` takes its rates from the period.
+
 RTL freeze
 ----------
 
