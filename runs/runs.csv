@@ -22,3 +22,4 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 19,f6d1698 to 1e84c26 (development build),first layout with the SRAM clock gates; whole sign-off and full-rate power and IR,5,+126.0,0,+9.0,0,0,3298,18984,SIGNOFF FAIL on rebuilt and record only (views not yet written and figures of release 1.2); all own and view checks pass after the hand-off SDC reference mend; power at 595 keys/us 37.14 mW and 57.31 mW at full rate,19_sram_clock_gates.rst
 20,01073c3 (record: 0433bcb),fresh clone: release 1.3 with views and the release run,5,+126.0,0,+9.0,0,0,3298,18984,SIGNOFF PASS 29 checks with every own and view check and the full-rate power and IR run; release run PASS 30; power 37.14 mW at 595 keys/us (goal 42.1) and 57.31 mW at full rate,20_release_1_3.rst
 21,8d104d8,trial: release 1.3 RTL and flow at 0.833 ns to global route (detailed route stopped on the SRAM clock lead check),5,+23.2,0,-0.0,0,,3291,18620,flow figures after repair at global route; +14.8 ps setup and -7.5 ps hold at detailed route on the flow extraction; early sign-off of the 1.2 GHz grade PASS 5 checks,21_trial_1g2.rst
+22,c35212a (testbench bbfbfd1 to cf8eeed) on run 20's build,function checks and power of release 1.3 at 1.0 GHz with the testbench corrected for any clk period,5,,,,,,3298,18984,SIGNOFF PARTIAL 9 checks passed (bench gatesim coverage mutants placement power goals); power 37.14 mW and coverage and mutants as run 20; every run passes at 0.8 0.833 1.0 and 1.25 ns with latency 4,22_testbench_any_period.rst
