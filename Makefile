@@ -5,6 +5,11 @@
 # make sim-verilator, sim-four-state   testbench runs in either simulator
 # make sim-rates, sim-rate-faults      the workload at set key rates, and two broken throttles that must fail
 # make sim-enable-fault                a lookup whose SRAM chip enables hold through idle cycles, which must fail
+# make sim-periods                     every testbench run at clk periods of 0.8, 0.833, 1.0 and 1.25 ns
+# make speed-grade, speed-grade-faults the 1.2 GHz grade's files against what scripts/speed_grade.py writes
+# make trial-1g2, trial-1g2-paths, trial-1g2-early   the 1.2 GHz trial to global route, its path families, and
+#                                      sign-off's early check of the grade on its placement
+# make tier-path-trace TRACE_BUILD=DIR R to D and D to the ports stage by stage on a routed build
 # make synth        scan-ready netlist
 # make place        floorplan, scan, power grid and placement
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
