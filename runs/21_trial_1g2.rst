@@ -67,7 +67,7 @@ Stages
 
 Before repair the failing paths were the scan chain ports (at placement and the clock tree, -85.0 and -121.7 ps), the ``H`` address register into tier 1's SRAMs at the tree (-20.6 ps) and tier 1's ``R`` to ``D`` at global route (-56.7 ps, 9 endpoints).
 The flow's repair closed each of them at its stage.
-After global route no setup endpoint fails, and 89 keep less than +50 ps.
+After global route no setup endpoint fails, so every family below has no failing endpoint and no total negative slack, and 89 endpoints keep less than +50 ps.
 
 Detailed routing (``make trial-1g2-routed``) reached +14.8 ps of setup at SS on the flow's own extraction, worst on tier 1's ``R`` to ``D`` (``u_tier1.key[4]`` to ``dec_vrf[3]``), and -7.5 ps of hold at FF on 4 endpoints, which the ECO stage repairs in every release.
 The stage then stopped on its own clock check: the largest lead of an SRAM clock pin over its latest launching flop at FF was 40.1 ps, over the 40 ps window.
@@ -297,10 +297,32 @@ Each tier's worst ``R`` to ``D`` path on the release builds, at 1.0 GHz with sig
      - 117
 
 The clock is not the cause: each tier's launch and capture arrivals differ by at most 5.8 ps between the releases.
-The cause is where the placer put the decision registers.
+On tier 1 the data path from the key copy's output to ``D`` took 829.4 ps in release 1.2 (137.5 ps clock to output, 663.4 ps in 15 cells, 28.5 ps of nets) and 746.0 ps in release 1.3 (144.6, 588.4 in 13 cells, 13.0), 83.4 ps less.
+Each cell on the two paths, with its delay at SS and its place (x, y in um)::
+
+    release 1.2: key[19] (142, 71)                  release 1.3: key[78] (153, 69)
+      INVx2    62.7  (177, 72)                        INVx1 R 128.3  (158, 71)
+      INVx1    33.5  (181, 72)                        AO221   48.0  (177, 71)
+      XOR2x2   36.1  (181, 72)                        OR5     56.0  (176, 71)
+      AO221    37.2  (182, 72)                        OR4     48.6  (173, 71)
+      OR5      53.5  (183, 71)                        OR5     58.3  (172, 66)
+      OR4      44.5  (184, 66)                        INVx3   29.9  (172, 66)
+      OR4      41.5  (187, 66)                        OR4     30.2  (173, 66)
+      INVx1    11.8  (186, 66)                        OR3x2   29.6  (174, 66)
+      AND5     51.5  (186, 67)                        OR2x2   35.7  (176, 66)
+      OR3x4    38.9  (187, 67)                        BUFx6f  29.8  (176, 67)
+      OR4x2    54.1  (198, 66)                        OA222x2 46.5  (175, 67)
+      OA332x2 100.8  (156, 68)                        OA21x2  35.8  (163, 68)
+      OA331    49.6  (199, 69)                        AOI21   11.6  (174, 68)
+      AND4     35.3  (199, 69)                      dec_vrf[8] (175, 68)
+      NOR2     12.4  (199, 69)
+    dec_action[1] (199, 69)
+
+Most of the 83.4 ps is where the placer put the decision registers.
 The 16 registers of ``dec_action``, ``dec_vrf`` and ``dec_tier`` lay between x = 197.5 and 211.5 um in release 1.2 (mean 202.7) and between 173.3 and 185.4 um in release 1.3 (mean 176.8), 26 um further west, nearer the tier 1 key copy at x = 153 to 157 um.
 On release 1.2's tier 1 path the last part of the slot and tier select sat beside ``D`` at x = 186 to 199 um, and one gate of it (``OA332x2``) was pulled 43 um west, to x = 155.5 um, by its other inputs: it drove 10.95 fF back east in 100.8 ps, and the wire along the path came to 158 um.
-In release 1.3 the whole path lies between x = 153 and 177 um, no select gate takes more than 58 ps, and the wire is 66 um.
+In release 1.3 the whole path lies between x = 153 and 177 um, no cell after the first takes more than 58 ps, and the wire is 66 um.
+The one gate pulled west (about 50 ps more than a select gate takes on a short wire) and the 15.5 ps of extra net delay account for about 65 ps; the rest is a mapping and sizing that differ in detail (15 cells against 13, and release 1.3's first inverter, an RVT ``INVx1`` with 128.3 ps, is the slowest cell of either path).
 Nothing in the floorplan or the constraints holds ``D`` where it is: the flow places it by wire length and timing, and any change of the netlist (release 1.3 added the 18 SRAM gates and their buffers) may move it by tens of microns.
 The same 26 um were not paid back on the outputs: ``D`` to ``dec_*`` had +139.3 ps in release 1.2 and +172.0 ps in release 1.3, because in release 1.3 repair put a ``BUFx2`` beside the register to drive the wire in its place (clock to output 72.3 ps into 2.0 fF, against 125.1 ps into 12.1 fF in release 1.2).
 
@@ -349,6 +371,7 @@ The plan for release 1.4 (``doc/plan.rst``, Release 1.4) shortens the select, fi
 Area and utilisation
 --------------------
 
+The floorplan check gives the trial 52.48% placed, taps left out, as release 1.3 (``make check_floorplan FLOW_DIR=build/trial_1g2/flow``); repair at placement added 17 um2 of design area (25,771 against 25,754 um2 with the SRAMs).
 After global route the trial has 18,620 cells and 3,291.0 um2 of cell area, 283 cells and 31.1 um2 (1.0%) more than release 1.3 at the same stage, and 53.4% of the core in cells, taps and macros by the flow's measure (release 1.3: 53.3% at global route).
 Release 1.3's ECO then added 37.7 um2 of hold cells to reach 3,297.6 um2 and 52.48% placed by sign-off's measure, so the repairs at 0.833 ns have so far used about 31 of the roughly 250 um2 that the fixed outline leaves.
 SLVT cells are 0.21% (release 1.3: 0.06%) and hold cells 3.90% of the cell area.
