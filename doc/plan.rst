@@ -893,6 +893,6 @@ The present assertion ``a_wait_bound`` checks only the low side, and the testben
 Power
 ~~~~~
 
-We have no power figure at 1.2 GHz yet (run 21).
-At 595 keys per microsecond the SRAMs take the same energy per second at both grades, and the clock tree and the flops' clock pins take 20% more, so release 1.3's 37.14 mW becomes about 38 mW, an estimate on the abstract SRAM view against the 42.1 mW goal.
-The static drop at the specified SRAM power is judged at 1.2 GHz with ``-D key_mpps=1200``, the worst case of both grades.
+At 595 keys per microsecond the SRAMs take the same energy per second at both grades, and only the part of the clock tree and of the flops that is clocked in every cycle takes 20% more.
+Sign-off's power of release 1.3's layout under the grade's configuration is 37.65 mW at SS, 0.51 mW more than at 1.0 GHz and 4.45 mW under the 42.1 mW goal (run 23, an estimate on the abstract SRAM view); release 1.4's repairs add about 1% of cells to it.
+The static drop at the specified SRAM power is judged at 1.2 GHz with ``-D key_mpps=1200``, the worst case of both grades: on release 1.3's layout it is 1.30% on VSS, with every SRAM at 3.27 mW or more (run 23).

@@ -379,10 +379,9 @@ SLVT cells are 0.21% (release 1.3: 0.06%) and hold cells 3.90% of the cell area.
 Power
 -----
 
-We have no power figure for the trial.
+We have no power figure for the trial's own database.
 The flow's own power report needs an activity for every net, and the trial's netlist carries no RTL names on its nets, so a simulation of the RTL cannot be read onto it; the flow has no gate-level simulation of its own, and sign-off's power check needs the routed design, which the trial did not reach.
-Release 1.4's first routed layout will give sign-off's figure at 1.2 GHz.
-Until then the plan's estimate stands: release 1.3's 37.14 mW at SS at 595 keys per microsecond (run 20) with its clock tree (1.59 mW) and the flops' share of sequential power taken 20% higher, about 38 mW against the 42.1 mW goal, an estimate on the abstract SRAM view.
+Run 23 therefore took sign-off's power of release 1.3's routed layout under the grade's configuration, with the workload at 0.833 ns: 37.65 mW at SS at 595 keys per microsecond against the 42.1 mW goal, 0.51 mW more than at 1.0 GHz, an estimate on the abstract SRAM view (``runs/23_power_at_1g2.rst``).
 
 What failed or went unchecked
 -----------------------------
@@ -392,5 +391,5 @@ What failed or went unchecked
 * The hold at FF before the ECO (-7.5 ps on 4 endpoints) was not repaired, since the ECO was not run.
 * The families' worst paths are the timer's worst per family; a family's other endpoints were counted, not traced.
 * The ``R`` to ``D`` trace explains the 82 to 104 ps by the decision registers' place on the two release layouts; the placer's reason for moving them was not traced further than the changed netlist.
-* No power figure at 1.2 GHz (above).
+* No power figure on the trial's own database (above); run 23 gives release 1.3's layout at 1.2 GHz.
 * Every figure that involves the SRAMs rests on the abstract, typical-only ``fakeram`` view and is an estimate.
