@@ -4,6 +4,7 @@ lehigh_ttd,bench_key_mpps_accepted_moving,595
 lehigh_ttd,bench_key_mpps_offered,595
 lehigh_ttd,bench_key_mpps_offered_moving,595
 lehigh_ttd,bench_key_offered_permille,584
+lehigh_ttd,bench_latency_cycles,4
 lehigh_ttd,bench_lookup_mps,1000
 lehigh_ttd,bench_lookup_mps_moving,908
 lehigh_ttd,cell_area_um2,3297.62
