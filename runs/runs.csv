@@ -24,3 +24,4 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 21,8d104d8,trial: release 1.3 RTL and flow at 0.833 ns to global route (detailed route stopped on the SRAM clock lead check),5,+23.2,0,-0.0,0,,3291,18620,flow figures after repair at global route; +14.8 ps setup and -7.5 ps hold at detailed route on the flow extraction; early sign-off of the 1.2 GHz grade PASS 5 checks,21_trial_1g2.rst
 22,c35212a (testbench bbfbfd1 to cf8eeed) on run 20's build,function checks and power of release 1.3 at 1.0 GHz with the testbench corrected for any clk period,5,,,,,,3298,18984,SIGNOFF PARTIAL 9 checks passed (bench gatesim coverage mutants placement power goals); power 37.14 mW and coverage and mutants as run 20; every run passes at 0.8 0.833 1.0 and 1.25 ns with latency 4,22_testbench_any_period.rst
 23,c35212a on run 20's build,release 1.3 layout under the 1.2 GHz configuration: sign-off power at 595 and power and IR at 1200 keys/us,5,,,,,,3298,18984,power 37.65 mW at 595 keys/us (goal 42.1; 37.14 at 1.0 GHz) and 68.35 mW at 1200; IR VDD 1.25% VSS 1.30%; every SRAM 3.27 mW or more,23_power_at_1g2.rst
+24,53be883 and fbec74b,fresh clone: make signoff of this tree at 1.0 GHz and a whole sign-off after recording the latency figure,5,+126.0,0,+9.0,0,0,3298,18984,make signoff: all but record (new figure bench_latency_cycles) passed with release 1.3 figures and views rebuilt equal; whole run at fbec74b SIGNOFF PASS 30 checks,24_main_signoff.rst
