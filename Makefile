@@ -149,7 +149,8 @@ TRIAL_VARS := SYNTH_DIR=$(TRIAL_DIR)/synth SYNTH_FLOW=constraints/flow_1g2.sdc F
 trial-1g2:
 	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/8_global_route.odb
 
-# The same trial carried on through detailed routing, the ECO and finishing.
+# The same trial carried on through detailed routing, the ECO and finishing. With
+# release 1.3's flow it stops at detailed routing, on the SRAM clock lead at FF.
 trial-1g2-routed:
 	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/final.gds
 
