@@ -161,7 +161,7 @@ TRIAL_PATHS_ENV = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=constraints/flow_1g2.
 trial-1g2-paths: trial-1g2
 	@for stage in 7_cts:placement 8_global_route:global_route; do \
 	    name=$${stage%%:*}; out=$(TRIAL_DIR)/paths/$$name; mkdir -p $$out; \
-	    $(TRIAL_PATHS_ENV) FLOW_REPORTS=$$out FLOW_IN=$(TRIAL_DIR)/flow/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
+	    $(TRIAL_PATHS_ENV) CHECK_DIR=$$out FLOW_IN=$(TRIAL_DIR)/flow/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
 	        $(PNR) -log $$out/paths.log scripts/trial_paths.tcl > /dev/null || { tail -n 20 $$out/paths.log; exit 1; }; \
 	    python3 scripts/trial_families.py $$out "after the flow's repair at $$name" > $$out/families.rst || exit 1; \
 	    echo "$$out/families.rst"; \

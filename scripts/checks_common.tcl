@@ -142,3 +142,22 @@ proc time_mode {mode corner spef} {
 proc ps {value} {
   return [format %.1f $value]
 }
+
+# TIER PATHS
+# Each tier's read registers and key copy, and the decision fields that the
+# tier's compare reaches.
+proc tier_start_patterns {tier} {
+  return [list u_lookup.u_tier$tier.g_table*.g_slot*.r_word* u_lookup.u_tier$tier.key*]
+}
+
+set decision_field_patterns {u_lookup.dec_action* u_lookup.dec_vrf* u_lookup.dec_tier*}
+
+# Centre of a pin's cell, or of a port's first pin shape, in database units.
+proc object_centre {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[lindex [[[block] findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+  } else {
+    set box [[[block] findInst [get_full_name [get_property $pin instance]]] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

@@ -10,15 +10,6 @@ read_corner_liberty SS
 open_design [need_env CHECK_DB]
 set source [time_mode [need_env CHECK_MODE] SS [need_env CHECK_SPEF]]
 
-proc cell_centre {pin} {
-  if {[get_property $pin is_port]} {
-    set box [[lindex [[[block] findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
-  } else {
-    set box [[[block] findInst [get_full_name [get_property $pin instance]]] getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # A register's clock arrival, read from the report: in the arrival half for
 # the launching register and in the required half for the capturing one.
 proc clock_pin_time {report cell half} {
@@ -35,17 +26,17 @@ proc clock_pin_time {report cell half} {
   return $time
 }
 
-set decisions [get_cells {u_lookup.dec_action* u_lookup.dec_vrf* u_lookup.dec_tier*}]
+set decisions [get_cells $decision_field_patterns]
 set summary [open $output.tsv w]
 set stages [open $output.stages.tsv w]
 set reports [open $output.rpt w]
 puts $stages [join {tier pin master arrival_ps step_ps x_um y_um} \t]
 puts $summary [join {tier slack_ps start end launch_clock_ps capture_clock_ps clock_to_output_ps logic_cells cell_delay_ps net_delay_ps wire_um} \t]
 set families [list \
-  1 [get_cells {u_lookup.u_tier1.g_table*.g_slot*.r_word* u_lookup.u_tier1.key*}] $decisions \
-  2 [get_cells {u_lookup.u_tier2.g_table*.g_slot*.r_word* u_lookup.u_tier2.key*}] $decisions \
-  3 [get_cells {u_lookup.u_tier3.g_table*.g_slot*.r_word* u_lookup.u_tier3.key*}] $decisions \
-  ports [get_cells u_lookup.dec_*] [get_ports dec_*]]
+  1 [get_cells [tier_start_patterns 1]] $decisions \
+  2 [get_cells [tier_start_patterns 2]] $decisions \
+  3 [get_cells [tier_start_patterns 3]] $decisions \
+  ports [get_cells $decision_register_pattern] [get_ports dec_*]]
 foreach {tier starts ends} $families {
   set path [lindex [find_timing_paths -path_delay max -from $starts -to $ends -group_path_count 1] 0]
   if {$path eq ""} {
@@ -70,7 +61,7 @@ foreach {tier starts ends} $families {
     } else {
       set master [[[[block] findInst [get_full_name [get_property $pin instance]]] getMaster] getName]
     }
-    lassign [cell_centre $pin] x y
+    lassign [object_centre $pin] x y
     puts $stages [join [list $tier [get_full_name $pin] $master [ps $arrival] [ps $step] \
       [format %.1f [microns $x]] [format %.1f [microns $y]]] \t]
     if {$pin eq $first_pin} {
@@ -81,8 +72,8 @@ foreach {tier starts ends} $families {
       incr cells
     } else {
       set net_delay [expr {$net_delay + $step}]
-      lassign [cell_centre $previous_pin] x0 y0
-      lassign [cell_centre $pin] x1 y1
+      lassign [object_centre $previous_pin] x0 y0
+      lassign [object_centre $pin] x1 y1
       incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
     set previous_pin $pin
@@ -91,7 +82,7 @@ foreach {tier starts ends} $families {
   if {$previous_pin eq $first_pin} {
     error "tier $tier: the worst path has no stages"
   }
-  set start [get_full_name [get_property [get_property [lindex $points 0] pin] instance]]
+  set start [get_full_name [get_property $first_pin instance]]
   set end_pin [get_property [lindex $points end] pin]
   set end [expr {[get_property $end_pin is_port] ? [get_full_name $end_pin] : [get_full_name [get_property $end_pin instance]]}]
 

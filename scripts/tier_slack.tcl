@@ -8,11 +8,11 @@ read_corner_liberty SS
 open_design [need_env CHECK_DB]
 set source [time_mode func SS [need_env CHECK_SPEF]]
 
-set decisions [get_cells {u_lookup.dec_action* u_lookup.dec_vrf* u_lookup.dec_tier*}]
+set decisions [get_cells $decision_field_patterns]
 set starts [dict create \
-  tier1 {u_lookup.u_tier1.g_table*.g_slot*.r_word* u_lookup.u_tier1.key*} \
-  tier2 {u_lookup.u_tier2.g_table*.g_slot*.r_word* u_lookup.u_tier2.key*} \
-  tier3 {u_lookup.u_tier3.g_table*.g_slot*.r_word* u_lookup.u_tier3.key*} \
+  tier1 [tier_start_patterns 1] \
+  tier2 [tier_start_patterns 2] \
+  tier3 [tier_start_patterns 3] \
   type_select {u_lookup.u_type_sync.sync_q*}]
 
 set channel [open $output w]

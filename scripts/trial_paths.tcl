@@ -1,5 +1,4 @@
-source [file join [file dirname [info script]] .. flow common.tcl]
-source [file join [file dirname [info script]] .. flow stages.tcl]
+source [file join [file dirname [info script]] checks_common.tcl]
 
 # Setup at SS and hold at FF on a database of the flow, with the flow's own
 # constraints and parasitics. Two tab-separated files: every endpoint below its
@@ -27,18 +26,17 @@ set hold_margin $::env(TRIAL_HOLD_MARGIN)
 # PATH FAMILIES
 # name, start and end objects for the timer, and the start and end names that
 # place an endpoint in the family
-set decision_regs {u_lookup.dec_action* u_lookup.dec_vrf* u_lookup.dec_tier* u_lookup.dec_tag* u_lookup.dec_valid*}
 set families [list \
   victim_choice {get_cells u_lookup.m_*} {get_cells u_control.u_engine.victim_slot_q*} \
     {u_lookup.m_*} {u_control.u_engine.victim_slot_q*} \
-  tier1_r_to_d {get_cells {u_lookup.u_tier1.g_table*.g_slot*.r_word* u_lookup.u_tier1.key*}} [list get_cells $decision_regs] \
-    {u_lookup.u_tier1.*} {u_lookup.dec_*} \
-  tier2_r_to_d {get_cells {u_lookup.u_tier2.g_table*.g_slot*.r_word* u_lookup.u_tier2.key*}} [list get_cells $decision_regs] \
-    {u_lookup.u_tier2.*} {u_lookup.dec_*} \
-  tier3_r_to_d {get_cells {u_lookup.u_tier3.g_table*.g_slot*.r_word* u_lookup.u_tier3.key*}} [list get_cells $decision_regs] \
-    {u_lookup.u_tier3.*} {u_lookup.dec_*} \
-  d_to_ports [list get_cells $decision_regs] {get_ports dec_*} \
-    {u_lookup.dec_*} {dec_*} \
+  tier1_r_to_d [list get_cells [tier_start_patterns 1]] [list get_cells $decision_register_pattern] \
+    {u_lookup.u_tier1.*} $decision_register_pattern \
+  tier2_r_to_d [list get_cells [tier_start_patterns 2]] [list get_cells $decision_register_pattern] \
+    {u_lookup.u_tier2.*} $decision_register_pattern \
+  tier3_r_to_d [list get_cells [tier_start_patterns 3]] [list get_cells $decision_register_pattern] \
+    {u_lookup.u_tier3.*} $decision_register_pattern \
+  d_to_ports [list get_cells $decision_register_pattern] {get_ports dec_*} \
+    $decision_register_pattern {dec_*} \
   hash_k_to_h {get_cells u_lookup.k_*} {get_cells u_lookup.h_*} \
     {u_lookup.k_*} {u_lookup.h_*} \
   engine_to_k {get_cells u_control.u_engine.*} {get_cells u_lookup.k_*} \
@@ -54,16 +52,6 @@ set families [list \
 ]
 
 # PATH FIGURES
-proc pin_location {pin} {
-  set name [get_full_name $pin]
-  if {[get_property $pin is_port]} {
-    set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
-  } else {
-    set box [[[block] findInst [get_full_name [get_property $pin instance]]] getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc object_name {pin} {
   if {[get_property $pin is_port]} {
     return [get_full_name $pin]
@@ -84,7 +72,7 @@ proc path_figures {path} {
         lappend cells $cell
       }
     }
-    set location [pin_location $pin]
+    set location [object_centre $pin]
     if {$previous ne "" && ([get_property $pin direction] eq "input" || [get_property $pin is_port])} {
       lassign $previous x0 y0
       lassign $location x1 y1
@@ -95,8 +83,8 @@ proc path_figures {path} {
   set start_pin [get_property [lindex $points 0] pin]
   set end_pin [get_property [lindex $points end] pin]
   set logic [expr {[llength $cells] - ([get_property $start_pin is_port] ? 0 : 1) - ([get_property $end_pin is_port] ? 0 : 1)}]
-  lassign [pin_location $start_pin] start_x start_y
-  lassign [pin_location $end_pin] end_x end_y
+  lassign [object_centre $start_pin] start_x start_y
+  lassign [object_centre $end_pin] end_x end_y
   return [list [format %.1f [get_property $path slack]] [object_name $start_pin] [object_name $end_pin] $logic \
     [format %.1f [microns $wire]] [format %.1f [microns $start_x]] [format %.1f [microns $start_y]] \
     [format %.1f [microns $end_x]] [format %.1f [microns $end_y]]]
