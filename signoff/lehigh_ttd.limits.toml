@@ -99,6 +99,11 @@ min = 1000
 figure = "bench_lookup_mps_moving" # keys offered every cycle, moves pending throughout
 min = 875
 
+# LATENCY (FIGURE latency_cycles of every run: key register to decision register)
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 6
+
 # OUTLINE (fixed at RTL freeze: 312.9 x 155.5 um core at 52% utilisation, 2:1)
 [[goal]]
 figure = "die_area_um2"
