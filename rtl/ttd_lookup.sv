@@ -402,7 +402,8 @@ module ttd_lookup
   ttd_tier #(
     .SLOTS(S1),
     .KEY_WIDTH(TIER1_KEY_WIDTH),
-    .MACRO_BITS(WIDE_MACRO_BITS)
+    .MACRO_BITS(WIDE_MACRO_BITS),
+    .TABLE_KEYS(1'b1)
   ) u_tier1 (
     .clk(clk),
     .rst(rst_pipe),
@@ -501,6 +502,12 @@ module ttd_lookup
   assign disabled = type_disabled[r_type];
 
   // D STAGE
+  // The decision enable is settled early in the cycle, so it meets the
+  // resolved fields in the last gate before the registers.
+  logic dec_enable;
+
+  assign dec_enable = r_lookup & ~disabled;
+
   always_ff @(posedge clk) begin
     if (rst_early) begin
       dec_valid <= 1'b0;
@@ -511,16 +518,10 @@ module ttd_lookup
       res_valid <= 1'b0;
     end else begin
       dec_valid <= r_lookup;
-      dec_tag <= r_lookup ? r_tag : '0;
-      if (r_lookup && !disabled) begin
-        dec_action <= action;
-        dec_vrf <= vrf;
-        dec_tier <= tier;
-      end else begin
-        dec_action <= '0;
-        dec_vrf <= '0;
-        dec_tier <= '0;
-      end
+      dec_tag <= r_tag & {TAG_WIDTH{r_lookup}};
+      dec_action <= action & {ACTION_WIDTH{dec_enable}};
+      dec_vrf <= vrf & {VRF_WIDTH{dec_enable}};
+      dec_tier <= tier & {2{dec_enable}};
       res_valid <= r_read;
     end
   end

@@ -9,23 +9,23 @@ module ttd_resolve
   output logic [1:0] tier
 );
 
+  // TIER SELECT
+  // A one-hot select on the first hitting tier, ORed over the three tiers.
+  logic [2:0] select;
   logic [DECISION_WIDTH-1:0] data;
+
+  assign select[0] = tier_hit[0];
+  assign select[1] = tier_hit[1] & ~tier_hit[0];
+  assign select[2] = tier_hit[2] & ~tier_hit[1] & ~tier_hit[0];
 
   always_comb begin
     data = '0;
-    tier = 2'd0;
-    if (tier_hit[0]) begin
-      data = tier_data[0];
-      tier = 2'd1;
-    end else if (tier_hit[1]) begin
-      data = tier_data[1];
-      tier = 2'd2;
-    end else if (tier_hit[2]) begin
-      data = tier_data[2];
-      tier = 2'd3;
+    for (int i = 0; i < 3; i++) begin
+      data = data | ({DECISION_WIDTH{select[i]}} & tier_data[i]);
     end
   end
 
+  assign tier = {select[1] | select[2], select[0] | select[2]};
   assign action = data[ACTION_OFFSET+:ACTION_WIDTH];
   assign vrf = data[VRF_OFFSET+:VRF_WIDTH];
 

@@ -4,6 +4,7 @@ module ttd_tier #(
   parameter int KEY_WIDTH = 98,
   parameter int MACRO_BITS = 128,
   parameter int TYPE_OFFSET = 32,
+  parameter bit TABLE_KEYS = 1'b0,      // one key copy for each table
   localparam int WORD_WIDTH = KEY_WIDTH + ttd_pkg::DATA_WIDTH,
   localparam int DECISION_WIDTH = ttd_pkg::DECISION_WIDTH
 ) (
@@ -37,13 +38,16 @@ module ttd_tier #(
   localparam int MACROS = 2 * SLOTS;
   localparam int VALID_BIT = KEY_WIDTH + ttd_pkg::VALID_OFFSET;
 
+  localparam int KEY_COPIES = TABLE_KEYS ? 2 : 1;
+
   logic [MACROS-1:0][WORD_WIDTH-1:0] word;
-  logic [MACROS-1:0] first;
-  logic seen;
 
   // KEY COPY
+  // With TABLE_KEYS each table compares against a copy of its own, placed
+  // beside its read registers, which halves the fanout of each key bit.
+  logic [KEY_COPIES-1:0][KEY_WIDTH-1:0] key;
+
   logic key_clk;
-  logic [KEY_WIDTH-1:0] key;
 
   ttd_clock_gate u_key_gate (
     .clk(clk),
@@ -53,10 +57,10 @@ module ttd_tier #(
   );
 
   always_ff @(posedge key_clk) begin
-    key <= key_next;
+    key <= {KEY_COPIES{key_next}};
   end
 
-  assign key_type = key[TYPE_OFFSET+:ttd_pkg::TYPE_WIDTH];
+  assign key_type = key[0][TYPE_OFFSET+:ttd_pkg::TYPE_WIDTH];
 
   // MACROS AND READ REGISTERS
   for (genvar t = 0; t < 2; t++) begin : g_table
@@ -107,27 +111,44 @@ module ttd_tier #(
   always_comb begin
     for (int i = 0; i < MACROS; i++) begin
       valid_vec[i] = word[i][VALID_BIT];
-      hit_vec[i] = word[i][VALID_BIT] & (word[i][KEY_WIDTH-1:0] == key);
+      hit_vec[i] = word[i][VALID_BIT] & (word[i][KEY_WIDTH-1:0] == key[(i / SLOTS) % KEY_COPIES]);
     end
   end
 
   // SLOT PRIORITY
+  // The first hit within each table, then table 0 over table 1. Each table's
+  // data is an AND-OR select on its one-hot first hit, and the two tables meet
+  // in one two-input select at the end.
+  logic [1:0][SLOTS-1:0] table_hits;
+  logic [1:0][SLOTS-1:0] first;
+  logic [1:0] table_hit;
+  logic [1:0][DECISION_WIDTH-1:0] table_data;
+
+  assign table_hits = hit_vec;
+
   always_comb begin
-    seen = 1'b0;
-    for (int i = 0; i < MACROS; i++) begin
-      first[i] = hit_vec[i] & ~seen;
-      seen = seen | hit_vec[i];
+    for (int t = 0; t < 2; t++) begin
+      table_hit[t] = |table_hits[t];
+      for (int s = 0; s < SLOTS; s++) begin
+        first[t][s] = table_hits[t][s];
+        for (int j = 0; j < s; j++) begin
+          first[t][s] = first[t][s] & ~table_hits[t][j];
+        end
+      end
     end
   end
 
   always_comb begin
-    data = '0;
-    for (int i = 0; i < MACROS; i++) begin
-      data = data | ({DECISION_WIDTH{first[i]}} & word[i][WORD_WIDTH-2:KEY_WIDTH]);
+    for (int t = 0; t < 2; t++) begin
+      table_data[t] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        table_data[t] = table_data[t] | ({DECISION_WIDTH{first[t][s]}} & word[t*SLOTS+s][WORD_WIDTH-2:KEY_WIDTH]);
+      end
     end
   end
 
-  assign hit = |hit_vec;
+  assign data = table_hit[0] ? table_data[0] : table_data[1];
+  assign hit = |table_hit;
 
   // CAPTURE SELECT
   always_comb begin
@@ -139,6 +160,15 @@ module ttd_tier #(
         end
       end
     end
+  end
+
+  // ASSERTIONS
+  // Each key copy holds the key of its last load.
+  for (genvar c = 0; c < KEY_COPIES; c++) begin : g_key_check
+    a_key_copy: assert property (
+      @(posedge clk) disable iff (rst !== 1'b0)
+      key_load |=> (key[c] == $past(key_next))
+    );
   end
 
 endmodule
