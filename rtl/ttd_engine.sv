@@ -61,17 +61,17 @@ module ttd_engine
   input  logic [WORD_WIDTH-1:0] res_word
 );
 
-  typedef enum logic [2:0] {
-    CLEAR,
-    IDLE,
-    START,
-    READ,
-    WAIT,
-    WRITE,
-    RECORD
-  } state_t;
+  // One flop for each state.
+  localparam int CLEAR = 0;
+  localparam int IDLE = 1;
+  localparam int START = 2;
+  localparam int READ = 3;
+  localparam int WAIT = 4;
+  localparam int WRITE = 5;
+  localparam int RECORD = 6;
+  localparam int STATES = 7;
 
-  state_t state_q;
+  logic [STATES-1:0] state_q;
   logic clearing_q;
   logic [BUCKET_WIDTH-1:0] clear_bucket_q;
   logic [15:0] lfsr_q;
@@ -96,7 +96,7 @@ module ttd_engine
   logic [TYPE_WIDTH-1:0] type_q;
   logic [VNI_WIDTH-1:0] vni_q;
 
-  assign command_pop = (state_q == IDLE) & ~command_empty;
+  assign command_pop = state_q[IDLE] & ~command_empty;
 
   always_ff @(posedge clk) begin
     if (command_pop) begin
@@ -306,7 +306,7 @@ module ttd_engine
   logic take_free;
   logic walk_full;
 
-  assign result = (state_q == WAIT) & res_valid;
+  assign result = state_q[WAIT] & res_valid;
   assign take_hit = result & probe & hit_found;
   assign not_found = result & probe & ~hit_found & (op_q == COMMAND_DELETE);
   assign take_free = result & ~take_hit & ~not_found & free_found;
@@ -325,7 +325,7 @@ module ttd_engine
   logic [BUCKET_WIDTH-1:0] write_bucket;
   logic [SLOT_WIDTH-1:0] write_slot;
 
-  assign word_index = 3'(((state_q == WRITE) ? cursor_q : moves_q) - 4'd1);
+  assign word_index = 3'((state_q[WRITE] ? cursor_q : moves_q) - 4'd1);
   assign path_out = path_word[word_index];
 
   always_comb begin
@@ -363,23 +363,15 @@ module ttd_engine
   end
 
   // PIPELINE REQUEST
-  always_comb begin
-    case (state_q)
-      CLEAR: eng_kind = OP_CLEAR;
-      READ: eng_kind = OP_READ;
-      WRITE: eng_kind = OP_WRITE;
-      default: eng_kind = OP_NONE;
-    endcase
-  end
-
-  assign eng_req = (eng_kind != OP_NONE);
+  assign eng_kind = ({2{state_q[CLEAR]}} & OP_CLEAR) | ({2{state_q[READ]}} & OP_READ) | ({2{state_q[WRITE]}} & OP_WRITE);
+  assign eng_req = state_q[CLEAR] | state_q[READ] | state_q[WRITE];
   assign eng_tier = tier_q;
   assign eng_dst = probe ? dst_q : victim_dst;
   assign eng_src = probe ? src_q : victim_src;
   assign eng_type = probe ? type_q : victim_type;
   assign eng_vni = probe ? vni_q : victim_vni;
   assign eng_table = write_table;
-  assign eng_bucket = (state_q == CLEAR) ? clear_bucket_q : write_bucket;
+  assign eng_bucket = state_q[CLEAR] ? clear_bucket_q : write_bucket;
   assign eng_slot = write_slot;
   assign eng_word = (cursor_q == 4'd0) ? new_word : path_out;
 
@@ -387,103 +379,124 @@ module ttd_engine
   logic record_drop;
 
   assign record_drop = drop_q | queue_reset;
-  assign record_push = (state_q == RECORD) & ~record_drop & ~record_full;
+  assign record_push = state_q[RECORD] & ~record_drop & ~record_full;
   assign record_id = id_q;
   assign record_outcome = outcome_q;
   assign record_moves = (outcome_q == OUTCOME_INSERTED) ? moves_q : 4'd0;
 
   // STATE
+  // The states that ask for the pipeline slot (CLEAR, READ, WRITE) form their
+  // next state and counters for both outcomes of the request, and eng_grant,
+  // which arrives late from the key port, picks one at the flops.
+  logic clear_last;
+  logic write_last;
+  logic record_done;
+  logic [STATES-1:0] state_free;
+  logic [STATES-1:0] state_granted;
+  logic [STATES-1:0] state_refused;
+  logic [BUCKET_WIDTH-1:0] clear_bucket_granted;
+  logic clearing_granted;
+  logic [3:0] cursor_free;
+  logic [3:0] cursor_granted;
+
+  assign clear_last = (clear_bucket_q == 8'hFF);
+  assign write_last = (cursor_q == 4'd0);
+  assign record_done = record_drop | ~record_full;
+
+  always_comb begin
+    state_free = '0;
+    state_free[IDLE] = (state_q[IDLE] & ~command_pop) | (state_q[RECORD] & record_done);
+    state_free[START] = command_pop;
+    state_free[READ] = (state_q[START] & ~bad_command) | victim_push;
+    state_free[WAIT] = state_q[WAIT] & ~result;
+    state_free[WRITE] = take_hit | take_free;
+    state_free[RECORD] = (state_q[START] & bad_command) | not_found | walk_full | (state_q[RECORD] & ~record_done);
+  end
+
+  always_comb begin
+    state_granted = '0;
+    state_granted[CLEAR] = state_q[CLEAR] & ~clear_last;
+    state_granted[IDLE] = state_q[CLEAR] & clear_last;
+    state_granted[WAIT] = state_q[READ];
+    state_granted[WRITE] = state_q[WRITE] & ~write_last;
+    state_granted[RECORD] = state_q[WRITE] & write_last;
+  end
+
+  always_comb begin
+    state_refused = '0;
+    state_refused[CLEAR] = state_q[CLEAR];
+    state_refused[READ] = state_q[READ];
+    state_refused[WRITE] = state_q[WRITE];
+  end
+
+  assign clear_bucket_granted = clear_bucket_q + {7'd0, state_q[CLEAR]};
+  assign clearing_granted = clearing_q & ~(state_q[CLEAR] & clear_last);
+  assign cursor_granted = cursor_q - {3'd0, state_q[WRITE] & ~write_last};
+
+  always_comb begin
+    cursor_free = cursor_q;
+    if (command_pop | take_hit) begin
+      cursor_free = '0;
+    end
+    if (take_free) begin
+      cursor_free = moves_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_q <= CLEAR;
+      state_q <= STATES'(1) << CLEAR;
       clearing_q <= 1'b1;
       clear_bucket_q <= '0;
-      moves_q <= '0;
       cursor_q <= '0;
+    end else if (eng_grant) begin
+      state_q <= state_free | state_granted;
+      clearing_q <= clearing_granted;
+      clear_bucket_q <= clear_bucket_granted;
+      cursor_q <= cursor_granted;
+    end else begin
+      state_q <= state_free | state_refused;
+      cursor_q <= cursor_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      moves_q <= '0;
       drop_q <= 1'b0;
       outcome_q <= '0;
       target_table_q <= 1'b0;
       target_bucket_q <= '0;
       target_slot_q <= '0;
     end else begin
-      drop_q <= drop_q | queue_reset;
-      case (state_q)
-        CLEAR: begin
-          if (eng_grant) begin
-            clear_bucket_q <= clear_bucket_q + 8'd1;
-            if (clear_bucket_q == 8'hFF) begin
-              clearing_q <= 1'b0;
-              state_q <= IDLE;
-            end
-          end
-        end
-        IDLE: begin
-          if (command_pop) begin
-            moves_q <= '0;
-            cursor_q <= '0;
-            drop_q <= 1'b0;
-            state_q <= START;
-          end
-        end
-        START: begin
-          if (bad_command) begin
-            outcome_q <= OUTCOME_BAD_COMMAND;
-            state_q <= RECORD;
-          end else begin
-            state_q <= READ;
-          end
-        end
-        READ: begin
-          if (eng_grant) begin
-            state_q <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (take_hit) begin
-            outcome_q <= (op_q == COMMAND_DELETE) ? OUTCOME_DELETED : OUTCOME_UPDATED;
-            target_table_q <= hit_table;
-            target_bucket_q <= hit_table ? res_bucket1 : res_bucket0;
-            target_slot_q <= hit_slot;
-            cursor_q <= '0;
-            state_q <= WRITE;
-          end
-          if (not_found) begin
-            outcome_q <= OUTCOME_NOT_FOUND;
-            state_q <= RECORD;
-          end
-          if (take_free) begin
-            outcome_q <= OUTCOME_INSERTED;
-            target_table_q <= free_table;
-            target_bucket_q <= free_table ? res_bucket1 : res_bucket0;
-            target_slot_q <= free_slot;
-            cursor_q <= moves_q;
-            state_q <= WRITE;
-          end
-          if (walk_full) begin
-            outcome_q <= OUTCOME_FULL;
-            state_q <= RECORD;
-          end
-          if (victim_push) begin
-            moves_q <= moves_q + 4'd1;
-            state_q <= READ;
-          end
-        end
-        WRITE: begin
-          if (eng_grant) begin
-            if (cursor_q == 4'd0) begin
-              state_q <= RECORD;
-            end else begin
-              cursor_q <= cursor_q - 4'd1;
-            end
-          end
-        end
-        RECORD: begin
-          if (record_drop | ~record_full) begin
-            state_q <= IDLE;
-          end
-        end
-        default: state_q <= IDLE;
-      endcase
+      drop_q <= (drop_q | queue_reset) & ~command_pop;
+      if (command_pop) begin
+        moves_q <= '0;
+      end
+      if (state_q[START] & bad_command) begin
+        outcome_q <= OUTCOME_BAD_COMMAND;
+      end
+      if (take_hit) begin
+        outcome_q <= (op_q == COMMAND_DELETE) ? OUTCOME_DELETED : OUTCOME_UPDATED;
+        target_table_q <= hit_table;
+        target_bucket_q <= hit_table ? res_bucket1 : res_bucket0;
+        target_slot_q <= hit_slot;
+      end
+      if (not_found) begin
+        outcome_q <= OUTCOME_NOT_FOUND;
+      end
+      if (take_free) begin
+        outcome_q <= OUTCOME_INSERTED;
+        target_table_q <= free_table;
+        target_bucket_q <= free_table ? res_bucket1 : res_bucket0;
+        target_slot_q <= free_slot;
+      end
+      if (walk_full) begin
+        outcome_q <= OUTCOME_FULL;
+      end
+      if (victim_push) begin
+        moves_q <= moves_q + 4'd1;
+      end
     end
   end
 
@@ -500,9 +513,9 @@ module ttd_engine
   assign lookups_open = ~clearing_q;
 
   // ASSERTIONS
-  a_one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid |-> (state_q == WAIT));
+  a_one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid |-> state_q[WAIT]);
 
-  a_no_request_waiting: assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == WAIT) |-> !eng_req);
+  a_no_request_waiting: assert property (@(posedge clk) disable iff (reset !== 1'b0) state_q[WAIT] |-> !eng_req);
 
   a_request_held: assert property (@(posedge clk) disable iff (reset !== 1'b0) (eng_req && !eng_grant) |=> (eng_req && $stable(eng_kind) && $stable(eng_bucket) && $stable(eng_slot) && $stable(eng_table) && $stable(eng_word) && $stable(eng_dst) && $stable(eng_src) && $stable(eng_vni)));
 
@@ -511,6 +524,12 @@ module ttd_engine
   a_victim_eligible: assert property (@(posedge clk) disable iff (reset !== 1'b0) victim_push |-> !victim_none_q);
 
   a_record_space: assert property (@(posedge clk) disable iff (reset !== 1'b0) record_push |-> !record_full);
+
+  // The state is one-hot from the first cycle after reset on: one-hot after
+  // each reset cycle, and one-hot after each one-hot cycle.
+  a_state_one_hot_after_reset: assert property (@(posedge clk) reset |=> (reset || $onehot(state_q)));
+
+  a_state_stays_one_hot: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot(state_q) |=> $onehot(state_q));
 
   a_moves_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0) moves_q <= 4'(MAX_MOVES));
 
