@@ -63,13 +63,23 @@ module ttd_lookup
   localparam int W3 = TIER3_WORD_WIDTH;
 
   // ARBITRATION
-  logic key_accept;
+  // Each group of K registers forms its own key_accept from a copy of the
+  // key_ready flop placed beside it: the three key fields and the K controls.
+  localparam int KEY_GROUPS = 4;
+  localparam int GROUP_DST = 0;
+  localparam int GROUP_SRC = 1;
+  localparam int GROUP_VNI = 2;       // type and VNI
+  localparam int GROUP_CONTROL = 3;   // K gate, lookup flag and the engine's grant
+
+  logic ready_next;
+  logic [KEY_GROUPS-1:0] k_ready_copy;
+  logic [KEY_GROUPS-1:0] key_accept;
   logic engine_wait;
   logic wait_full;
   logic [2:0] wait_count;
 
-  assign key_accept = key_valid & key_ready;
-  assign eng_grant = eng_req & ~key_accept & ~rst_pipe;
+  assign key_accept = {KEY_GROUPS{key_valid}} & k_ready_copy;
+  assign eng_grant = eng_req & ~key_accept[GROUP_CONTROL] & ~rst_pipe;
   assign engine_wait = eng_req & ~eng_grant;
   assign wait_full = engine_wait & (wait_count == 3'd6);
 
@@ -84,11 +94,15 @@ module ttd_lookup
   end
 
   // The engine takes the slot after it has waited 7 cycles in a row.
+  assign ready_next = lookups_open & ~wait_full;
+
   always_ff @(posedge clk) begin
     if (rst_early) begin
       key_ready <= 1'b0;
+      k_ready_copy <= '0;
     end else begin
-      key_ready <= lookups_open & ~wait_full;
+      key_ready <= ready_next;
+      k_ready_copy <= {KEY_GROUPS{ready_next}};
     end
   end
 
@@ -110,12 +124,12 @@ module ttd_lookup
       k_lookup <= 1'b0;
       k_op <= OP_NONE;
     end else begin
-      k_lookup <= key_accept;
+      k_lookup <= key_accept[GROUP_CONTROL];
       k_op <= eng_grant ? eng_kind : OP_NONE;
     end
   end
 
-  assign k_load = key_accept | eng_grant;
+  assign k_load = key_accept[GROUP_CONTROL] | eng_grant;
 
   ttd_clock_gate u_k_gate (
     .clk(clk),
@@ -125,11 +139,9 @@ module ttd_lookup
   );
 
   always_ff @(posedge k_clk) begin
-    if (key_accept) begin
-      k_key <= {key_dst, key_src, key_type, key_vni};
-    end else begin
-      k_key <= {eng_dst, eng_src, eng_type, eng_vni};
-    end
+    k_key[97:66] <= key_accept[GROUP_DST] ? key_dst : eng_dst;
+    k_key[65:34] <= key_accept[GROUP_SRC] ? key_src : eng_src;
+    k_key[33:0] <= key_accept[GROUP_VNI] ? {key_type, key_vni} : {eng_type, eng_vni};
     k_tag <= key_tag;
     k_tier <= eng_tier;
     k_table <= eng_table;
@@ -565,10 +577,17 @@ module ttd_lookup
   assign res_hit_vec = RESULT_SLOTS'(hit_held);
 
   // ASSERTIONS
-  // Both are off until the pipeline reset is a known 0, so they stay quiet before the first reset.
-  a_wait_bound: assert property (
-    @(posedge clk) disable iff (rst_pipe !== 1'b0)
-    (wait_count == 3'd7) |-> !key_ready
+  // They are off until the resets are a known 0, so they stay quiet before the first reset.
+  // With lookups open, key_ready is low exactly in the cycles in which the
+  // engine has waited 7 in a row.
+  a_arbitration: assert property (
+    @(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_early !== 1'b0)
+    ($past(lookups_open) && !$past(rst_early) && !$past(rst_pipe)) |-> (key_ready == (wait_count != 3'd7))
+  );
+
+  a_ready_copies: assert property (
+    @(posedge clk) disable iff (rst_early !== 1'b0)
+    k_ready_copy == {KEY_GROUPS{key_ready}}
   );
 
   // The engine waits for each read result before it reads again.
