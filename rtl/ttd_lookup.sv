@@ -362,8 +362,8 @@ module ttd_lookup
   logic [1:0] r_tier;
   logic [BUCKET_WIDTH-1:0] r_bucket0;
   logic [BUCKET_WIDTH-1:0] r_bucket1;
-  logic r_cap_table;
-  logic [SLOT_WIDTH-1:0] r_cap_slot;
+  logic [2:0] r_cap_table;                  // one copy for each tier, beside its read registers
+  logic [2:0][SLOT_WIDTH-1:0] r_cap_slot;
 
   always_ff @(posedge clk) begin
     if (rst_pipe) begin
@@ -389,8 +389,8 @@ module ttd_lookup
     r_tier <= m_tier;
     r_bucket0 <= m_bucket0;
     r_bucket1 <= m_bucket1;
-    r_cap_table <= cap_table;
-    r_cap_slot <= cap_slot;
+    r_cap_table <= {3{cap_table}};
+    r_cap_slot <= {3{cap_slot}};
   end
 
   // TIERS
@@ -427,8 +427,8 @@ module ttd_lookup
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd1))),
     .key_next(m_key),
     .key_type(r_type),
-    .cap_table(r_cap_table),
-    .cap_slot(r_cap_slot),
+    .cap_table(r_cap_table[0]),
+    .cap_slot(r_cap_slot[0]),
     .valid_vec(valid_vec1),
     .hit_vec(hit_vec1),
     .hit(tier_hit[0]),
@@ -451,8 +451,8 @@ module ttd_lookup
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd2))),
     .key_next({m_key[97:66], m_key[33:0]}),
     .key_type(r_type2),
-    .cap_table(r_cap_table),
-    .cap_slot(r_cap_slot),
+    .cap_table(r_cap_table[1]),
+    .cap_slot(r_cap_slot[1]),
     .valid_vec(valid_vec2),
     .hit_vec(hit_vec2),
     .hit(tier_hit[1]),
@@ -476,8 +476,8 @@ module ttd_lookup
     .key_load(m_lookup | (m_eng_read & (m_tier == 2'd3))),
     .key_next({m_key[97:66], m_key[33:32]}),
     .key_type(r_type3),
-    .cap_table(r_cap_table),
-    .cap_slot(r_cap_slot),
+    .cap_table(r_cap_table[2]),
+    .cap_slot(r_cap_slot[2]),
     .valid_vec(valid_vec3),
     .hit_vec(hit_vec3),
     .hit(tier_hit[2]),
@@ -583,6 +583,11 @@ module ttd_lookup
   a_arbitration: assert property (
     @(posedge clk) disable iff (rst_pipe !== 1'b0 || rst_early !== 1'b0)
     ($past(lookups_open) && !$past(rst_early) && !$past(rst_pipe)) |-> (key_ready == (wait_count != 3'd7))
+  );
+
+  a_capture_copies: assert property (
+    @(posedge clk) disable iff (rst_pipe !== 1'b0)
+    r_load |=> (r_cap_table == {3{$past(cap_table)}} && r_cap_slot == {3{$past(cap_slot)}})
   );
 
   a_ready_copies: assert property (
