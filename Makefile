@@ -5,6 +5,7 @@
 # make sim-verilator, sim-four-state   testbench runs in either simulator
 # make sim-rates, sim-rate-faults      the workload at set key rates, and two broken throttles that must fail
 # make sim-enable-fault                a lookup whose SRAM chip enables hold through idle cycles, which must fail
+# make sim-assertion-faults            one broken copy of the RTL for each assertion of release 1.4, each of which must fail
 # make sim-periods                     every testbench run at clk periods of 0.8, 0.833, 1.0 and 1.25 ns
 # make speed-grade, speed-grade-faults the 1.2 GHz grade's files against what scripts/speed_grade.py writes
 # make trial-1g2, trial-1g2-paths, trial-1g2-early   the 1.2 GHz trial to global route, its path families, and
@@ -77,6 +78,34 @@ sim-enable-fault: $(ENABLE_FAULT_DIR)/tb_lehigh_ttd
 	    echo "idle chip enables: FAIL the held enables were not caught by the assertion, see $$log"; exit 1; \
 	fi
 
+# ASSERTION FAULTS
+# Each fault of tests/cases/break_assertions.py breaks one RTL file in one
+# place, and its testbench run must fail on the assertion that it names.
+ASSERT_FAULTS    := $(shell python3 tests/cases/break_assertions.py --list | cut -d' ' -f1)
+ASSERT_FAULT_DIR := $(TB_BUILD)/assertion_faults
+
+fault_field = $(word $(2),$(shell python3 tests/cases/break_assertions.py --list | grep '^$(1) '))
+
+$(ASSERT_FAULT_DIR)/%/tb_lehigh_ttd: $(RTL_FILES) $(TB_FILES) tb/tb_lehigh_ttd_tests.svh tb/ttd_macro_writes.svh tests/cases/break_assertions.py
+	mkdir -p $(@D)
+	python3 tests/cases/break_assertions.py $* < $(call fault_field,$*,2) > $(@D)/$(notdir $(call fault_field,$*,2))
+	$(call verilate_bench,$(@D),$(TB_FILES))
+
+$(ASSERT_FAULT_DIR)/%/tb_lehigh_ttd: TB_RTL = $(subst $(call fault_field,$*,2),$(ASSERT_FAULT_DIR)/$*/$(notdir $(call fault_field,$*,2)),$(RTL_FILES))
+
+.PHONY: sim-assertion-faults
+sim-assertion-faults: $(foreach fault,$(ASSERT_FAULTS),$(ASSERT_FAULT_DIR)/$(fault)/tb_lehigh_ttd)
+	@fail=0; for fault in $(ASSERT_FAULTS); do \
+	    set -- $$(python3 tests/cases/break_assertions.py --list | grep "^$$fault "); \
+	    log=$(ASSERT_FAULT_DIR)/$$fault/$$3.log; \
+	    $(ASSERT_FAULT_DIR)/$$fault/tb_lehigh_ttd +test=$$3 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    if grep -q "Assertion failed in .*\.$$4:" $$log; then \
+	        echo "assertion fault $$fault: PASS $$3 failed on $$4"; \
+	    else \
+	        echo "assertion fault $$fault: FAIL $$3 did not fail on $$4, see $$log"; fail=1; \
+	    fi; \
+	done; exit $$fail
+
 # 1.2 GHZ GRADE FILES
 # design_1g2.json, the two functional SDCs at 0.833 ns and the grade's sign-off
 # configuration are written by scripts/speed_grade.py and must equal what it
@@ -120,7 +149,7 @@ sim-faults-1g2:
 ci-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault \
+CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault sim-assertion-faults \
             sim-faults-1g2 place equivalence ci-early check_floorplan
 
 ci:
