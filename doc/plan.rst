@@ -616,6 +616,8 @@ Every layout from release 1.2 on starts from RTL, so the sources must hold the f
 The layouts from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (runs 16 to 18).
 From release 1.3 the freeze is at commit ``f6d1698``, which adds the SRAM clock gates and the assertion on the idle chip enables, because release 1.3's power goal cannot be met while the macros are clocked in every cycle.
 The testbench is the one of release 1.2 and was not changed with it.
+From release 1.4 the freeze is at commit ``c172d71``, the last of four changes that run 21 called for at 0.833 ns (section Release 1.4: the 1.2 GHz speed grade): the key copies and balanced selects of the ``R`` to ``D`` cycle, the one-hot engine state with the late grant select, the ``key_ready`` copies beside ``K``, and a capture select for each tier.
+Each names its path family in its commit message, and none changes the function: the testbench, locked for the release, passes on each.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Type disable
