@@ -212,7 +212,7 @@ The last column names what covers each finding now, or the release 1.4 step that
      - An engine that learns a cycle late that it lost the slot either issues a later operation first or issues one twice; a wait counter on the same late signal lowers ``key_ready`` after 8 keys, and the testbench checks refusals only from below.
      - S
      - The grant and ``key_ready`` decide on ``key_valid`` in its own cycle; any late signal is model-checked first; an RTL assertion holds the arbitration rule in both directions.
-     - release 1.4: none of the changes in the plan (Release 1.4, Engine and arbitration) uses a late signal, so no new model run is due; the two-sided assertion is added with release 1.4's RTL change and runs in every testbench run
+     - release 1.4: none of its RTL changes uses a late signal (the engine's next state is chosen by ``eng_grant`` at its flops), so no new model run is due; the assertion ``a_arbitration`` in the lookup holds the rule in both directions in every testbench run on the RTL (sign-off's ``bench`` at both grades), and ``make sim-assertion-faults`` (in CI) builds an 8-in-9 and a 6-in-7 rule, each of which fails it
    * - S3
      - ``after_idle`` predicts the completing ``clk`` edge of a ``TYPE_DISABLE`` write as twice the ratio of the periods, 26 edges at 0.8 ns against the 25 in 20 ns, and 23 or 24 by phase at 0.833 ns, so a locked testbench could pass once and fail after a change of phase.
      - S
