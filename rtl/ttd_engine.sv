@@ -175,22 +175,18 @@ module ttd_engine
   end
 
   // VICTIM CHOICE
-  // Entry i of the path lies in table i mod 2, so only entries of the current table's parity are compared.
-  logic [BUCKET_WIDTH-1:0] current_bucket;
+  // Entry i of the path lies in table i mod 2, so it is compared only with
+  // that table's bucket, and only while that table is the current one.
   logic [MAX_SLOTS-1:0] on_path;
   logic [MAX_SLOTS-1:0] eligible;
-  logic [2:0] eligible_count;
-  logic [2:0] pick;
-  logic [2:0] rank;
   logic [SLOT_WIDTH-1:0] victim_slot;
-
-  assign current_bucket = current_table ? m_bucket1 : m_bucket0;
 
   always_comb begin
     on_path = '0;
     for (int i = 0; i < MAX_MOVES; i++) begin
       for (int s = 0; s < MAX_SLOTS; s++) begin
-        if ((4'(i) < moves_q) && (i[0] == current_table) && (path_bucket[i] == current_bucket) && (path_slot[i] == 3'(s))) begin
+        if ((4'(i) < moves_q) && (i[0] == current_table) && (path_bucket[i] == (i[0] ? m_bucket1 : m_bucket0))
+            && (path_slot[i] == 3'(s))) begin
           on_path[s] = 1'b1;
         end
       end
@@ -198,40 +194,41 @@ module ttd_engine
   end
 
   always_comb begin
-    eligible_count = 3'd0;
     for (int s = 0; s < MAX_SLOTS; s++) begin
       eligible[s] = (3'(s) < slots) & ~on_path[s];
-      eligible_count = eligible_count + {2'b00, eligible[s]};
     end
   end
 
-  // Number r mod m of the eligible slots, with r = lfsr[2:0].
-  always_comb begin
-    case (eligible_count)
-      3'd2: pick = {2'b00, lfsr_q[0]};
-      3'd3: begin
-        case (lfsr_q[2:0])
-          3'd1, 3'd4, 3'd7: pick = 3'd1;
-          3'd2, 3'd5: pick = 3'd2;
-          default: pick = 3'd0;
-        endcase
-      end
-      3'd4: pick = {1'b0, lfsr_q[1:0]};
-      3'd5: pick = (lfsr_q[2:0] >= 3'd5) ? lfsr_q[2:0] - 3'd5 : lfsr_q[2:0];
-      default: pick = 3'd0;
-    endcase
-  end
+  // The eligible slot numbered r mod m, with r = lfsr[2:0] and m eligible
+  // slots, as one table on the eligible mask and r rather than a count, a
+  // remainder and a ranked search in turn.
+  localparam int VICTIM_ENTRIES = 1 << (MAX_SLOTS + 3);
 
-  always_comb begin
-    victim_slot = '0;
-    rank = 3'd0;
-    for (int s = 0; s < MAX_SLOTS; s++) begin
-      if (eligible[s] && (rank == pick)) begin
-        victim_slot = 3'(s);
+  function automatic logic [VICTIM_ENTRIES-1:0][SLOT_WIDTH-1:0] victim_table();
+    logic [MAX_SLOTS-1:0] mask;
+    int count;
+    int pick;
+    int rank;
+    for (int entry = 0; entry < VICTIM_ENTRIES; entry++) begin
+      mask = MAX_SLOTS'(entry >> 3);
+      count = $countones(mask);
+      pick = (count == 0) ? 0 : (entry % 8) % count;
+      rank = 0;
+      victim_table[entry] = '0;
+      for (int s = 0; s < MAX_SLOTS; s++) begin
+        if (mask[s]) begin
+          if (rank == pick) begin
+            victim_table[entry] = SLOT_WIDTH'(s);
+          end
+          rank++;
+        end
       end
-      rank = rank + {2'b00, eligible[s]};
     end
-  end
+  endfunction
+
+  localparam logic [VICTIM_ENTRIES-1:0][SLOT_WIDTH-1:0] VICTIM_TABLE = victim_table();
+
+  assign victim_slot = VICTIM_TABLE[{eligible, lfsr_q[2:0]}];
 
   assign cap_table = current_table;
   assign cap_slot = victim_slot;
@@ -240,7 +237,7 @@ module ttd_engine
   always_ff @(posedge clk) begin
     if (m_eng_read) begin
       victim_slot_q <= victim_slot;
-      victim_none_q <= (eligible_count == 3'd0);
+      victim_none_q <= (eligible == '0);
     end
   end
 
