@@ -17,13 +17,16 @@ set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] s
 set apb_chain_in [get_ports {scan_in[6] scan_in[7]}]
 set apb_chain_out [get_ports {scan_out[6] scan_out[7]}]
 set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_clock -max 500 $core_chain_in
+# Each chain's budget is written from its clock's period, so that the speed grades' flow SDCs differ in the period alone.
+set core_chain_outside [expr {[get_property [get_clocks clk] period] / 2.0}]
+set apb_chain_outside [expr {[get_property [get_clocks pclk] period] / 2.0}]
+set_input_delay {*}$core_clock -max $core_chain_outside $core_chain_in
 set_input_delay {*}$core_clock -min 0 $core_chain_in
-set_output_delay {*}$core_clock -max 500 $core_chain_out
+set_output_delay {*}$core_clock -max $core_chain_outside $core_chain_out
 set_output_delay {*}$core_clock -min 0 $core_chain_out
-set_input_delay {*}$apb_clock -max 5000 $apb_chain_in
+set_input_delay {*}$apb_clock -max $apb_chain_outside $apb_chain_in
 set_input_delay {*}$apb_clock -min 0 $apb_chain_in
-set_output_delay {*}$apb_clock -max 5000 $apb_chain_out
+set_output_delay {*}$apb_clock -max $apb_chain_outside $apb_chain_out
 set_output_delay {*}$apb_clock -min 0 $apb_chain_out
 set_input_delay {*}$core_clock -max 0 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
