@@ -186,3 +186,84 @@ proc wire_shapes {wire} {
   }
   return $shapes
 }
+
+# REGIONS
+# Every member of a region's group lies inside one of its boxes, and no other
+# cell overlaps an exclusive region's box. Prints one line for each region.
+proc check_regions {name} {
+  set failures {}
+  foreach region [[block] getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set members 0
+    set outside 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        incr members
+        set bbox [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$bbox xMin] >= $x1 && [$bbox yMin] >= $y1 && [$bbox xMax] <= $x2 && [$bbox yMax] <= $y2} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          incr outside
+        }
+      }
+    }
+    set intruders 0
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      foreach inst [[block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+          continue
+        }
+        set bbox [$inst getBBox]
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$bbox xMin] < $x2 && $x1 < [$bbox xMax] && [$bbox yMin] < $y2 && $y1 < [$bbox yMax]} {
+            if {[[$inst getMaster] getName] ne $::tap_master} {
+              incr intruders
+            }
+            break
+          }
+        }
+      }
+    }
+    puts [format "REGION %s %s: %d members, %d outside the box, %d other cells inside" $name [$region getName] $members $outside $intruders]
+    if {$outside} {
+      lappend failures "[$region getName] has $outside members outside its box"
+    }
+    if {$intruders} {
+      lappend failures "[$region getName] has $intruders other cells inside its box"
+    }
+  }
+  return $failures
+}
+
+proc require_regions {name} {
+  set failures [check_regions $name]
+  if {[llength $failures]} {
+    error "$name: [join $failures {; }]"
+  }
+}
+
+# Buffers and gates that repair puts on a member's net may join its group.
+# Clock and repair buffers join no group: they leave it here, ahead of each
+# legalisation, and are placed outside the fences.
+proc release_group_buffers {} {
+  set released 0
+  foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+  }
+  if {$released} {
+    puts "REGION $released repair cells left their groups"
+  }
+}

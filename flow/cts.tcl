@@ -64,6 +64,7 @@ $macro_root setLocation $root_x [expr {$root_y + [[$root getMaster] getHeight]}]
 $macro_root setPlacementStatus PLACED
 clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $macro_tree_buffers -root_buf $macro_tree_root \
   -max_skew $macro_tree_max_skew
+release_group_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -106,6 +107,7 @@ while {[lindex $range 0] < $macro_clock_lead_floor && [llength $delay_buffers] <
   set location [list [microns $root_x] [microns [expr {$root_y - [[$root getMaster] getHeight]}]]]
   lappend delay_buffers [insert_buffer -buffer_cell $macro_clock_delay_buffer -load_pins $loads -location $location \
     -buffer_name register_clock_delay -net_name register_clock_delay]
+  release_group_buffers
   detailed_placement
   estimate_parasitics -placement
   set range [sram_lead_range]
@@ -120,6 +122,7 @@ if {[llength $delay_buffers]} {
   set best ""
   foreach cell $macro_clock_delay_sizes {
     replace_cell $last $cell
+    release_group_buffers
     detailed_placement
     estimate_parasitics -placement
     set range [sram_lead_range]
@@ -133,6 +136,7 @@ if {[llength $delay_buffers]} {
     }
   }
   replace_cell $last $best
+  release_group_buffers
   detailed_placement
   estimate_parasitics -placement
   puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF, last delay buffer %s" {*}[sram_lead_range] $best]
@@ -157,6 +161,7 @@ unset_dont_use $hold_cells_freed
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 read_path_to_lvt
+release_group_buffers
 detailed_placement
 estimate_parasitics -placement
 

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
+release_group_buffers
 detailed_placement -max_displacement $detail_max_displacement
 improve_placement
 set placement_report $reports/6_detail_place.placement.rpt
@@ -22,6 +23,7 @@ check_placement -verbose -report_file_name $placement_report
 if {[file exists $placement_report] && [file size $placement_report] > 0} {
   error "check_placement found illegal cells, see $placement_report"
 }
+require_regions 6_detail_place
 
 # SUPPLY CONNECTIONS
 global_connect

@@ -40,6 +40,7 @@ if {$setup_misses || $hold_misses} {
   }
   unset_dont_touch $port_buffers
   read_path_to_lvt
+  release_group_buffers
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {

@@ -45,6 +45,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 read_path_to_lvt
+release_group_buffers
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -57,6 +57,23 @@ set m9_resistance 8.9e-3
 set place_density 0.55
 set place_seed 1
 
+# REGIONS
+# Registers fenced in exclusive regions, each found by the name patterns of its
+# members (sequential cells alone). flow/global_place.tcl derives each box from
+# the floorplan and a first placement and prints the derivation; no box is
+# typed in. Clock and repair buffers join no group, and each box keeps a
+# channel from the macros, the core edge and the other boxes.
+set region_density 0.5             ;# member area over box area
+set region_channel 2.16            ;# um between a box and a macro, the core edge or another box (8 rows)
+set region_cone_levels 3           ;# logic levels that count as the cells a group feeds or is fed by
+# D: the decision registers, beside the tier select that feeds them
+set region_decision {u_lookup.dec_* u_lookup.res_valid*}
+# K: the key registers and the local copies of key_ready, between the west edge and the hash logic
+set region_key {u_lookup.k_* u_lookup.k_ready_copy*}
+set region_key_ports {key_*}       ;# ports whose pins K's box leans toward
+# H: the hash registers, beside K on the hash logic's side
+set region_hash {u_lookup.h_bucket*}
+
 # SCAN
 set scan_chains 8
 set scan_clocks {clk pclk}        ;# chains of the first clock take the lowest scan port numbers

@@ -418,6 +418,7 @@ proc check_legal_placement {name} {
   if {[file exists $report] && [file size $report] > 0} {
     error "$name: check_placement found illegal cells, see $report"
   }
+  require_regions $name
 }
 
 proc check_supplies {name} {
