@@ -88,6 +88,15 @@ set scan_tap_cell BUFx2            ;# chain tap beside a flop that drives an out
 # Flops whose paths carry crossing exceptions launch no lockup path.
 set scan_lockup_avoid {\.meta_q|_queue\.g_word}
 
+# DECISION PORTS
+# Each decision port gets a port buffer of at least this cell at its pin, and
+# one buffer on the long wire from D to it, of the size and at the place along
+# the wire that bring the port's data earliest.
+set decision_ports {dec_*}
+set decision_port_buffer BUFx4_ASAP7_75t_L
+set decision_wire_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set decision_wire_buffer_places {0.0 0.33 0.5}  ;# shares of the way from beside D to the port buffer
+
 # DETAILED PLACEMENT
 set detail_max_displacement {40 20}
 
