@@ -223,7 +223,8 @@ proc check_regions {name} {
         foreach box $boxes {
           lassign $box x1 y1 x2 y2
           if {[$bbox xMin] < $x2 && $x1 < [$bbox xMax] && [$bbox yMin] < $y2 && $y1 < [$bbox yMax]} {
-            if {[[$inst getMaster] getName] ne $::tap_master} {
+            set master [[$inst getMaster] getName]
+            if {$master ne $::tap_master && $master ni $::fill_cells} {
               incr intruders
             }
             break

@@ -115,31 +115,106 @@ while {[lindex $range 0] < $macro_clock_lead_floor && [llength $delay_buffers] <
 }
 
 # One delay buffer moves the leads by about 10 ps. The last one is therefore
-# tried in each strength, and the one with the least lead nearest above the
-# floor is kept.
-if {[llength $delay_buffers]} {
-  set last [lindex $delay_buffers end]
+# tried in each strength, and the one that puts the middle of the leads
+# nearest the aim is kept, with the least lead at or above the floor. The aim
+# is the middle of the window less what detailed routing adds to the leads.
+set lead_aim [expr {$macro_clock_lead_aim - $macro_clock_lead_route_gain}]
+puts [format "CTS SRAM clock lead aimed at %.1f ps in the middle at FF on estimated wires (%.1f in the window less %.1f that routing adds)" \
+  $lead_aim $macro_clock_lead_aim $macro_clock_lead_route_gain]
+proc lead_miss {range} {
+  global lead_aim macro_clock_lead_floor
+  lassign $range least largest
+  return [expr {($least < $macro_clock_lead_floor ? 1000.0 : 0.0) + abs(($least + $largest) / 2.0 - $lead_aim)}]
+}
+proc try_sizes {buffer sizes what} {
   set best ""
-  foreach cell $macro_clock_delay_sizes {
-    replace_cell $last $cell
+  foreach cell $sizes {
+    replace_cell $buffer $cell
     release_group_buffers
     detailed_placement
     estimate_parasitics -placement
     set range [sram_lead_range]
-    set least [lindex $range 0]
-    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the last delay buffer as %s" {*}$range $cell]
-    set above [expr {$least >= $macro_clock_lead_floor}]
-    if {$best eq "" || ($above && (!$best_above || $least < $best_least)) || (!$above && !$best_above && $least > $best_least)} {
+    puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the %s as %s" {*}$range $what $cell]
+    if {$best eq "" || [lead_miss $range] < $best_miss} {
       set best $cell
-      set best_least $least
-      set best_above $above
+      set best_miss [lead_miss $range]
     }
   }
-  replace_cell $last $best
+  replace_cell $buffer $best
   release_group_buffers
   detailed_placement
   estimate_parasitics -placement
+  return $best
+}
+if {[llength $delay_buffers]} {
+  set best [try_sizes [lindex $delay_buffers end] $macro_clock_delay_sizes "last register delay buffer"]
   puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF, last delay buffer %s" {*}[sram_lead_range] $best]
+}
+
+# Where the middle of the leads still stands more than the tolerance ahead of
+# the aim, the SRAM tree is made later by a buffer at its root. Each of its
+# sizes is tried with each size of the last register delay buffer, and the
+# pair that brings the middle nearest the aim, with the least lead at or above
+# the floor, is kept if it does better than no buffer; else the buffer goes.
+set range [sram_lead_range]
+set miss [lead_miss $range]
+set sram_delay ""
+if {$miss > $macro_clock_lead_tolerance && ([lindex $range 0] + [lindex $range 1]) / 2.0 > $lead_aim} {
+  set last [lindex $delay_buffers end]
+  set last_cell [get_property [get_cells $last] ref_name]
+  set loads [lmap iterm [$macro_net getITerms] {expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
+  set location [list [microns $root_x] [microns [expr {$root_y + 2 * [[$root getMaster] getHeight]}]]]
+  set sram_delay [insert_buffer -buffer_cell [lindex $macro_clock_delay_sizes 0] -load_pins $loads -location $location \
+    -buffer_name sram_clock_delay -net_name sram_clock_delay]
+  set best ""
+  foreach cell $macro_clock_delay_sizes {
+    replace_cell $sram_delay $cell
+    foreach register_cell [expr {[llength $delay_buffers] ? $macro_clock_delay_sizes : {none}}] {
+      if {$register_cell ne "none"} {
+        replace_cell $last $register_cell
+      }
+      release_group_buffers
+      detailed_placement
+      estimate_parasitics -placement
+      set trial [sram_lead_range]
+      puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF with the SRAM tree delay buffer as %s, the last register delay buffer as %s" \
+        {*}$trial $cell $register_cell]
+      if {$best eq "" || [lead_miss $trial] < $best_miss} {
+        set best [list $cell $register_cell]
+        set best_miss [lead_miss $trial]
+      }
+    }
+  }
+  if {$best_miss < $miss} {
+    lassign $best cell register_cell
+    replace_cell $sram_delay $cell
+    if {$register_cell ne "none"} {
+      replace_cell $last $register_cell
+    }
+    set_dont_touch $sram_delay
+    set kept "SRAM tree delay buffer $cell, last register delay buffer $register_cell"
+  } else {
+    # back to the tree without it: its loads go back on the root net
+    set inst [$block findInst [get_full_name $sram_delay]]
+    set delay_net [[$inst findITerm Y] getNet]
+    foreach iterm [$delay_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $macro_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delay_net
+    if {[llength $delay_buffers]} {
+      replace_cell $last $last_cell
+    }
+    set sram_delay ""
+    set kept "no SRAM tree delay buffer, none did better"
+  }
+  release_group_buffers
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "CTS SRAM clock lead %.1f to %.1f ps at FF, %s (%.1f to %.1f without)" {*}[sram_lead_range] $kept {*}$range]
 }
 set_dont_touch [get_cells [$macro_root getName]]
 foreach buffer $delay_buffers {

@@ -113,6 +113,9 @@ set macro_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_
 set macro_tree_max_skew 20         ;# ps over the SRAM clock pins
 set macro_clock_window {0.0 40.0}  ;# ps at FF, lead over every launching flop
 set macro_clock_lead_floor 2.0     ;# ps at FF on estimated wires, least lead over any launching flop
+set macro_clock_lead_aim 20.0      ;# ps at FF on routed wires: the middle of the leads at the middle of the window
+set macro_clock_lead_route_gain 4.0 ;# ps that detailed routing added to the leads over the tree's estimates (run 21: 9.1 to 36.1, routed 12.5 to 40.1)
+set macro_clock_lead_tolerance 4.0 ;# ps off the aim that the SRAM tree is left without a delay buffer
 set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_delay_limit 8
 set macro_clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
