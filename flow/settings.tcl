@@ -57,6 +57,23 @@ set m9_resistance 8.9e-3
 set place_density 0.55
 set place_seed 1
 
+# REGIONS
+# Registers fenced in exclusive regions, each found by the name patterns of its
+# members (sequential cells alone). flow/global_place.tcl derives each box from
+# the floorplan and a first placement and prints the derivation; no box is
+# typed in. Clock and repair buffers join no group, and each box keeps a
+# channel from the macros, the core edge and the other boxes.
+set region_density 0.5             ;# member area over box area
+set region_channel 2.16            ;# um between a box and a macro, the core edge or another box (8 rows)
+set region_cone_levels 3           ;# logic levels that count as the cells a group feeds or is fed by
+# D: the decision registers, beside the tier select that feeds them
+set region_decision {u_lookup.dec_* u_lookup.res_valid*}
+# K: the key registers and the local copies of key_ready, between the west edge and the hash logic
+set region_key {u_lookup.k_* u_lookup.k_ready_copy*}
+set region_key_ports {key_*}       ;# ports whose pins K's box leans toward
+# H: the hash registers, beside K on the hash logic's side
+set region_hash {u_lookup.h_bucket*}
+
 # SCAN
 set scan_chains 8
 set scan_clocks {clk pclk}        ;# chains of the first clock take the lowest scan port numbers
@@ -70,6 +87,15 @@ set scan_lockup_cell DLLx1         ;# open while its clock is low
 set scan_tap_cell BUFx2            ;# chain tap beside a flop that drives an output port
 # Flops whose paths carry crossing exceptions launch no lockup path.
 set scan_lockup_avoid {\.meta_q|_queue\.g_word}
+
+# DECISION PORTS
+# Each decision port gets a port buffer of at least this cell at its pin, and
+# one buffer on the long wire from D to it, of the size and at the place along
+# the wire that bring the port's data earliest.
+set decision_ports {dec_*}
+set decision_port_buffer BUFx4_ASAP7_75t_L
+set decision_wire_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set decision_wire_buffer_places {0.0 0.33 0.5}  ;# shares of the way from beside D to the port buffer
 
 # DETAILED PLACEMENT
 set detail_max_displacement {40 20}
@@ -87,6 +113,9 @@ set macro_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_
 set macro_tree_max_skew 20         ;# ps over the SRAM clock pins
 set macro_clock_window {0.0 40.0}  ;# ps at FF, lead over every launching flop
 set macro_clock_lead_floor 2.0     ;# ps at FF on estimated wires, least lead over any launching flop
+set macro_clock_lead_aim 20.0      ;# ps at FF on routed wires: the middle of the leads at the middle of the window
+set macro_clock_lead_route_gain 4.0 ;# ps that detailed routing added to the leads over the tree's estimates (run 21: 9.1 to 36.1, routed 12.5 to 40.1)
+set macro_clock_lead_tolerance 4.0 ;# ps off the aim that the SRAM tree is left without a delay buffer
 set macro_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_delay_limit 8
 set macro_clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
