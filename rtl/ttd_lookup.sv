@@ -585,14 +585,17 @@ module ttd_lookup
     ($past(lookups_open) && !$past(rst_early) && !$past(rst_pipe)) |-> (key_ready == (wait_count != 3'd7))
   );
 
+  // A copy matches its register bit for bit, unknowns included: the engine's
+  // capture select is unknown until its first read, and the copies load it
+  // with every lookup.
   a_capture_copies: assert property (
     @(posedge clk) disable iff (rst_pipe !== 1'b0)
-    r_load |=> (r_cap_table == {3{$past(cap_table)}} && r_cap_slot == {3{$past(cap_slot)}})
+    r_load |=> (r_cap_table === {3{$past(cap_table)}} && r_cap_slot === {3{$past(cap_slot)}})
   );
 
   a_ready_copies: assert property (
     @(posedge clk) disable iff (rst_early !== 1'b0)
-    k_ready_copy == {KEY_GROUPS{key_ready}}
+    k_ready_copy === {KEY_GROUPS{key_ready}}
   );
 
   // The engine waits for each read result before it reads again.

@@ -167,7 +167,7 @@ module ttd_tier #(
   for (genvar c = 0; c < KEY_COPIES; c++) begin : g_key_check
     a_key_copy: assert property (
       @(posedge clk) disable iff (rst !== 1'b0)
-      key_load |=> (key[c] == $past(key_next))
+      key_load |=> (key[c] === $past(key_next))
     );
   end
 
