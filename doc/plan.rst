@@ -616,7 +616,7 @@ Every layout from release 1.2 on starts from RTL, so the sources must hold the f
 The layouts from these sources called for no further RTL change: every path met timing, and the equivalence, structure and crossing checks passed (runs 16 to 18).
 From release 1.3 the freeze is at commit ``f6d1698``, which adds the SRAM clock gates and the assertion on the idle chip enables, because release 1.3's power goal cannot be met while the macros are clocked in every cycle.
 The testbench is the one of release 1.2 and was not changed with it.
-From release 1.4 the freeze is at commit ``0ff7aa7``. Run 21 called for four changes at 0.833 ns (section Release 1.4: the 1.2 GHz speed grade): the key copies and balanced selects of the ``R`` to ``D`` cycle, the one-hot engine state with the late grant select, the ``key_ready`` copies beside ``K``, and a capture select for each tier. A layout of those four with release 1.3's flow left the victim choice at +22.3 ps at global route, and the last change makes it one table on the eligible mask and three LFSR bits, with the engine's cycles unchanged.
+From release 1.4 the freeze is at commit ``4e2dcc3``, which changes only the copy assertions of the commits before it. Run 21 called for four changes at 0.833 ns (section Release 1.4: the 1.2 GHz speed grade): the key copies and balanced selects of the ``R`` to ``D`` cycle, the one-hot engine state with the late grant select, the ``key_ready`` copies beside ``K``, and a capture select for each tier. A layout of those four with release 1.3's flow left the victim choice at +22.3 ps at global route, and the last change makes it one table on the eligible mask and three LFSR bits, with the engine's cycles unchanged.
 Each names its path family in its commit message, and none changes the function: the testbench, locked for the release, passes on each.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
