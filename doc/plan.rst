@@ -821,12 +821,13 @@ A release that passes only by the repair's luck on one layout is not closed, so 
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 8 40 36
+   :widths: 14 7 33 28 18
 
    * - family (run 21, global route)
      - slack
      - change
      - why it works, and the expected gain
+     - measured (run 25, global route, after the flow's repair)
    * - tier ``R`` to ``D`` (tier 1 +49.8 ps, +14.8 ps after detailed routing; tier 3 +36.3 ps)
      - marginal
      - One key copy for each table of tier 1, registered beside that table's channel, in place of one copy for both.
@@ -835,41 +836,58 @@ A release that passes only by the repair's luck on one layout is not closed, so 
      - The trial's tier 1 path spends 168 ps in a three-stage fanout tree after the key flop, which drives the comparators of ten SRAM words; a copy per table halves the fanout and the wire and removes one stage (about 50 ps).
        After the compare, the slot priority, the tier select and the data select take 351 ps over ten gates; built as balanced trees about half of those levels remain (we expect 40 ps or more).
        The copies add 98 scan flops, about 36 um2.
+     - tier 1 +101.0 ps (+51.2), tier 2 +83.6 ps (+31.0), tier 3 +135.9 ps (+99.6); the key copies and selects with ``D`` in its region
+
    * - ``D`` to ``dec_*`` (+29.1 ps, 10 endpoints under +50 ps)
      - marginal
      - The decision registers fixed in a region beside the select (where release 1.3's placement put them, x = 173 to 186 um), the wire to the east edge driven by one buffer sized for it, and the port buffers of ``dec_*`` at least ``BUFx4``.
      - The trial's port buffer is a ``BUFx2`` that takes 102.7 ps into the 10 fF load; a ``BUFx4`` has twice its drive.
        The region stops the drift of ``D`` that moved ``R`` to ``D`` by up to 104 ps between layouts, and keeps the select's gates off long wires, which they drive far worse than a buffer does.
+     - +45.7 ps (+16.6), 2 endpoints under +50 ps; at sign-off +82.4 ps at SS (run 25)
+
    * - engine state to the write target (+23.2 ps), engine tier to its cursor (+32.7 ps), engine into ``K`` (+28.4 ps)
      - marginal
      - The engine's state register made one-hot, with the same states and transitions.
      - Each of these paths starts with a 3-bit state decode: in the trial ``state_q[2]`` passes an inverter, a hold buffer, an ``AND2``, a ``NAND2`` and an ``OR2`` (about 220 ps) before the step's own logic. One-hot state turns the decode into one flop output (about 100 to 150 ps).
        No cycle of the engine changes.
+     - write target +114.6 ps (+91.4), ``K`` from the engine +70.5 ps (+42.1); the cursor's worst path now starts at ``key_valid`` (+54.4 ps)
+
    * - ``key_valid`` to the engine's state (+46.7 ps, 164 um), to the ``K`` clock gate (+30.8 ps) and the key ports into ``K`` (+28.3 ps, 36 endpoints)
      - marginal
      - The ``K`` registers fixed in a region between the west edge and the hash logic, the key ports' input buffers sized for their wire, ``key_accept`` formed beside each group of ``K`` registers from ``key_valid`` and a local copy of the ``key_ready`` flop, and the engine's next state computed for both outcomes of the grant and chosen by ``eng_grant`` at the state flops' inputs.
      - The key ports sit on the west edge and ``K`` 115 um inside it, so 141 to 164 um of wire and the fanout of ``key_accept`` to 196 multiplexers come after the 400 ps outside. A late select leaves ``eng_grant`` two gates from each state flop.
        The grant and ``key_ready`` still decide on ``key_valid`` in its own cycle, so the arbitration rule and the issue order do not change.
+     - state +54.9 ps (+8.2), ``K`` clock gate +67.0 ps (+36.2), key ports into ``K`` +52.4 ps (+24.1)
+
    * - hash ``K`` to ``H`` (+25.6 ps)
      - marginal
      - The ``H`` hash registers fixed beside ``K``, and LVT to SLVT swaps on the XOR trees if still needed.
      - The path fell from +55.5 to +25.6 ps between the clock tree and global route, on wire, not logic (8 cells, 41 um). Fixing ``K`` near the west edge must not stretch it.
+     - +46.3 ps (+20.7)
+
    * - capture select into the result word (+33.2 ps, 133 to 146 um)
      - marginal
      - ``r_cap_table`` and ``r_cap_slot`` registered once for each tier, each copy beside its tier's ``R`` registers.
      - One set of four flops at x = 148 um selects the capture word of all three tiers for the 113 result bits, whose registers sit 40 um west, between the tiers (10 cells and 133 to 146 um of wire on the worst paths). A copy for each tier keeps each select beside the words it chooses from (8 more flops).
+     - +53.5 ps (+20.3), now from ``r_tier``
+
    * - engine's victim choice (+41.7 ps; +38.8 ps after detailed routing)
      - met
      - None, unless release 1.4's first layout puts it under +20 ps. Then the eligible mask and its count are registered in the cycle before the choice, and ``r mod m`` becomes a table on the count and three LFSR bits.
      - The flow's repair holds it at about +40 ps. The registered mask would add one cycle to each move of an insertion, which the engine steps in Insertion engine must then state.
+     - +56.0 ps (+14.3), after the victim slot became one table (RTL freeze); +22.3 ps with the four other changes and release 1.3's flow
+
    * - SRAM clock lead at FF (40.1 ps over the latest launching flop, detailed routing)
      - fails the flow's check
      - The SRAM tree aimed at the middle of the window over each SRAM's launching flops: about 10 ps later than in the trial, where the lead over the earliest launching flop was 12.5 ps and over the latest 40.1 ps.
      - The window is 0 to 40 ps over every launching flop; the trial's flop tree spread those flops over 21 ps at FF.
+     - 15.9 to 33.8 ps over the launching flops after detailed routing (flow's extraction)
+
    * - SRAM gate enables (+289.5 ps) and the address cycle (+138.6 ps)
      - met
      - None.
      -
+     - +208.7 and +123.3 ps
 
 The chain ports are timed in the flow constraints at the functional clocks with 500 ps outside, half of the 1.0 ns period, and sign-off times them only as static ports and at 10 ns in shift.
 At 0.833 ns those 500 ps leave 333 ps inside, so the flow repairs paths that no check reads (worst +24.4 ps after repair).
