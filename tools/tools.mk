@@ -5,7 +5,7 @@ PNR_LOG  = -log $(basename $@).log
 # SYNTHESIS
 # TIER1_SLOTS left empty keeps the RTL's own value.
 SYNTH_DIR   ?= $(BUILD)/synth
-SYNTH_FLOW  ?= constraints/flow.sdc
+SYNTH_FLOW  ?= constraints/flow_1g2.sdc
 SYNTH_SDC   := $(SYNTH_FLOW) constraints/common.sdc constraints/core_ports.sdc
 TIER1_SLOTS ?=
 
