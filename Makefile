@@ -7,11 +7,10 @@
 # make sim-enable-fault                a lookup whose SRAM chip enables hold through idle cycles, which must fail
 # make sim-periods                     every testbench run at clk periods of 0.8, 0.833, 1.0 and 1.25 ns
 # make speed-grade, speed-grade-faults the 1.2 GHz grade's files against what scripts/speed_grade.py writes
-# make trial-1g2, trial-1g2-paths, trial-1g2-early   the 1.2 GHz trial to global route, its path families, and
-#                                      sign-off's early check of the grade on its placement
+# make path-families                  the worst paths of each family after the tree and global route
 # make tier-path-trace TRACE_BUILD=DIR R to D and D to the ports stage by stage on a routed build
-# make synth        scan-ready netlist
-# make place        floorplan, scan, power grid and placement
+# make synth        scan-ready netlist, at the 1.2 GHz grade's flow constraints
+# make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout
 # make ci           what CI runs
@@ -136,32 +135,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# 1.2 GHZ TRIAL
-# Release 1.3's RTL and flow with the 0.833 ns constraints, from synthesis to
-# global route, in a folder of its own, and sign-off's early check of the grade
-# on the placed design. scripts/trial_paths.tcl then reads the path families.
-TRIAL_DIR  := $(BUILD)/trial_1g2
-TRIAL_VARS := SYNTH_DIR=$(TRIAL_DIR)/synth SYNTH_FLOW=constraints/flow_1g2.sdc FLOW_DIR=$(TRIAL_DIR)/flow \
-              FLOW_NETLIST=$(TRIAL_DIR)/synth/$(TOP).v FLOW_SDC=constraints/flow_1g2.sdc
+# PATH FAMILIES
+# The worst paths of each family on the clock tree and global route, each
+# after the flow's own repair at that stage and on that stage's parasitics.
+PATHS_DIR := $(BUILD)/paths
+PATHS_ENV  = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) TRIAL_SETUP_MARGIN=50 TRIAL_HOLD_MARGIN=5
 
-.PHONY: trial-1g2 trial-1g2-paths trial-1g2-early trial-1g2-routed tier-path-trace
+.PHONY: path-families tier-path-trace
 
-trial-1g2:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/8_global_route.odb
-
-# The same trial carried on through detailed routing, the ECO and finishing. With
-# release 1.3's flow it stops at detailed routing, on the SRAM clock lead at FF.
-trial-1g2-routed:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/final.gds
-
-# Path families on the trial's clock tree and global route, each after the
-# flow's own repair at that stage and on that stage's parasitics.
-TRIAL_PATHS_ENV = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=constraints/flow_1g2.sdc TRIAL_SETUP_MARGIN=50 TRIAL_HOLD_MARGIN=5
-
-trial-1g2-paths: trial-1g2
+path-families: $(FLOW_DIR)/8_global_route.odb
 	@for stage in 7_cts:placement 8_global_route:global_route; do \
-	    name=$${stage%%:*}; out=$(TRIAL_DIR)/paths/$$name; mkdir -p $$out; \
-	    $(TRIAL_PATHS_ENV) CHECK_DIR=$$out FLOW_IN=$(TRIAL_DIR)/flow/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
+	    name=$${stage%%:*}; out=$(PATHS_DIR)/$$name; mkdir -p $$out; \
+	    $(PATHS_ENV) CHECK_DIR=$$out FLOW_IN=$(FLOW_DIR)/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
 	        $(PNR) -log $$out/paths.log scripts/trial_paths.tcl > /dev/null || { tail -n 20 $$out/paths.log; exit 1; }; \
 	    python3 scripts/trial_families.py $$out "after the flow's repair at $$name" > $$out/families.rst || exit 1; \
 	    echo "$$out/families.rst"; \
@@ -180,10 +165,6 @@ tier-path-trace:
 	    CHECK_MODE=func CHECK_OUT=$(TRACE_OUT) $(CHECK_PNR) scripts/tier_path_trace.tcl > $(TRACE_OUT).log 2>&1 \
 	    || { tail -n 20 $(TRACE_OUT).log; exit 1; }
 	@column -t -s "$$(printf '\t')" $(TRACE_OUT).tsv
-
-trial-1g2-early:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/6_detail_place.def
-	signoff run signoff/$(TOP)_1g2.toml --early $(TRIAL_DIR)/flow/6_detail_place.def --out $(TRIAL_DIR)/early
 
 # SIGN-OFF
 # The whole run compares the committed hand-off views with views built from

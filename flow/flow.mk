@@ -1,9 +1,10 @@
 # LAYOUT FLOW
 # Each stage starts from the checkpoint of the one before. The first reads the
-# netlist from synthesis and every stage reads the flow constraints.
+# netlist from synthesis and every stage reads the flow constraints, those of
+# the 1.2 GHz grade unless FLOW_SDC names others.
 FLOW_DIR       ?= $(BUILD)/flow
 FLOW_NETLIST   ?= $(BUILD)/synth/$(TOP).v
-FLOW_SDC       ?= constraints/flow.sdc
+FLOW_SDC       ?= constraints/flow_1g2.sdc
 FLOW_COMMON    := flow/common.tcl flow/settings.tcl
 PLACED_DEF     := $(FLOW_DIR)/6_detail_place.def
 PLACED_NETLIST := $(FLOW_DIR)/6_detail_place.v
