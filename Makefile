@@ -167,37 +167,57 @@ tier-path-trace:
 	@column -t -s "$$(printf '\t')" $(TRACE_OUT).tsv
 
 # SIGN-OFF
-# The whole run compares the committed hand-off views with views built from
-# sign-off's own extraction, so a run of the extraction alone and the views
-# come first. The views' own checks read the whole run's timing.
+# One layout is signed off at both grades. make signoff builds it, and
+# signoff-checks does all that follows on the layout in build/flow, so that it
+# can run on a build whose layout is already made. The whole runs compare the
+# committed hand-off views with views built from sign-off's extraction, so a
+# run of the extraction alone and the views come first. The whole runs follow
+# one after the other, since each takes most of the machine's memory. A miss
+# at either grade fails the target, after every step has run.
 EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
+.PHONY: signoff-checks
+
 signoff: layout
-	signoff run $(CONFIG) -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@$(call need_file,$(FLOW_DIR)/final.gds,signoff)
+	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_OUT=$(EXTRACTION_OUT)
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	@status=0; \
+	for grade in $(GRADES); do \
+	    echo "=== sign-off of $$grade"; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
-	$(MAKE) --no-print-directory power-summary || status=1; \
 	$(MAKE) --no-print-directory power-full-rate || status=1; \
+	for grade in $(GRADES); do \
+	    python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	        $$grade $(BUILD)/signoff/$$grade/report.json || echo "$$grade: no sign-off report"; \
+	done; \
+	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # POWER SPLIT AND MACRO ENABLES
-# Sign-off's power figures and each SRAM's power, share of cycles clocked and
-# share with its chip enable high, from the run's instance power and activity.
-# Fails when an SRAM is clocked in idle cycles, more than 1 point over its
-# enable share.
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+# Sign-off's power figures against the grade's goal, and each SRAM's power,
+# share of cycles clocked and share with its chip enable high, from the run's
+# instance power and activity. Fails when an SRAM is clocked in idle cycles,
+# more than 1 point over its enable share.
+POWER_RUN     ?= $(GRADE_RUN)
+POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' signoff/$(GRADE).limits.toml)
 
 power-summary:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/power_summary.py $(POWER_RUN) > $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; \
+	@python3 scripts/power_summary.py $(POWER_RUN) '$(POWER_GOAL_MW)' > $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; \
 	status=$$?; cat $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; exit $$status
 
 # FULL-RATE POWER
-# Sign-off's power and IR checks with a key in every cycle, on the same layout
-# and extraction, then the power summary of that run. The static IR-drop target
+# Sign-off's power and IR checks at the 1.2 GHz grade with a key in all but
+# one cycle in 2,500 (the worst case of both grades), on the same layout and
+# extraction, then the power summary of that run. The static IR-drop target
 # is stated with each SRAM at its specified power, and with their clocks gated
 # the 256x128 SRAMs take less at the line rate, so this run must also show each
 # SRAM at or above that power, and that check must fail on a copy of the run
@@ -205,8 +225,8 @@ power-summary:
 FULL_RATE_RUN := $(BUILD)/signoff/power_full_rate
 
 power-full-rate:
-	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D key_mpps=1000 --out $(FULL_RATE_RUN); status=$$?; \
-	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) || status=1; \
+	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only power,ir -D key_mpps=1200 --out $(FULL_RATE_RUN); status=$$?; \
+	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) POWER_GOAL_MW=none || status=1; \
 	mkdir -p $(CHECK_DIR); \
 	python3 scripts/sram_power_floor.py $(FULL_RATE_RUN) > $(CHECK_DIR)/sram_power_floor.txt; \
 	floor=$$?; cat $(CHECK_DIR)/sram_power_floor.txt; [ $$floor -eq 0 ] || status=1; \

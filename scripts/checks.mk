@@ -2,6 +2,10 @@
 # Targets that sign-off does not measure. Each check prints one result line
 # and fails when its target is missed or when it cannot run. own-checks runs
 # them all, and own-checks-faults runs each on a bad input, where it must fail.
+# The checks that read slack or a sign-off run's figures run once for each
+# grade, with that grade's functional SDC and sign-off run, and write into a
+# folder of the grade's name. The others do not depend on the clock period and
+# run once.
 include tools/checks.mk
 
 CHECK_DIR      ?= $(BUILD)/checks
@@ -10,26 +14,49 @@ CHECK_NETLIST  ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(PLACED_NETLIST))
 CHECK_CHAINS   ?= $(FLOW_DIR)/reports/5_scan_stitch.chains.rpt
 CHECK_DB       ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/7_cts.odb)
 CHECK_RESET_NS ?= 80
-SIGNOFF_RUN    ?= $(BUILD)/signoff/$(TOP)
 MACRO_LAYOUT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["def"])')
-CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR)
+CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
 CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
+
+# GRADES
+# Each grade is a sign-off configuration, signoff/GRADE.toml, whose whole run
+# is in build/signoff/GRADE. Its functional SDC carries the same suffix.
+GRADES         := $(TOP) $(TOP)_1g2
+GRADE          ?= $(TOP)_1g2
+GRADE_RUN       = $(BUILD)/signoff/$(GRADE)
+GRADE_DIR       = $(CHECK_DIR)/$(GRADE)
+GRADE_SUFFIX    = $(patsubst $(TOP)%,%,$(GRADE))
+GRADE_FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
 
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
 OWN_CHECKS      := scan-shift reset-x-netlist reset-x-rtl $(addprefix clock-tree-,$(CORNERS_CHECKED)) \
-                   hold-buffers slvt-share m7-reservation macro-table tier-slack floorplan-final
+                   hold-buffers slvt-share m7-reservation floorplan-final
+GRADE_CHECKS    := macro-table tier-slack power-summary
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-grade own-checks-faults $(OWN_CHECKS) $(GRADE_CHECKS)
 
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check || failed="$$failed $$check"; \
 	done; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) own-checks-grade GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; \
-	echo "own checks: PASS, all $(words $(OWN_CHECKS))"
+	echo "own checks: PASS, $(words $(OWN_CHECKS)) once and $(words $(GRADE_CHECKS)) at each of $(words $(GRADES)) grades"
+
+own-checks-grade:
+	@echo "=== own checks of $(GRADE): $(GRADE_FUNC_SDC), $(GRADE_RUN)"
+	@$(call need_file,$(GRADE_FUNC_SDC),$(GRADE))
+	@failed=""; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$check GRADE=$(GRADE) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of $(GRADE): FAIL$$failed"; exit 1; fi; \
+	echo "own checks of $(GRADE): PASS, all $(words $(GRADE_CHECKS))"
 
 # $(1) name in the result line, $(2) log. Right after the tool: prints the
 # result line, and fails unless the tool ended well and the line says PASS.
@@ -96,7 +123,7 @@ hold-buffers slvt-share m7-reservation:
 # Clock arrival and worst slack of each SRAM in every mode at both corners, on
 # the layout that sign-off times and with its parasitics, held against its report.
 # Each SRAM's clock gate with its enable slack and the clock pin slew, in func at SS.
-MACRO_ROWS := $(foreach mode,$(MODES_CHECKED),$(foreach corner,$(CORNERS_CHECKED),$(CHECK_DIR)/macro/$(mode)_$(corner).tsv))
+MACRO_ROWS = $(foreach mode,$(MODES_CHECKED),$(foreach corner,$(CORNERS_CHECKED),$(GRADE_DIR)/macro/$(mode)_$(corner).tsv))
 
 # $(1) layout, $(2) folder of sign-off's SPEF files or none, $(3) output folder
 define macro_rows
@@ -113,8 +140,9 @@ endef
 
 macro-table:
 	@$(call need_file,$(MACRO_LAYOUT),macro_table)
-	@$(call macro_rows,$(MACRO_LAYOUT),$(SIGNOFF_RUN)/parasitics,$(CHECK_DIR)/macro)
-	@python3 scripts/macro_table.py $(CHECK_DIR)/macro_table $(SIGNOFF_RUN)/report.json $(MACRO_ROWS)
+	@$(call need_file,$(GRADE_RUN)/report.json,macro_table)
+	@$(call macro_rows,$(MACRO_LAYOUT),$(GRADE_RUN)/parasitics,$(GRADE_DIR)/macro)
+	@python3 scripts/macro_table.py $(GRADE_DIR)/macro_table $(GRADE_RUN)/report.json $(MACRO_ROWS)
 
 # BAD INPUTS
 # Each check on an input with one known fault. A fault target passes only when
@@ -123,7 +151,7 @@ FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
                   m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault \
-                  macro-table-gate-fault power-summary-fault
+                  macro-table-gate-fault power-summary-fault power-summary-goal-fault
 
 .PHONY: $(FAULTS)
 
@@ -177,7 +205,8 @@ reset-x-fault: $(CELL_MODELS)
 	    > $(FAULT_DIR)/reset_x.log 2>&1; \
 	$(call expect_failure,reset_x,$(FAULT_DIR)/reset_x.log)
 
-# The first SRAM clocked through twelve more buffers.
+# The first SRAM clocked through twelve more buffers, at SS, and at FF where it
+# must also fall out of the lead window.
 clock-tree-fault:
 	@mkdir -p $(FAULT_DIR)
 	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) FAULT_DB=$(FAULT_DIR)/late_macro_clock$(suffix $(CHECK_DB)) \
@@ -185,6 +214,11 @@ clock-tree-fault:
 	@$(CHECK_ENV) CHECK_CORNER=SS CHECK_DB=$(FAULT_DIR)/late_macro_clock$(suffix $(CHECK_DB)) $(CHECK_PNR) scripts/clock_tree.tcl \
 	    > $(FAULT_DIR)/clock_tree.log 2>&1; \
 	$(call expect_failure,clock_tree,$(FAULT_DIR)/clock_tree.log)
+	@$(CHECK_ENV) CHECK_CORNER=FF CHECK_DB=$(FAULT_DIR)/late_macro_clock$(suffix $(CHECK_DB)) $(CHECK_PNR) scripts/clock_tree.tcl \
+	    > $(FAULT_DIR)/clock_tree_FF.log 2>&1; \
+	$(call expect_failure,clock_tree,$(FAULT_DIR)/clock_tree_FF.log)
+	@grep -h '^FAIL lead: ' $(FAULT_DIR)/clock_tree_FF.log \
+	    || { echo "fault missed: the late SRAM clock left the lead window, see $(FAULT_DIR)/clock_tree_FF.log"; exit 1; }
 
 # Small layouts: a third of the cell area in hold cells, three SLVT cells in
 # five, and a wire, a via and a pin on reserved M7 tracks.
@@ -262,13 +296,13 @@ check-floorplan-fault:
 # Worst setup slack at SS from each tier's read registers and key copy, and
 # from the type select's synchronisers, to the decision registers, with
 # sign-off's SPEF. Release 1.1's figures (run 15) are printed beside them.
-TIER_DIR       := $(CHECK_DIR)/tiers
+TIER_DIR        = $(GRADE_DIR)/tiers
 TIER_REFERENCE := tier1=121.2 tier2=153.8 tier3=183.8
 
 tier-slack:
-	@$(call need_file,$(SIGNOFF_RUN)/parasitics/SS.spef,tier_slack)
+	@$(call need_file,$(GRADE_RUN)/parasitics/SS.spef,tier_slack)
 	@mkdir -p $(TIER_DIR)
-	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef CHECK_OUT=$(TIER_DIR)/slack.tsv \
+	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(GRADE_RUN)/parasitics/SS.spef CHECK_OUT=$(TIER_DIR)/slack.tsv \
 	    $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
 	    || { echo "tier_slack: FAIL no rows, see $(TIER_DIR)/slack.log"; exit 1; }
 	@python3 scripts/tier_slack.py $(TIER_DIR)/slack.tsv $(TIER_REFERENCE) > $(TIER_DIR)/compare.log 2>&1; \
@@ -277,6 +311,7 @@ tier-slack:
 
 # Tier 1's slack moved 300 ps down, below zero.
 tier-slack-fault:
+	@$(call need_file,$(TIER_DIR)/slack.tsv,tier_slack)
 	@mkdir -p $(FAULT_DIR)
 	@python3 tests/cases/shift_tier_slack.py tier1 300 < $(TIER_DIR)/slack.tsv > $(FAULT_DIR)/tier_slack.tsv
 	@python3 scripts/tier_slack.py $(FAULT_DIR)/tier_slack.tsv $(TIER_REFERENCE) > $(FAULT_DIR)/tier_slack.log 2>&1; \
@@ -285,11 +320,20 @@ tier-slack-fault:
 # Every SRAM clock pin of the sign-off run free-running, 2e9 toggles a second,
 # as if each clock gate were open in every cycle.
 power-summary-fault:
-	@$(call need_file,$(SIGNOFF_RUN)/activity/activity.tcl,power_summary)
+	@$(call need_file,$(GRADE_RUN)/activity/activity.tcl,power_summary)
 	@rm -rf $(FAULT_DIR)/ungated_sram_clocks
-	@python3 tests/cases/ungate_sram_clocks.py $(SIGNOFF_RUN) $(FAULT_DIR)/ungated_sram_clocks
-	@python3 scripts/power_summary.py $(FAULT_DIR)/ungated_sram_clocks > $(FAULT_DIR)/power_summary.log 2>&1; \
+	@python3 tests/cases/ungate_sram_clocks.py $(GRADE_RUN) $(FAULT_DIR)/ungated_sram_clocks
+	@python3 scripts/power_summary.py $(FAULT_DIR)/ungated_sram_clocks '$(POWER_GOAL_MW)' > $(FAULT_DIR)/power_summary.log 2>&1; \
 	$(call expect_failure,power_summary,$(FAULT_DIR)/power_summary.log)
+
+# The sign-off run against a goal of 0.1 mW.
+power-summary-goal-fault:
+	@$(call need_file,$(GRADE_RUN)/report.json,power_summary)
+	@mkdir -p $(FAULT_DIR)
+	@python3 scripts/power_summary.py $(GRADE_RUN) 0.1 > $(FAULT_DIR)/power_summary_goal.log 2>&1; \
+	$(call expect_failure,power_summary,$(FAULT_DIR)/power_summary_goal.log)
+	@grep -q '^power_summary: FAIL .* over the 0.1 mW goal' $(FAULT_DIR)/power_summary_goal.log \
+	    || { echo "fault missed: power_summary failed for another reason, see $(FAULT_DIR)/power_summary_goal.log"; exit 1; }
 
 # The full-rate run's instance power with the first SRAM 0.1 mW below its
 # specified power. At the line rate the gated 256x128 SRAMs are below it

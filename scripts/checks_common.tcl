@@ -104,6 +104,9 @@ proc time_mode {mode corner spef} {
   global project platform
   set_platform_rc
   set sdc $project/constraints/$mode.sdc
+  if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)]} {
+    set sdc $project/[need_env CHECK_FUNC_SDC]
+  }
   if {![file exists $sdc]} {
     error "no constraints for mode $mode: $sdc"
   }
@@ -126,6 +129,7 @@ proc time_mode {mode corner spef} {
   } else {
     set source "estimated from placement, an estimate"
   }
+  append source ", [file tail $sdc]"
 
   set ::clock_tree_built 1
   set here [pwd]
@@ -133,7 +137,7 @@ proc time_mode {mode corner spef} {
   read_sdc $sdc
   cd $here
   set_propagated_clock [all_clocks]
-  if {$source eq "estimated from placement, an estimate"} {
+  if {[string match "estimated from placement*" $source]} {
     estimate_parasitics -placement
   }
   return $source

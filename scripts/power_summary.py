@@ -59,9 +59,16 @@ def read_activity(path):
     return pins
 
 
-if len(sys.argv) != 2:
-    sys.exit("usage: power_summary.py RUN")
+if len(sys.argv) != 3:
+    sys.exit("usage: power_summary.py RUN GOAL_MW|none")
 run = sys.argv[1]
+# The full-rate run is summarised without the goal, which is stated at the line rate.
+goal = None
+if sys.argv[2] != "none":
+    try:
+        goal = float(sys.argv[2])
+    except ValueError:
+        fail(f"no power goal in mW: {sys.argv[2]!r}")
 try:
     figures = json.load(open(f"{run}/report.json"))["figures"]
 except (OSError, KeyError, ValueError) as error:
@@ -109,7 +116,10 @@ worst = max(srams, key=lambda sram: clocked[sram] - enabled[sram])
 if idle:
     fail(f"{len(idle)} of {MACROS} SRAMs clocked through idle cycles, worst {worst.removeprefix('u_lookup.')} "
          f"clocked in {clocked[worst]:.1f}% of cycles with its enable high in {enabled[worst]:.1f}%")
-print(f"power_summary: PASS {figures['power_mw']:.2f} mW, {sum(row[3] for row in srams.values()):.2f} mW in the "
+if goal is not None and figures["power_mw"] > goal:
+    fail(f"{figures['power_mw']:.2f} mW over the {goal:g} mW goal")
+against = f" within the {goal:g} mW goal" if goal is not None else ""
+print(f"power_summary: PASS {figures['power_mw']:.2f} mW{against}, {sum(row[3] for row in srams.values()):.2f} mW in the "
       f"{MACROS} SRAMs, none clocked over {MARGIN_POINTS:.0f} point beyond its enable "
       f"(clocked {min(clocked.values()):.1f} to {max(clocked.values()):.1f}%, "
       f"enables {min(enabled.values()):.1f} to {max(enabled.values()):.1f}%)")
