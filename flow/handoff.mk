@@ -24,9 +24,19 @@ handoff: handoff-views
 	@$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) handoff-checks
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
-# Each check of the views, then each on its bad input, where it must fail.
-handoff-checks: lef-reservation pin-access handoff-compare handoff-sdc-check lef-reservation-fault pin-access-fault \
-                handoff-compare-fault handoff-sdc-check-fault
+# Each check of the views, the SDC check at each grade, then each check on
+# its bad input, where it must fail.
+HANDOFF_CHECKS := lef-reservation pin-access handoff-compare $(addprefix handoff-sdc-check@,$(GRADES)) \
+                  lef-reservation-fault pin-access-fault handoff-compare-fault handoff-sdc-check-fault
+
+handoff-checks:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    target=$${check%@*}; grade=$${check#*@}; [ "$$grade" = "$$check" ] && grade=$(GRADE); \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$target GRADE=$$grade || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff checks: FAIL$$failed"; exit 1; fi; \
+	echo "handoff checks: PASS, all $(words $(HANDOFF_CHECKS))"
 
 handoff-views: handoff-copies handoff-sdc handoff-model-sdc handoff-lef handoff-netlists handoff-liberty
 
@@ -46,7 +56,7 @@ handoff-copies: handoff-inputs
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
 
 # CONSTRAINTS
-# Each mode's constraints as plain SDC, written by the timer once it has read
+# The constraints of each mode, the functional ones at each grade, as plain SDC, written by the timer once it has read
 # the project's files on the routed layout with sign-off's SPEF. Every port
 # budget then names the register whose clock arrival it counts from, the one
 # whose early and late arrivals at SS and FF lie nearest those of sign-off's
@@ -54,22 +64,26 @@ handoff-copies: handoff-inputs
 # timer is sign-off's and picks sign-off's registers, where the layout tool's
 # own clock arrivals pick others (tools/README.rst).
 HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SDCS        := func func_1g2 shift
 STA   ?= sta
 TCLSH ?= tclsh
 
 handoff-sdc: handoff-inputs flow/handoff_sdc.tcl
 	@$(call need_file,$(FLOW_DIR)/final.def,handoff)
-	$(foreach mode,$(HANDOFF_MODES), \
-	    $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_DEF=$(FLOW_DIR)/final.def \
-	        HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_RAW=$(HANDOFF_LOGS)/$(TOP)_$(mode)_written.sdc \
-	        HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$(mode).sdc \
-	        $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(mode).log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(mode).log; exit 1; }; \
-	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/sdc_$(mode).log; \
-	    $(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(TOP)_$(mode).sdc || exit 1;)
+	$(foreach sdc,$(HANDOFF_SDCS), \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$(sdc)) HANDOFF_SDC=constraints/$(sdc).sdc \
+	        HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_DEF=$(FLOW_DIR)/final.def \
+	        HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_RAW=$(HANDOFF_LOGS)/$(TOP)_$(sdc)_written.sdc \
+	        HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$(sdc).sdc \
+	        $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(sdc).log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(sdc).log; exit 1; }; \
+	    grep '^handoff_sdc:' $(HANDOFF_LOGS)/sdc_$(sdc).log; \
+	    $(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(TOP)_$(sdc).sdc || exit 1;)
 
 # The timing models are written from a copy of the project's files, inlined,
-# without set_driving_cell, which the writer would count into every arc.
+# without set_driving_cell, which the writer would count into every arc. Their
+# arcs do not depend on the clock period, so they are written once, from the
+# 1.0 GHz functional constraints, and compared with the 1.0 GHz sign-off run.
 handoff-model-sdc: handoff-inputs
 	$(foreach mode,$(HANDOFF_MODES), \
 	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --drop set_driving_cell \
@@ -138,45 +152,51 @@ handoff-compare-fault:
 	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model_lowered.log)
 
 # CONSTRAINTS AGAINST SIGN-OFF
-# Each mode at SS and FF, timed as a chip team would: the kit's Liberty for
+# Each mode at SS and FF, at one grade (GRADE) against that grade's sign-off run, timed as a chip team would: the kit's Liberty for
 # the files that sign-off's list names, the hand-off netlist, the corner's
 # SPEF and the hand-off SDC. The worst setup and hold slack over all paths,
 # from input ports and to output ports must lie within 1 ps of sign-off's.
 # An SDC that is not plain, a message while it is read or a name that matches
 # nothing fails.
-# The bad inputs are the functional SDC with one reference pin renamed, and
+# The bad inputs are the grade's functional SDC with one reference pin renamed, and
 # for the plain reading the project's own functional file, which sources
 # others and holds variables.
 HANDOFF_SDC_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode)_$(corner)))
 HANDOFF_STA       = timeout $(CHECK_PNR_SECONDS) $(STA) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
-# $(1) SDC folder, $(2) runs, $(3) output folder. A session that fails leaves
-# no figures, which the comparison then reports.
+# $(1) SDC folder, $(2) runs, $(3) output folder. The functional SDC is the
+# grade's. A session that fails leaves no figures, which the comparison then
+# reports.
 define sdc_timing
 mkdir -p $(3); \
 for run in $(2); do \
     mode=$${run%_*}; corner=$${run#*_}; rm -f $(3)/$$run.tsv; \
-    $(CHECK_ENV) TOP=$(TOP) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(1)/$(TOP)_$$mode.sdc \
+    sdc=$(1)/$(TOP)_$$mode.sdc; [ $$mode = func ] && sdc=$(1)/$(TOP)_func$(GRADE_SUFFIX).sdc; \
+    $(CHECK_ENV) TOP=$(TOP) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
         CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
-        CHECK_SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing CHECK_OUT=$(3)/$$run.tsv \
+        CHECK_SIGNOFF_TIMING=$(GRADE_RUN)/timing CHECK_OUT=$(3)/$$run.tsv \
         $(HANDOFF_STA) scripts/handoff_sdc_timing.tcl > $(3)/$$run.log 2>&1; \
 done
 endef
 
+GRADE_SDCS = $(TOP)_func$(GRADE_SUFFIX) $(TOP)_shift
+
 handoff-sdc-check:
-	@mkdir -p $(HANDOFF_LOGS)
-	@$(foreach mode,$(HANDOFF_MODES),$(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(TOP)_$(mode).sdc \
-	    > $(HANDOFF_LOGS)/plain_sdc_$(mode).log 2>&1 || { echo "handoff_sdc_check: FAIL $$(tail -n 1 $(HANDOFF_LOGS)/plain_sdc_$(mode).log)"; exit 1; };)
-	@$(call sdc_timing,$(HANDOFF_DIR),$(HANDOFF_SDC_RUNS),$(HANDOFF_LOGS)/sdc_check); \
-	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(SIGNOFF_OUT)/timing --runs $(HANDOFF_LOGS)/sdc_check \
-	    $(HANDOFF_SDC_RUNS) > $(HANDOFF_LOGS)/sdc_check.log 2>&1; \
-	$(call check_result,handoff_sdc_check,$(HANDOFF_LOGS)/sdc_check.log)
+	@echo "=== hand-off SDC of $(GRADE): $(addsuffix .sdc,$(GRADE_SDCS)) against $(GRADE_RUN)"
+	@mkdir -p $(HANDOFF_LOGS)/$(GRADE)
+	@$(foreach sdc,$(GRADE_SDCS),$(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_DIR)/$(sdc).sdc \
+	    > $(HANDOFF_LOGS)/$(GRADE)/plain_$(sdc).log 2>&1 || { echo "handoff_sdc_check: FAIL $$(tail -n 1 $(HANDOFF_LOGS)/$(GRADE)/plain_$(sdc).log)"; exit 1; };)
+	@$(call sdc_timing,$(HANDOFF_DIR),$(HANDOFF_SDC_RUNS),$(HANDOFF_LOGS)/$(GRADE)/sdc_check); \
+	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(HANDOFF_LOGS)/$(GRADE)/sdc_check \
+	    $(HANDOFF_SDC_RUNS) > $(HANDOFF_LOGS)/$(GRADE)/sdc_check.log 2>&1; \
+	$(call check_result,handoff_sdc_check,$(HANDOFF_LOGS)/$(GRADE)/sdc_check.log)
 
 handoff-sdc-check-fault:
 	@mkdir -p $(FAULT_DIR)/sdc
-	@$(PYTHON_EXE) tests/cases/rename_reference_pin.py < $(HANDOFF_DIR)/$(TOP)_func.sdc > $(FAULT_DIR)/sdc/$(TOP)_func.sdc
+	@$(PYTHON_EXE) tests/cases/rename_reference_pin.py < $(HANDOFF_DIR)/$(TOP)_func$(GRADE_SUFFIX).sdc \
+	    > $(FAULT_DIR)/sdc/$(TOP)_func$(GRADE_SUFFIX).sdc
 	@$(call sdc_timing,$(FAULT_DIR)/sdc,func_SS,$(FAULT_DIR)/sdc); \
-	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(SIGNOFF_OUT)/timing --runs $(FAULT_DIR)/sdc func_SS \
+	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(FAULT_DIR)/sdc func_SS \
 	    > $(FAULT_DIR)/sdc_check.log 2>&1; \
 	$(call expect_failure,handoff_sdc_check,$(FAULT_DIR)/sdc_check.log)
 	@$(TCLSH) scripts/plain_sdc.tcl constraints/func.sdc > $(FAULT_DIR)/plain_sdc.log 2>&1; \

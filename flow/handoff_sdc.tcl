@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(HANDOFF_MODE)
+set sdc $::env(HANDOFF_SDC)
 set corners $::env(HANDOFF_CORNERS)
 set signoff_out [file normalize $::env(HANDOFF_SIGNOFF)]
 set raw $::env(HANDOFF_RAW)
@@ -56,7 +57,7 @@ foreach corner $corners {
   read_spef -corner $corner $signoff_out/parasitics/$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 
 write_sdc -no_timestamp $raw
 
@@ -183,12 +184,12 @@ foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\
 }
 
 set channel [open $output w]
-puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc. Each port delay counts from the clock arrival"
+puts $channel "# Written by flow/handoff_sdc.tcl from $sdc. Each port delay counts from the clock arrival"
 puts $channel "# at its -reference_pin register, whose early and late arrivals at [join $corners { and }] lie nearest those of the"
 puts $channel "# register nearest the mean at each corner."
 puts $channel [join $kept \n]
 close $channel
-puts "handoff_sdc: $output, mode $mode, corners $corners, [llength [lsearch -all -not $kept #*]] commands, $repeated repeated ones left out"
+puts "handoff_sdc: $output, mode $mode from $sdc, corners $corners, [llength [lsearch -all -not $kept #*]] commands, $repeated repeated ones left out"
 foreach reference [lsort -unique $references] {
   puts "handoff_sdc: reference pin $reference"
 }

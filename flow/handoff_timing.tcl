@@ -31,6 +31,11 @@ foreach library $libraries {
 
 read_db $::env(HANDOFF_DB)
 
+if {[llength [sta::corners]] != 1 || [llength [sta::scenes]] != 1} {
+  error "[llength [sta::corners]] corners and [llength [sta::scenes]] scenes loaded, not one"
+}
+puts "handoff_timing: one corner loaded, $corner, [llength $libraries] Liberty files"
+
 # PARASITICS AND CONSTRAINTS
 # The SPEF is read ahead of the constraints, whose port budgets count from the
 # mean clock arrival, and once more after them, as sign-off does, so that no
