@@ -19,7 +19,7 @@
 # make handoff      the hand-off views and their checks, after make signoff
 # make power-full-rate   sign-off's power and IR checks with a key in every cycle, and each SRAM against its
 #                        specified power (part of make signoff)
-# make model-changes     the timing models against release 1.2's, after make signoff
+# make model-changes     the functional timing models against release 1.3's, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -234,15 +234,17 @@ power-full-rate:
 	exit $$status
 
 # MODEL CHANGES FOR THE CHIP
-# The timing models that make signoff wrote against those of an earlier
-# release, taken from its commit.
-MODELS_BEFORE      ?= e570134
+# The functional timing models that make signoff wrote against those of an
+# earlier release, by default release 1.3's record commit. The shift models
+# lack the key and decision arcs that the comparison reads.
+MODELS_BEFORE      ?= 0433bcb
 MODELS_BEFORE_PATH ?= views
+MODELS_COMPARED    := func_SS func_TT func_FF
 
 model-changes:
 	rm -rf $(BUILD)/model_changes && mkdir -p $(BUILD)/model_changes
 	git archive $(MODELS_BEFORE) $(MODELS_BEFORE_PATH) | tar -x -C $(BUILD)/model_changes
-	python3 scripts/model_changes.py $(BUILD)/model_changes/$(MODELS_BEFORE_PATH) $(BUILD)/handoff
+	python3 scripts/model_changes.py $(BUILD)/model_changes/$(MODELS_BEFORE_PATH) $(HANDOFF_DIR) $(MODELS_COMPARED)
 
 clean:
 	rm -rf $(BUILD)/*
