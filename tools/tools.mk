@@ -2,6 +2,16 @@
 PNR     := laypnr -exit -no_init -no_splash -threads $(THREADS)
 PNR_LOG  = -log $(basename $@).log
 
+# The team's tools must be on the path before CI starts.
+TEAM_TOOLS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TEAM_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; \
+	echo "tools: $(TEAM_TOOLS) found"
+
 # SYNTHESIS
 # TIER1_SLOTS left empty keeps the RTL's own value.
 SYNTH_DIR   ?= $(BUILD)/synth
