@@ -116,8 +116,13 @@ sim-faults-1g2:
 	$(MAKE) --no-print-directory sim-rate-faults sim-enable-fault PERIOD_NS=0.833
 
 # CI AFTER PLACEMENT
+# Sign-off's early check of the placed layout under each grade's configuration.
 ci-early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	@status=0; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$grade || status=1; \
+	done; \
+	exit $$status
 
 CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault \
             sim-faults-1g2 place equivalence ci-early check_floorplan
