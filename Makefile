@@ -12,13 +12,15 @@
 # make synth        scan-ready netlist, at the 1.2 GHz grade's flow constraints
 # make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
-# make own-checks   the project's own checks on the latest layout
+# make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
 # make ci           what CI runs
-# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run, the own checks
-#                   and the views' checks
+# make signoff      every stage to GDS, then make signoff-checks
+# make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole
+#                   sign-off run at 1.0 GHz and at 1.2 GHz, the own checks, the views' checks and the
+#                   full-rate power and IR run, with the bad input of each check
 # make handoff      the hand-off views and their checks, after make signoff
-# make power-full-rate   sign-off's power and IR checks with a key in every cycle, and each SRAM against its
-#                        specified power (part of make signoff)
+# make power-full-rate   sign-off's power and IR checks at 1.2 GHz with a key in all but one cycle in 2,500,
+#                        and each SRAM against its specified power (part of make signoff)
 # make model-changes     the functional timing models against release 1.3's, after make signoff
 
 SHELL := /bin/bash
