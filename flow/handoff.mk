@@ -16,7 +16,7 @@ HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) 
 # $(1) file, $(2) file it must be newer than
 need_newer = test $(1) -nt $(2) || { echo "handoff: FAIL $(1) is older than $(2)"; exit 1; }
 
-.PHONY: handoff handoff-checks handoff-views handoff-inputs handoff-copies handoff-sdc handoff-model-sdc handoff-lef \
+.PHONY: handoff handoff-checks handoff-sdc-grade-fault handoff-views handoff-inputs handoff-copies handoff-sdc handoff-model-sdc handoff-lef \
         handoff-netlists handoff-liberty $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) handoff-compare handoff-compare-fault \
         handoff-sdc-check handoff-sdc-check-fault lef-reservation lef-reservation-fault pin-access pin-access-fault
 
@@ -26,8 +26,8 @@ handoff: handoff-views
 
 # Each check of the views, the SDC check at each grade, then each check on
 # its bad input, where it must fail.
-HANDOFF_CHECKS := lef-reservation pin-access handoff-compare $(addprefix handoff-sdc-check@,$(GRADES)) \
-                  lef-reservation-fault pin-access-fault handoff-compare-fault handoff-sdc-check-fault
+HANDOFF_CHECKS  = lef-reservation pin-access handoff-compare $(addprefix handoff-sdc-check@,$(GRADES)) \
+                 lef-reservation-fault pin-access-fault handoff-compare-fault handoff-sdc-check-fault handoff-sdc-grade-fault
 
 handoff-checks:
 	@failed=""; \
@@ -201,6 +201,18 @@ handoff-sdc-check-fault:
 	$(call expect_failure,handoff_sdc_check,$(FAULT_DIR)/sdc_check.log)
 	@$(TCLSH) scripts/plain_sdc.tcl constraints/func.sdc > $(FAULT_DIR)/plain_sdc.log 2>&1; \
 	$(call expect_failure,plain_sdc,$(FAULT_DIR)/plain_sdc.log)
+
+# The 1.0 GHz functional SDC in place of the 1.2 GHz one, against the 1.2 GHz
+# sign-off run. Only setup may fail: hold does not depend on the period.
+handoff-sdc-grade-fault: GRADE := $(TOP)_1g2
+handoff-sdc-grade-fault:
+	@$(call need_file,$(HANDOFF_DIR)/$(TOP)_func.sdc,handoff_sdc_check)
+	@rm -rf $(FAULT_DIR)/sdc_grade && mkdir -p $(FAULT_DIR)/sdc_grade
+	@cp $(HANDOFF_DIR)/$(TOP)_func.sdc $(FAULT_DIR)/sdc_grade/$(TOP)_func$(GRADE_SUFFIX).sdc
+	@$(call sdc_timing,$(FAULT_DIR)/sdc_grade,func_SS,$(FAULT_DIR)/sdc_grade); \
+	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(FAULT_DIR)/sdc_grade func_SS \
+	    > $(FAULT_DIR)/sdc_grade_check.log 2>&1; \
+	$(call expect_failure,handoff_sdc_check,$(FAULT_DIR)/sdc_grade_check.log)
 
 # RESERVED TRACKS IN THE ABSTRACT
 # The abstract against the layout's M7 track grid. The bad input is a small
