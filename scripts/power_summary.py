@@ -15,7 +15,7 @@ MACROS = 18
 MARGIN_POINTS = 1.0
 SRAM_PIN = re.compile(r'^set "::so::activity\((\S+)\.u_sram\.g_macro\.u_ram\.(clk|ce_in)\)" ')
 ACTIVITY = re.compile(r'\{(\S+) (\S+)\}$')
-DESIGN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 
 
 def fail(text):
@@ -23,15 +23,20 @@ def fail(text):
     sys.exit(1)
 
 
-def clock_hz(figures):
-    """clk's frequency from the run's figures, else from design.json."""
+def clock_hz(report):
+    """clk's frequency from the run's figures, else from the design file that the run read."""
+    figures = report["figures"]
     if figures.get("period_clk_ns", 0) > 0:
         return 1e9 / figures["period_clk_ns"]
+    designs = [name for name in report.get("inputs", {}) if re.fullmatch(r"design\w*\.json", os.path.basename(name))]
+    if len(designs) != 1:
+        fail(f"no clk period in the figures, and {len(designs)} design files among the run's inputs, not one")
+    path = os.path.join(ROOT, designs[0])
     try:
-        clocks = json.load(open(DESIGN))["clocks"]
+        clocks = json.load(open(path))["clocks"]
         return 1e9 / next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")
     except (OSError, KeyError, ValueError, StopIteration, ZeroDivisionError) as error:
-        fail(f"no clk period in the figures or in {DESIGN} ({error!r})")
+        fail(f"no clk period in {path} ({error!r})")
 
 
 def read_activity(path):
@@ -70,7 +75,8 @@ if sys.argv[2] != "none":
     except ValueError:
         fail(f"no power goal in mW: {sys.argv[2]!r}")
 try:
-    figures = json.load(open(f"{run}/report.json"))["figures"]
+    report = json.load(open(f"{run}/report.json"))
+    figures = report["figures"]
 except (OSError, KeyError, ValueError) as error:
     fail(f"no figures in {run}/report.json ({error})")
 missing = [name for name in SPLIT if name not in figures]
@@ -83,7 +89,7 @@ for name in SPLIT:
 # SRAM TABLE
 # Clocked share: the clock pin's toggles per second over two per cycle of clk.
 # Enable share: the time the chip enable is high.
-hz = clock_hz(figures)
+hz = clock_hz(report)
 print(f"{'clk':<24} {hz / 1e9:>10.2f} GHz")
 pins = read_activity(f"{run}/activity/activity.tcl")
 srams = {}
