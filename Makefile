@@ -8,20 +8,21 @@
 # make sim-assertion-faults            one broken copy of the RTL for each assertion of release 1.4, each of which must fail
 # make sim-periods                     every testbench run at clk periods of 0.8, 0.833, 1.0 and 1.25 ns
 # make speed-grade, speed-grade-faults the 1.2 GHz grade's files against what scripts/speed_grade.py writes
-# make trial-1g2, trial-1g2-paths, trial-1g2-early   the 1.2 GHz trial to global route, its path families, and
-#                                      sign-off's early check of the grade on its placement
+# make path-families                  the worst paths of each family after the tree and global route
 # make tier-path-trace TRACE_BUILD=DIR R to D and D to the ports stage by stage on a routed build
-# make synth        scan-ready netlist
-# make place        floorplan, scan, power grid and placement
+# make synth        scan-ready netlist, at the 1.2 GHz grade's flow constraints
+# make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
-# make own-checks   the project's own checks on the latest layout
+# make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
 # make ci           what CI runs
-# make signoff      every stage to GDS, the hand-off views, then the whole sign-off run, the own checks
-#                   and the views' checks
+# make signoff      every stage to GDS, then make signoff-checks
+# make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole
+#                   sign-off run at 1.0 GHz and at 1.2 GHz, the own checks, the views' checks and the
+#                   full-rate power and IR run, with the bad input of each check
 # make handoff      the hand-off views and their checks, after make signoff
-# make power-full-rate   sign-off's power and IR checks with a key in every cycle, and each SRAM against its
-#                        specified power (part of make signoff)
-# make model-changes     the timing models against release 1.2's, after make signoff
+# make power-full-rate   sign-off's power and IR checks at 1.2 GHz with a key in all but one cycle in 2,500,
+#                        and each SRAM against its specified power (part of make signoff)
+# make model-changes     the functional timing models against release 1.3's, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -146,8 +147,13 @@ sim-faults-1g2:
 	$(MAKE) --no-print-directory sim-rate-faults sim-enable-fault PERIOD_NS=0.833
 
 # CI AFTER PLACEMENT
+# Sign-off's early check of the placed layout under each grade's configuration.
 ci-early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	@status=0; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$grade || status=1; \
+	done; \
+	exit $$status
 
 CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault sim-assertion-faults \
             sim-faults-1g2 place equivalence ci-early check_floorplan
@@ -165,32 +171,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# 1.2 GHZ TRIAL
-# Release 1.3's RTL and flow with the 0.833 ns constraints, from synthesis to
-# global route, in a folder of its own, and sign-off's early check of the grade
-# on the placed design. scripts/trial_paths.tcl then reads the path families.
-TRIAL_DIR  := $(BUILD)/trial_1g2
-TRIAL_VARS := SYNTH_DIR=$(TRIAL_DIR)/synth SYNTH_FLOW=constraints/flow_1g2.sdc FLOW_DIR=$(TRIAL_DIR)/flow \
-              FLOW_NETLIST=$(TRIAL_DIR)/synth/$(TOP).v FLOW_SDC=constraints/flow_1g2.sdc
+# PATH FAMILIES
+# The worst paths of each family on the clock tree and global route, each
+# after the flow's own repair at that stage and on that stage's parasitics.
+PATHS_DIR := $(BUILD)/paths
+PATHS_ENV  = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=$(FLOW_SDC) TRIAL_SETUP_MARGIN=50 TRIAL_HOLD_MARGIN=5
 
-.PHONY: trial-1g2 trial-1g2-paths trial-1g2-early trial-1g2-routed tier-path-trace
+.PHONY: path-families tier-path-trace
 
-trial-1g2:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/8_global_route.odb
-
-# The same trial carried on through detailed routing, the ECO and finishing. With
-# release 1.3's flow it stops at detailed routing, on the SRAM clock lead at FF.
-trial-1g2-routed:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/final.gds
-
-# Path families on the trial's clock tree and global route, each after the
-# flow's own repair at that stage and on that stage's parasitics.
-TRIAL_PATHS_ENV = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=constraints/flow_1g2.sdc TRIAL_SETUP_MARGIN=50 TRIAL_HOLD_MARGIN=5
-
-trial-1g2-paths: trial-1g2
+path-families: $(FLOW_DIR)/8_global_route.odb
 	@for stage in 7_cts:placement 8_global_route:global_route; do \
-	    name=$${stage%%:*}; out=$(TRIAL_DIR)/paths/$$name; mkdir -p $$out; \
-	    $(TRIAL_PATHS_ENV) CHECK_DIR=$$out FLOW_IN=$(TRIAL_DIR)/flow/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
+	    name=$${stage%%:*}; out=$(PATHS_DIR)/$$name; mkdir -p $$out; \
+	    $(PATHS_ENV) CHECK_DIR=$$out FLOW_IN=$(FLOW_DIR)/$$name.odb TRIAL_PARASITICS=$${stage#*:} TRIAL_OUT=$$out \
 	        $(PNR) -log $$out/paths.log scripts/trial_paths.tcl > /dev/null || { tail -n 20 $$out/paths.log; exit 1; }; \
 	    python3 scripts/trial_families.py $$out "after the flow's repair at $$name" > $$out/families.rst || exit 1; \
 	    echo "$$out/families.rst"; \
@@ -210,42 +202,58 @@ tier-path-trace:
 	    || { tail -n 20 $(TRACE_OUT).log; exit 1; }
 	@column -t -s "$$(printf '\t')" $(TRACE_OUT).tsv
 
-trial-1g2-early:
-	$(MAKE) --no-print-directory $(TRIAL_VARS) $(TRIAL_DIR)/flow/6_detail_place.def
-	signoff run signoff/$(TOP)_1g2.toml --early $(TRIAL_DIR)/flow/6_detail_place.def --out $(TRIAL_DIR)/early
-
 # SIGN-OFF
-# The whole run compares the committed hand-off views with views built from
-# sign-off's own extraction, so a run of the extraction alone and the views
-# come first. The views' own checks read the whole run's timing.
+# One layout is signed off at both grades. make signoff builds it, and
+# signoff-checks does all that follows on the layout in build/flow, so that it
+# can run on a build whose layout is already made. The whole runs compare the
+# committed hand-off views with views built from sign-off's extraction, so a
+# run of the extraction alone and the views come first. The whole runs follow
+# one after the other, since each takes most of the machine's memory. A miss
+# at either grade fails the target, after every step has run.
 EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
+.PHONY: signoff-checks
+
 signoff: layout
-	signoff run $(CONFIG) -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@$(call need_file,$(FLOW_DIR)/final.gds,signoff)
+	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only parasitics --out $(EXTRACTION_OUT)
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_OUT=$(EXTRACTION_OUT)
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	@status=0; \
+	for grade in $(GRADES); do \
+	    echo "=== sign-off of $$grade"; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-checks || status=1; \
-	$(MAKE) --no-print-directory power-summary || status=1; \
 	$(MAKE) --no-print-directory power-full-rate || status=1; \
+	for grade in $(GRADES); do \
+	    python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	        $$grade $(BUILD)/signoff/$$grade/report.json || echo "$$grade: no sign-off report"; \
+	done; \
+	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # POWER SPLIT AND MACRO ENABLES
-# Sign-off's power figures and each SRAM's power, share of cycles clocked and
-# share with its chip enable high, from the run's instance power and activity.
-# Fails when an SRAM is clocked in idle cycles, more than 1 point over its
-# enable share.
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+# Sign-off's power figures against the grade's goal, and each SRAM's power,
+# share of cycles clocked and share with its chip enable high, from the run's
+# instance power and activity. Fails when an SRAM is clocked in idle cycles,
+# more than 1 point over its enable share.
+POWER_RUN     ?= $(GRADE_RUN)
+POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' signoff/$(GRADE).limits.toml)
 
 power-summary:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/power_summary.py $(POWER_RUN) > $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; \
+	@python3 scripts/power_summary.py $(POWER_RUN) '$(POWER_GOAL_MW)' > $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; \
 	status=$$?; cat $(CHECK_DIR)/power_$(notdir $(POWER_RUN)).txt; exit $$status
 
 # FULL-RATE POWER
-# Sign-off's power and IR checks with a key in every cycle, on the same layout
-# and extraction, then the power summary of that run. The static IR-drop target
+# Sign-off's power and IR checks at the 1.2 GHz grade with a key in all but
+# one cycle in 2,500 (the worst case of both grades), on the same layout and
+# extraction, then the power summary of that run. The static IR-drop target
 # is stated with each SRAM at its specified power, and with their clocks gated
 # the 256x128 SRAMs take less at the line rate, so this run must also show each
 # SRAM at or above that power, and that check must fail on a copy of the run
@@ -253,8 +261,8 @@ power-summary:
 FULL_RATE_RUN := $(BUILD)/signoff/power_full_rate
 
 power-full-rate:
-	signoff run $(CONFIG) -j $(THREADS) --only power,ir -D key_mpps=1000 --out $(FULL_RATE_RUN); status=$$?; \
-	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) || status=1; \
+	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only power,ir -D key_mpps=1200 --out $(FULL_RATE_RUN); status=$$?; \
+	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) POWER_GOAL_MW=none || status=1; \
 	mkdir -p $(CHECK_DIR); \
 	python3 scripts/sram_power_floor.py $(FULL_RATE_RUN) > $(CHECK_DIR)/sram_power_floor.txt; \
 	floor=$$?; cat $(CHECK_DIR)/sram_power_floor.txt; [ $$floor -eq 0 ] || status=1; \
@@ -262,15 +270,17 @@ power-full-rate:
 	exit $$status
 
 # MODEL CHANGES FOR THE CHIP
-# The timing models that make signoff wrote against those of an earlier
-# release, taken from its commit.
-MODELS_BEFORE      ?= e570134
+# The functional timing models that make signoff wrote against those of an
+# earlier release, by default release 1.3's record commit. The shift models
+# lack the key and decision arcs that the comparison reads.
+MODELS_BEFORE      ?= 0433bcb
 MODELS_BEFORE_PATH ?= views
+MODELS_COMPARED    := func_SS func_TT func_FF
 
 model-changes:
 	rm -rf $(BUILD)/model_changes && mkdir -p $(BUILD)/model_changes
 	git archive $(MODELS_BEFORE) $(MODELS_BEFORE_PATH) | tar -x -C $(BUILD)/model_changes
-	python3 scripts/model_changes.py $(BUILD)/model_changes/$(MODELS_BEFORE_PATH) $(BUILD)/handoff
+	python3 scripts/model_changes.py $(BUILD)/model_changes/$(MODELS_BEFORE_PATH) $(HANDOFF_DIR) $(MODELS_COMPARED)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -15,7 +15,7 @@ MACROS = 18
 MARGIN_POINTS = 1.0
 SRAM_PIN = re.compile(r'^set "::so::activity\((\S+)\.u_sram\.g_macro\.u_ram\.(clk|ce_in)\)" ')
 ACTIVITY = re.compile(r'\{(\S+) (\S+)\}$')
-DESIGN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 
 
 def fail(text):
@@ -23,15 +23,20 @@ def fail(text):
     sys.exit(1)
 
 
-def clock_hz(figures):
-    """clk's frequency from the run's figures, else from design.json."""
+def clock_hz(report):
+    """clk's frequency from the run's figures, else from the design file that the run read."""
+    figures = report["figures"]
     if figures.get("period_clk_ns", 0) > 0:
         return 1e9 / figures["period_clk_ns"]
+    designs = [name for name in report.get("inputs", {}) if re.fullmatch(r"design\w*\.json", os.path.basename(name))]
+    if len(designs) != 1:
+        fail(f"no clk period in the figures, and {len(designs)} design files among the run's inputs, not one")
+    path = os.path.join(ROOT, designs[0])
     try:
-        clocks = json.load(open(DESIGN))["clocks"]
+        clocks = json.load(open(path))["clocks"]
         return 1e9 / next(clock["period_ns"] for clock in clocks if clock["port"] == "clk")
     except (OSError, KeyError, ValueError, StopIteration, ZeroDivisionError) as error:
-        fail(f"no clk period in the figures or in {DESIGN} ({error!r})")
+        fail(f"no clk period in {path} ({error!r})")
 
 
 def read_activity(path):
@@ -59,11 +64,19 @@ def read_activity(path):
     return pins
 
 
-if len(sys.argv) != 2:
-    sys.exit("usage: power_summary.py RUN")
+if len(sys.argv) != 3:
+    sys.exit("usage: power_summary.py RUN GOAL_MW|none")
 run = sys.argv[1]
+# The full-rate run is summarised without the goal, which is stated at the line rate.
+goal = None
+if sys.argv[2] != "none":
+    try:
+        goal = float(sys.argv[2])
+    except ValueError:
+        fail(f"no power goal in mW: {sys.argv[2]!r}")
 try:
-    figures = json.load(open(f"{run}/report.json"))["figures"]
+    report = json.load(open(f"{run}/report.json"))
+    figures = report["figures"]
 except (OSError, KeyError, ValueError) as error:
     fail(f"no figures in {run}/report.json ({error})")
 missing = [name for name in SPLIT if name not in figures]
@@ -76,7 +89,7 @@ for name in SPLIT:
 # SRAM TABLE
 # Clocked share: the clock pin's toggles per second over two per cycle of clk.
 # Enable share: the time the chip enable is high.
-hz = clock_hz(figures)
+hz = clock_hz(report)
 print(f"{'clk':<24} {hz / 1e9:>10.2f} GHz")
 pins = read_activity(f"{run}/activity/activity.tcl")
 srams = {}
@@ -109,7 +122,10 @@ worst = max(srams, key=lambda sram: clocked[sram] - enabled[sram])
 if idle:
     fail(f"{len(idle)} of {MACROS} SRAMs clocked through idle cycles, worst {worst.removeprefix('u_lookup.')} "
          f"clocked in {clocked[worst]:.1f}% of cycles with its enable high in {enabled[worst]:.1f}%")
-print(f"power_summary: PASS {figures['power_mw']:.2f} mW, {sum(row[3] for row in srams.values()):.2f} mW in the "
+if goal is not None and figures["power_mw"] > goal:
+    fail(f"{figures['power_mw']:.2f} mW over the {goal:g} mW goal")
+against = f" within the {goal:g} mW goal" if goal is not None else ""
+print(f"power_summary: PASS {figures['power_mw']:.2f} mW{against}, {sum(row[3] for row in srams.values()):.2f} mW in the "
       f"{MACROS} SRAMs, none clocked over {MARGIN_POINTS:.0f} point beyond its enable "
       f"(clocked {min(clocked.values()):.1f} to {max(clocked.values()):.1f}%, "
       f"enables {min(enabled.values()):.1f} to {max(enabled.values()):.1f}%)")
