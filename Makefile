@@ -179,8 +179,8 @@ tier-path-trace:
 # can run on a build whose layout is already made. The whole runs compare the
 # committed hand-off views with views built from sign-off's extraction, so a
 # run of the extraction alone and the views come first. The whole runs follow
-# one after the other, since each takes most of the machine's memory. A miss
-# at either grade fails the target, after every step has run.
+# one after the other and never together, so that each has the threads it is
+# given. A miss at either grade fails the target, after every step has run.
 EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
 .PHONY: signoff-checks
