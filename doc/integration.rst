@@ -383,8 +383,8 @@ SRAMs
 
 The block holds 18 SRAMs, 14 ``fakeram_256x128`` in the band along the north edge and 4 ``fakeram_256x64`` at the west end of the south strip.
 The generated table *SRAM clock arrival and slack* gives, for each SRAM and mode, the clock arrival at SS and FF and the worst setup and hold slack over its data pins at SS and FF, from sign-off's SPEF.
-The own check ``macro-table`` writes it with ``scripts/macro_table.py``, and the committed table is from run 10, where it agreed with sign-off's endpoint slacks on 112 SRAM pins within 5 ps.
-The worst SRAM setup slack is 247.8 ps (tier 1, table 1, slot 4, ``func`` SS) and the worst hold slack 12.4 ps (tier 1, table 0, slot 2, ``func`` FF), both estimates.
+The own check ``macro-table`` writes it with ``scripts/macro_table.py``. The committed tables are from run 26, one for each grade (``doc/macro_table.rst`` at 1.0 GHz, ``doc/macro_table_1g2.rst`` at 1.2 GHz), and each agreed with its grade's sign-off endpoint slacks on 128 SRAM pins within 5 ps.
+The worst SRAM setup slack is 340.0 ps at 1.0 GHz and 173.0 ps at 1.2 GHz (tier 1, table 1, slot 4, ``func`` SS) and the worst hold slack 13.6 ps (tier 3, table 0, slot 1, ``func`` FF), all estimates (run 26; run 10 gave 247.8 and 12.4 ps at 1.0 GHz).
 
 Estimates
 ---------
@@ -411,6 +411,7 @@ Every file is in ``build/handoff/``, and the LEF and the timing models are also 
    ``lehigh_ttd.lef``                          pins, supply straps, obstructions and M7 openings      ``handoff-lef``
    ``lehigh_ttd_{func,shift}_{SS,TT,FF}.lib``  timing model of each mode and corner                   ``handoff-liberty``
    ``lehigh_ttd_{func,shift}.sdc``             constraints of each mode, plain SDC                    ``handoff-sdc``
+   ``lehigh_ttd_func_1g2.sdc``                 functional constraints of the 1.2 GHz grade            ``handoff-sdc``
    ``lehigh_ttd.v``                            netlist without taps and fillers                       ``handoff-netlists``
    ``lehigh_ttd_physical.v``                   netlist with every physical cell                       ``handoff-netlists``
    ``lehigh_ttd.def``                          routed layout                                          ``handoff-copies``
@@ -419,7 +420,7 @@ Every file is in ``build/handoff/``, and the LEF and the timing models are also 
    ``logs/compare_timing_model.log``           model arcs against sign-off per port, 2 ps at most     ``handoff-compare``
    ``logs/port_timing_{mode}_{corner}.tsv``    flat figure and slack of every port                    ``handoff-liberty``
    ``logs/model_margins_{mode}_{corner}.tsv``  each arc's move onto the flat figure                   ``handoff-liberty``
-   ``logs/sdc_check.log``                      hand-off SDC timed alone against sign-off              ``handoff-sdc-check``
+   ``logs/{grade}/sdc_check.log``              hand-off SDC timed alone against the grade's sign-off  ``handoff-sdc-check``
    ``logs/lef_reservation.log``                M7 openings and pin notches of the abstract             ``lef-reservation``
    ``logs/pin_access.log``                     chip trial of the abstract                              ``pin-access``
    ==========================================  =====================================================  ===================
@@ -563,3 +564,111 @@ For the chip:
 ``make signoff`` writes every view into ``build/handoff/`` and runs their checks, as before.
 The LEF and the six timing models of release 1.3 are committed in ``views/``, which ``make signoff`` built in run 19 and run 20 rebuilt identically.
 The model figures above compare the committed models of release 1.2 (at ``e570134``) with those in ``views/``.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, pins, abstract and power grid, and one layout that is signed off with ``clk`` at 1.0 GHz and at 1.2 GHz (``doc/plan.rst``, Release 1.4).
+A block that passes at 1.2 GHz serves either grade, so the chip orders one block and picks the grade in its constraints.
+It replaces release 1.3 on the chip.
+The figures below come from run 26, the release build, and are estimates wherever they rest on the abstract SRAM view.
+
+For the chip:
+
+* Register map, ports, latency (four cycles) and reset behaviour are release 1.3's.
+* Pins and abstract: unchanged. The release 1.4 LEF is byte for byte that of releases 1.0 to 1.3.
+* One set of timing models serves both grades, because no arc depends on the clock period.
+  The arcs change with the new layout, and the release 1.4 models must be used with a release 1.4 block.
+* To use the faster grade the chip changes its constraints alone: ``lehigh_ttd_func_1g2.sdc`` differs from ``lehigh_ttd_func.sdc`` only in the ``clk`` period (833 ps against 1,000 ps).
+  Port budgets, uncertainty and the reference registers (``u_lookup.res_bucket0[3]`` for ``clk`` and ``u_control.u_command_queue.g_word[5].word_q[79]`` for ``pclk``) are the same at both grades.
+
+The port margins, from the hand-off SDC timed alone against each grade's sign-off run (within 0.26 ps of sign-off at both grades), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, ``func``
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.2 GHz, SS
+     - 1.2 GHz, FF
+   * - setup from input ports
+     - +240.7
+     - +392.7
+     - +73.7
+     - +225.7
+   * - setup to output ports
+     - +249.4
+     - +338.4
+     - +82.4
+     - +171.4
+   * - hold from input ports
+     - +39.8
+     - +16.8
+     - +39.8
+     - +16.8
+   * - hold to output ports
+     - +121.6
+     - +56.8
+     - +121.6
+     - +56.8
+   * - worst setup, all paths
+     - +199.7
+     - +319.7
+     - +69.4
+     - +171.4
+   * - worst hold, all paths
+     - +22.3
+     - +7.8
+     - +22.3
+     - +7.8
+
+``make model-changes`` reads every arc of the ``func`` models at 20 ps slews and a 10 fF load against release 1.3's, old to new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS (ps)
+     - FF (ps)
+   * - ``key_*`` setup requirement, largest
+     - 75.1 to 27.5
+     - 29.7 to -0.9
+   * - ``key_*`` hold requirement, largest
+     - 197.7 to 206.9
+     - 119.9 to 129.0
+   * - ``dec_*`` clock-to-output, latest
+     - 554.5 to 514.1
+     - 306.1 to 308.2
+   * - APB setup requirement, largest
+     - 721.1 to 798.5
+     - 329.9 to 377.9
+   * - ``clk`` clock tree arcs
+     - 253.5-286.5 to 269.0-306.1
+     - 148.7-172.3 to 158.8-185.5
+   * - ``clk`` minimum period
+     - 874.1 to 767.3
+     - 468.6 to 412.2
+
+The ``key_*`` hold requirement rose by 9.2 ps at SS and 9.1 ps at FF, which the chip's hold budget on the key bus must allow.
+The largest change of a single port arc is ``apb_addr[4]``'s setup requirement, 173.0 ps higher at SS, inside the 5,000 ps that the APB budget leaves.
+
+Power for the chip's budget, at SS, from sign-off's power check (estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - 1.0 GHz
+     - 1.2 GHz
+   * - 595 keys per microsecond, the line rate
+     - 37.46 mW
+     - 38.00 mW
+   * - a key in every cycle (1000 and 1200 per microsecond)
+     - 57.72 mW
+     - 68.85 mW
+
+At the line rate the SRAMs take the same energy per second at both grades, and only the clock tree and the flops clocked in every cycle take more at 1.2 GHz.
+With a key in every cycle the block's own static drop is 1.72% on VDD and 1.08% on VSS at 1.2 GHz, the worst case of both grades, with every SRAM at 3.27 mW or more against its specified 2.0 mW, and 1.43% and 0.90% at 1.0 GHz (a power and IR run of the 1.0 GHz configuration with 1000 keys per microsecond on the same build).
+The worst point is a buffer of the SRAM clock tree on the north edge. Release 1.3 dropped 1.08% with a key in every cycle at 1.0 GHz, so at 1.2 GHz the block leaves the chip 0.64 points less of a 2% budget at its pins.
+
