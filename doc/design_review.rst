@@ -222,9 +222,24 @@ The last column names what covers each finding now, or the release 1.4 step that
      - With ``D`` where it stands, the two cycles from ``R`` to the decision ports leave about +39 ps between them at 0.833 ns, and ``R`` to ``D`` moved 82 to 104 ps between releases 1.2 and 1.3 with the same logic; a testbench that checks a latency of exactly four leaves no fallback.
      - S
      - The trial traces the movement and measures the pair; four cycles stay unless the restructured logic cannot hold about +20 ps on each cycle on two layouts, in which case a reserve cycle gives a latency of five at both grades. The testbench takes the latency from the first decision and fails over six.
-     - run 21 (the movement traced to the place of the decision registers; the pair at +36.3 and +29.1 ps after global route, four cycles kept); the ``latency_cycles`` figure of every testbench run; release 1.4's layouts and its locked latency goal
+     - run 21 (the movement traced to the place of the decision registers; the pair at +36.3 and +29.1 ps after global route, four cycles kept); the ``latency_cycles`` figure of every testbench run, held at four by the configurations' goals and at six or fewer by the locked goal; release 1.4's first layout (run 25) and its release layout (run 26): with ``D`` in its region, ``R`` to ``D`` holds at least the worst setup slack of +69.4 ps and ``D`` to the decision ports +82.4 ps at sign-off at 1.2 GHz, so the reserve cycle's rule is not met and the latency stays four cycles
    * - S5
      - The crossings' maximum delays were argued as one ``clk`` cycle of 1.0 ns; every repair at 1.2 GHz must fit in about 250 um2 since release 1.3 placed at 52.48%; the locked period of 0.833 ns is a ceiling, so an SDC at 0.8333 ns would fail it.
      - m
      - The bounds are restated from what holds them, the trial measures the repairs' area, and the SDC uses 833 ps.
      - the comment on the crossings in ``constraints/common.sdc``; run 21 (31.1 um2 added by the repairs at global route); ``make speed-grade`` and sign-off's ``sdc`` check of the grade (passed in run 21's early check)
+   * - S6
+     - The copy assertions of release 1.4 compared a copy with its register by ``==``, which is unknown while both hold unknowns; the engine's capture select is unknown until its first read and the per-tier copies load it with every lookup, so a four-state run fails in every cycle.
+     - m
+     - Copies are compared bit for bit, unknowns included (``===``).
+     - the four-state reset check on the RTL (``make reset-x-rtl``), which found it; every testbench run in the four-state simulator at 1.0 and 0.833 ns (``make sim-four-state``); commit ``4e2dcc3``
+   * - S7
+     - With the four planned RTL changes and release 1.3's flow, the victim choice read +22.3 ps at global route, 2.3 ps above the bound at which the plan falls back to a registered eligible mask and an extra cycle for each move.
+     - m
+     - The victim slot is one table on the eligible mask and three LFSR bits, and each path entry is compared with its own table's bucket, with the engine's cycles unchanged.
+     - commit ``0ff7aa7``, compared with the old count, remainder and ranked search for all 256 inputs in the simulator; every testbench run; run 25 (+56.0 ps at global route, 15 cells)
+   * - S8
+     - Two own checks were wrong for the 1.2 GHz grade: the power summary took ``clk``'s period from the 1.0 GHz design file for a power-only run (SRAMs clocked in 117.6% of cycles), and the hand-off SDC check's list was expanded before the grades were set, so it ran at neither grade while the view checks passed.
+     - S
+     - The power summary reads the design file of the run it summarises; the check list is expanded when the checks run, and a 1.0 GHz SDC timed against the 1.2 GHz run is a new bad input.
+     - commits ``e2c4851`` and ``07638c4``; ``make signoff`` in run 26 (the SDC check at each grade and the full-rate run's clocked shares)

@@ -901,6 +901,7 @@ The trial held +36.3 and +29.1 ps at global route after repair without any chang
 We expect the changes to add about 90 ps to ``R`` to ``D`` and several tens of ps to ``D`` to the ports, and the region for ``D`` removes the drift between layouts that the trial traced. These gains are estimates from run 21's paths, to be measured on release 1.4's layouts.
 If release 1.4's first two layouts still leave either cycle under +20 ps at sign-off, a reserve cycle carries the wire from ``D`` to the east edge and the latency becomes five at both grades, stated here, in the interface and in the integration notes.
 The testbench takes the latency from the first decision of each run and holds every decision to it, so it needs no change for either choice, and release 1.4's locked limits bound it as a figure.
+On release 1.4's layout (runs 25 and 26) sign-off at 1.2 GHz gives ``R`` to ``D`` at least +96.2 ps on its worst tier and the decision ports +82.4 ps, so the reserve cycle's rule is not met and the latency stays four cycles.
 
 Engine and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
