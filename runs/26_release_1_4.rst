@@ -78,7 +78,15 @@ Timing at SS with 5% OCV, hold at FF, from sign-off (estimates where they rest o
      - +191.3 ps
      - +249.4 ps
      - +82.4 ps
-   * - hold, SS / FF (both modes)
+   * - setup, ``shift``, SS / FF
+     - +307.4 / +672.8 ps
+     - +312.1 / +685.9 ps
+     - +312.1 / +685.9 ps
+   * - hold, ``func``, SS / FF
+     - +20.5 / +9.0 ps
+     - +22.3 / +7.8 ps
+     - +22.3 / +7.8 ps
+   * - hold, ``shift``, SS / FF
      - +20.5 / +9.0 ps
      - +22.1 / +7.8 ps
      - +22.1 / +7.8 ps
