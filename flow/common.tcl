@@ -252,13 +252,13 @@ proc require_regions {name} {
 
 # Buffers and gates that repair puts on a member's net may join its group.
 # Clock and repair buffers join no group: they leave it here, ahead of each
-# legalisation, and are placed outside the fences.
+# legalisation, and are placed outside the fences. Spare cells stay.
 proc release_group_buffers {} {
   set released 0
   foreach group [[block] getGroups] {
     foreach inst [$group getInsts] {
       set master [$inst getMaster]
-      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      if {(![$master isSequential] || [string match ICG* [$master getName]]) && ![is_spare $inst]} {
         $group removeInst $inst
         incr released
       }
@@ -267,4 +267,72 @@ proc release_group_buffers {} {
   if {$released} {
     puts "REGION $released repair cells left their groups"
   }
+}
+
+# NETS AND CLOCK DOMAINS
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_iterms {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# A flop belongs to the clock port that its CLK net reaches back through
+# buffers, inverters and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set gate_clock [$inst findITerm CLK]
+    if {$gate_clock ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+      set net [$gate_clock getNet]
+    } elseif {[llength [set inputs [input_iterms $inst]]] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# SPARE CELLS
+proc is_spare {inst} {
+  global spare_prefix
+  return [regexp "^${spare_prefix}\\d+_" [$inst getName]]
+}
+
+proc spare_cluster_area {} {
+  global spare_cluster
+  set area 0.0
+  foreach {role name count} $spare_cluster {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "spare cells: no cell $name"
+    }
+    set area [expr {$area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
 }

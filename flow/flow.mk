@@ -13,12 +13,13 @@ OPENROAD       ?= openroad
 FLOW_ENV = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_REPORTS=$(FLOW_DIR)/reports FLOW_IN=$< FLOW_OUT=$@
 
-.PHONY: floorplan scan_swap pdn global_place scan_stitch detail_place check_floorplan layout_picture
+.PHONY: floorplan scan_swap pdn global_place spares scan_stitch detail_place check_floorplan layout_picture
 
 floorplan:    $(FLOW_DIR)/1_floorplan.odb
 scan_swap:    $(FLOW_DIR)/2_scan_swap.odb
 pdn:          $(FLOW_DIR)/3_pdn.odb
 global_place: $(FLOW_DIR)/4_global_place.odb
+spares:       $(FLOW_DIR)/4_spares.odb
 scan_stitch:  $(FLOW_DIR)/5_scan_stitch.odb
 detail_place: $(FLOW_DIR)/6_detail_place.odb
 place:        $(FLOW_DIR)/6_detail_place.odb
@@ -36,7 +37,10 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/global_place.tcl
 
-$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_spares.odb: $(FLOW_DIR)/4_global_place.odb flow/spares.tcl $(FLOW_COMMON)
+	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/spares.tcl
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/scan_stitch.tcl
 
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)

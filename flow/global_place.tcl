@@ -178,12 +178,17 @@ proc make_region {name members box} {
     [expr {100.0 * [member_area $members] / (($x2 - $x1) * ($y2 - $y1))}]]
 }
 
+# The spare clusters that flow/spares.tcl puts into a region count as members.
 proc box_size {name members} {
-  global region_density
-  set area [expr {[member_area $members] / $region_density}]
+  global region_density spare_region_clusters
+  set spares 0.0
+  if {[dict exists $spare_region_clusters $name]} {
+    set spares [expr {[dict get $spare_region_clusters $name] * [spare_cluster_area]}]
+  }
+  set area [expr {([member_area $members] + $spares) / $region_density}]
   set side [expr {sqrt($area)}]
-  puts [format "REGION %s %d members of %.1f um2, box of %.1f um2 at density %.2f" $name [llength $members] \
-    [member_area $members] $area $region_density]
+  puts [format "REGION %s %d members of %.1f um2 and spares of %.1f um2, box of %.1f um2 at density %.2f" $name \
+    [llength $members] [member_area $members] $spares $area $region_density]
   return [list $side $side]
 }
 

@@ -3,25 +3,6 @@ source [file join [file dirname [info script]] common.tcl]
 open_checkpoint
 set block [block]
 
-proc output_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterms {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
 proc port_net {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -34,36 +15,7 @@ proc port_net {name} {
   return $net
 }
 
-# CLOCK DOMAINS
-# A flop belongs to the clock port that its CLK net reaches back through
-# buffers, inverters and clock gates.
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [output_iterm $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set gate_clock [$inst findITerm CLK]
-    if {$gate_clock ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
-      set net [$gate_clock getNet]
-    } elseif {[llength [set inputs [input_iterms $inst]]] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
-      return ""
-    }
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
+# SCAN FLOPS BY CLOCK
 set scan_masters [lmap {plain scan} $scan_flop_map {set scan}]
 set domains {}
 set unclocked {}
@@ -159,13 +111,13 @@ dict for {port count} $leftover {
   }
 }
 set pools {}
-set spare {}
+set extra {}
 if {$home_port ne ""} {
   set flops [by_x [dict get $domains $home_port]]
   set cut [expr {[llength $flops] - [dict get $leftover $home_port]}]
   dict set pools $home_port [lrange $flops 0 [expr {$cut - 1}]]
-  dict set spare $home_port [lrange $flops $cut end]
-  set mixing_point [centroid [dict get $spare $home_port]]
+  dict set extra $home_port [lrange $flops $cut end]
+  set mixing_point [centroid [dict get $extra $home_port]]
 }
 dict for {port flops} $domains {
   if {$port eq $home_port} {
@@ -175,7 +127,7 @@ dict for {port flops} $domains {
   if {$count > 0} {
     set flops [by_distance $flops $mixing_point]
   }
-  dict set spare $port [lrange $flops 0 [expr {$count - 1}]]
+  dict set extra $port [lrange $flops 0 [expr {$count - 1}]]
   dict set pools $port [by_x [lrange $flops $count end]]
 }
 
@@ -192,8 +144,8 @@ dict for {port flops} $pools {
 }
 set queue {}
 foreach port $scan_clocks {
-  if {[dict exists $spare $port]} {
-    foreach inst [dict get $spare $port] {
+  if {[dict exists $extra $port]} {
+    foreach inst [dict get $extra $port] {
       lappend queue [list $port $inst]
     }
   }
@@ -235,7 +187,11 @@ proc serpentine {insts} {
 # A segment that ends on a synchroniser's first stage would make that flop
 # drive a scan output or a lockup latch into the other clock, which the
 # crossing checks refuse. A queue word there would put the lockup path under
-# the word's crossing exceptions. Such flops are moved off the end.
+# the word's crossing exceptions. Such flops are moved off the end, and so
+# are spare flops, since a later change may make one a first stage.
+set spare_flop_names "^${spare_prefix}\\d+_${spare_flop_role}_"
+set chain_end_avoid "$scan_sync_first_stage|$spare_flop_names"
+set lockup_avoid "$scan_lockup_avoid|$spare_flop_names"
 proc end_on_plain_flop {order pattern} {
   set last [expr {[llength $order] - 1}]
   set swap $last
@@ -270,12 +226,12 @@ foreach plan $plans {
     }
   }
   if {[llength $guests] == 0} {
-    set segments [list $home [end_on_plain_flop $home_order $scan_sync_first_stage]]
+    set segments [list $home [end_on_plain_flop $home_order $chain_end_avoid]]
   } else {
     set guest_flops [concat {*}[dict values $guests]]
     set entry_flop [lindex [by_distance [lrange $home_order 0 end-1] [centroid $guest_flops]] 0]
     set split [lsearch -exact $home_order $entry_flop]
-    set head [end_on_plain_flop [lrange $home_order 0 $split] $scan_lockup_avoid]
+    set head [end_on_plain_flop [lrange $home_order 0 $split] $lockup_avoid]
     set segments [list $home $head]
     set previous [lindex $head end]
     foreach {port flops} $guests {
@@ -286,11 +242,11 @@ foreach plan $plans {
       if {hypot($last_x - $x, $last_y - $y) < hypot($first_x - $x, $first_y - $y)} {
         set order [lreverse $order]
       }
-      set order [end_on_plain_flop $order $scan_lockup_avoid]
+      set order [end_on_plain_flop $order $lockup_avoid]
       lappend segments $port $order
       set previous [lindex $order end]
     }
-    lappend segments $home [end_on_plain_flop [lrange $home_order [expr {$split + 1}] end] $scan_sync_first_stage]
+    lappend segments $home [end_on_plain_flop [lrange $home_order [expr {$split + 1}] end] $chain_end_avoid]
   }
   set all [concat {*}[lmap {port flops} $segments {set flops}]]
   lappend chains [list [lindex [centroid $all] 0] $home $segments]

@@ -74,6 +74,35 @@ set region_key_ports {key_*}       ;# ports whose pins K's box leans toward
 # H: the hash registers, beside K on the hash logic's side
 set region_hash {u_lookup.h_bucket*}
 
+# SPARE CELLS
+# Clusters of spare cells for metal-only changes, laid in after global
+# placement by flow/spares.tcl. Each line gives a role, its cell and how many a
+# cluster holds. Every input is tied low from the cluster's own tie cell and no
+# output is connected. Cells are named PREFIX<cluster>_<role>_<index>.
+set spare_prefix spare
+set spare_cluster {
+  flop SDFHx1_ASAP7_75t_L   2
+  nand NAND2x1_ASAP7_75t_L  2
+  nor  NOR2x1_ASAP7_75t_L   2
+  inv  INVx1_ASAP7_75t_L    2
+  ao22 AO22x1_ASAP7_75t_L   1
+  oa21 OA21x2_ASAP7_75t_L   1
+  xor  XOR2x1_ASAP7_75t_L   1
+  buf  BUFx2_ASAP7_75t_L    1
+  hold HB1xp67_ASAP7_75t_R  1
+  tie  TIELOx1_ASAP7_75t_L  1
+}
+set spare_tie_role tie
+set spare_flop_role flop
+set spare_area_share 1.9           ;# percent of the function cells' area, which sets how many cells a cluster serves
+set spare_reach 30.0               ;# um, Manhattan, from any function cell to its nearest cluster
+set spare_reach_margin 3.0         ;# um kept back for legalisation when the clusters are laid out
+set spare_bin 1.08                 ;# um, bins of cells counted together when a cluster is placed for reach
+set spare_grid 2.7                 ;# um, pitch of the places tried for such a cluster
+set spare_region_clusters {D 4 K 1 H 1}
+set spare_apb_cells {u_control.u_apb.*}
+set spare_apb_clusters {pclk 2 clk 3}
+
 # SCAN
 set scan_chains 8
 set scan_clocks {clk pclk}        ;# chains of the first clock take the lowest scan port numbers
