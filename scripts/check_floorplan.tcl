@@ -26,6 +26,8 @@ set pin_sides {
 }
 set clock_pin clk
 set clock_pin_tolerance 10.0       ;# um from the middle of the south edge
+set spare_apb_distance 30.0        ;# um, Manhattan, from a pclk spare flop to the nearest APB cell
+set spare_clock_cells {^(BUF|INV)\w*_ASAP7_75t_}  ;# all that may stand between a spare flop and its clock port
 
 # OPEN ITEMS
 # A miss whose key stands in signoff/pending is printed and not counted.
@@ -566,6 +568,7 @@ for {set i 0} {$i < $target_chains} {incr i} {
       continue
     }
     incr length
+    set chain_of([$object getName]) $i
     set port [clock_port $object]
     if {$port ni $scan_clocks} {
       lappend chain_faults "chain $i: [$object getName] clocked from '$port'"
@@ -753,6 +756,207 @@ check chain_split $split_ok [join $split ", "]
 set enable_net [[$block findBTerm scan_en] getNet]
 set enable_loads [expr {$enable_net eq "NULL" ? 0 : [llength [$enable_net getITerms]]}]
 check scan_enable_tree [expr {$enable_net ne "NULL" && $enable_loads <= $scan_enable_fanout}] "scan_en drives $enable_loads pins directly"
+
+# SPARE CELLS
+# Clusters are found by name. Every cluster holds the cells of spare_cluster,
+# its gates' inputs and flops' D on its own tie net, and no gate output wired.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set role_count {}
+set role_master {}
+foreach {role master count} $spare_cluster {
+  dict set role_count $role $count
+  dict set role_master $role [expr {$role eq $spare_flop_role ? [regsub {x\d+_.*$} $master x*] : $master}]
+}
+set clusters {}
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_(\[^_\]+)_(\\d+)\$" [$inst getName] -> number role index]} {
+    dict lappend clusters $number [list $inst $role $index]
+    incr spare_count
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+set mix_faults {}
+set spare_flops {}
+foreach number [lsort [dict keys $clusters]] {
+  set name $spare_prefix$number
+  set low [$block findNet ${name}_low]
+  set found {}
+  set tied {}
+  foreach entry [dict get $clusters $number] {
+    lassign $entry inst role index
+    dict incr found $role
+    set master [[$inst getMaster] getName]
+    if {![dict exists $role_count $role] || $index >= [dict get $role_count $role]} {
+      lappend mix_faults "[$inst getName] not in spare_cluster"
+      continue
+    }
+    if {![string match [dict get $role_master $role] $master]} {
+      lappend mix_faults "[$inst getName] is $master"
+    }
+    if {$role eq $spare_flop_role} {
+      lappend spare_flops [list $inst $name]
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$role eq $spare_tie_role && [$iterm isOutputSignal]} {
+        set want tied
+      } elseif {$role eq $spare_flop_role} {
+        set want [expr {$pin eq "D" ? "tied" : "any"}]
+      } elseif {[$iterm isInputSignal]} {
+        set want tied
+      } elseif {[$iterm isOutputSignal]} {
+        set want open
+      } else {
+        set want any
+      }
+      if {$want eq "tied"} {
+        if {$low eq "NULL" || $net ne $low} {
+          lappend mix_faults "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+        lappend tied $iterm
+      } elseif {$want eq "open" && $net ne "NULL"} {
+        lappend mix_faults "[$inst getName]/$pin drives [$net getName]"
+      }
+    }
+  }
+  dict for {role want} $role_count {
+    set have [expr {[dict exists $found $role] ? [dict get $found $role] : 0}]
+    if {$have != $want} {
+      lappend mix_faults "$name holds $have $role"
+    }
+  }
+  if {$low eq "NULL"} {
+    lappend mix_faults "$name has no net ${name}_low"
+    continue
+  }
+  set drivers [lmap iterm [$low getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+  if {[llength $drivers] != 1 || ![regexp "^${name}_${spare_tie_role}_\\d+\$" [lindex $drivers 0]]} {
+    lappend mix_faults "${name}_low driven by [expr {[llength $drivers] ? $drivers : "nothing"}]"
+  }
+  foreach iterm [$low getITerms] {
+    if {$iterm ni $tied} {
+      lappend mix_faults "${name}_low reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength [$low getBTerms]]} {
+    lappend mix_faults "${name}_low reaches a port"
+  }
+}
+set cluster_count [dict size $clusters]
+set per_cluster [tcl::mathop::+ {*}[dict values $role_count]]
+puts [format "INFO spare cells: %d clusters, %d cells, %.1f um2" $cluster_count $spare_count $spare_area]
+check spare_mix [expr {$cluster_count > 0 && [llength $mix_faults] == 0}] \
+  "$cluster_count clusters of $per_cluster cells, each on its own tie net; [llength $mix_faults] faults [lrange $mix_faults 0 3]"
+
+# Spare flops take their clock port's net or a leaf of its tree, through
+# buffers and inverters alone, so that no clock gate can stop them. pclk's
+# spares stand by the APB logic.
+proc ungated_port {iterm} {
+  global spare_clock_cells
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] ""]
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq ""} {
+      return [list "" "[$net getName] has no driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $spare_clock_cells $master] || [set input [single_input $inst]] eq ""} {
+      return [list "" "through [$inst getName] ($master)"]
+    }
+    set net [$input getNet]
+  }
+  return [list "" "reaches no port"]
+}
+
+set apb_points {}
+foreach inst [$block getInsts] {
+  foreach pattern $spare_apb_cells {
+    if {[string match $pattern [$inst getName]]} {
+      lappend apb_points [centre $inst]
+      break
+    }
+  }
+}
+set apb_clock pclk
+set clock_faults {}
+set pclk_flops 0
+set pclk_clusters {}
+set clk_flops 0
+set apb_worst 0.0
+set apb_farthest ""
+foreach entry $spare_flops {
+  lassign $entry inst name
+  lassign [ungated_port [$inst findITerm CLK]] port reason
+  if {$port eq $apb_clock} {
+    incr pclk_flops
+    if {$name ni $pclk_clusters} {
+      lappend pclk_clusters $name
+    }
+    lassign [centre $inst] x y
+    set nearest 1e9
+    foreach point $apb_points {
+      set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+    }
+    if {$nearest >= $apb_worst} {
+      set apb_worst $nearest
+      set apb_farthest [$inst getName]
+    }
+  } elseif {$port eq $clock_pin} {
+    incr clk_flops
+  } elseif {$port ne ""} {
+    lappend clock_faults "[$inst getName] on $port"
+  } else {
+    lappend clock_faults "[$inst getName] $reason"
+  }
+}
+set pclk_cluster_target [dict get $spare_apb_clusters $apb_clock]
+set pclk_flop_target [expr {$pclk_cluster_target * [dict get $role_count $spare_flop_role]}]
+check spare_clocks [expr {[llength $spare_flops] > 0 && [llength $clock_faults] == 0 && [llength $apb_points] > 0
+    && [llength $pclk_clusters] >= $pclk_cluster_target && $pclk_flops >= $pclk_flop_target && $apb_worst <= $spare_apb_distance}] \
+  [format "%d spare flops on %s, %d on %s in %d clusters (at least %d in %d), farthest %s %.1f um from the APB logic (at most %.1f); %d faults %s" \
+    $clk_flops $clock_pin $pclk_flops $apb_clock [llength $pclk_clusters] $pclk_flop_target $pclk_cluster_target \
+    [expr {$apb_farthest eq "" ? "none" : $apb_farthest}] $apb_worst $spare_apb_distance [llength $clock_faults] [lrange $clock_faults 0 3]]
+
+# SPARE FLOPS IN THE CHAINS
+# A spare flop never ends a chain segment, since a later change may make it a
+# synchroniser's first stage. Its QN reaches, through buffers, inverters and
+# port taps, the next flop's SI and never a scan output or a lockup latch.
+set chain_ends {}
+set spares_chained 0
+foreach entry $spare_flops {
+  set inst [lindex $entry 0]
+  if {[info exists chain_of([$inst getName])]} {
+    incr spares_chained
+  }
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach sink [chain_sinks [$output getNet] 0] {
+    lassign $sink kind object
+    if {$kind in {port lockup}} {
+      lappend chain_ends "[$inst getName] before [expr {$kind eq "port" ? $object : [$object getName]}]"
+    }
+  }
+}
+check spare_chain_ends [expr {[llength $spare_flops] > 0 && [llength $chain_ends] == 0}] \
+  "[llength $chain_ends] spare flops end a chain segment, $spares_chained of [llength $spare_flops] in the chains\
+  (chain_structure and chain_balance judge the chains) [lrange $chain_ends 0 3]"
 
 # A listed item that no longer fails must leave the list.
 foreach key $pending {
