@@ -26,6 +26,8 @@ set pin_sides {
 }
 set clock_pin clk
 set clock_pin_tolerance 10.0       ;# um from the middle of the south edge
+set spare_decision_region D
+set spare_decision_margin 5.0      ;# um from D's box to its clusters' flops, whose gates stand inside
 set spare_apb_distance 30.0        ;# um, Manhattan, from a pclk spare flop to the nearest APB cell
 set spare_clock_cells {^(BUF|INV)\w*_ASAP7_75t_}  ;# all that may stand between a spare flop and its clock port
 
@@ -785,13 +787,19 @@ foreach inst [$block getInsts] {
 
 set mix_faults {}
 set spare_flops {}
+set cluster_centre {}
 foreach number [lsort [dict keys $clusters]] {
   set name $spare_prefix$number
   set low [$block findNet ${name}_low]
   set found {}
   set tied {}
+  set x 0.0
+  set y 0.0
   foreach entry [dict get $clusters $number] {
     lassign $entry inst role index
+    lassign [centre $inst] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
     dict incr found $role
     set master [[$inst getMaster] getName]
     if {![dict exists $role_count $role] || $index >= [dict get $role_count $role]} {
@@ -828,6 +836,8 @@ foreach number [lsort [dict keys $clusters]] {
       }
     }
   }
+  set count [llength [dict get $clusters $number]]
+  dict set cluster_centre $name [list [expr {$x / $count}] [expr {$y / $count}]]
   dict for {role want} $role_count {
     set have [expr {[dict exists $found $role] ? [dict get $found $role] : 0}]
     if {$have != $want} {
@@ -931,6 +941,108 @@ check spare_clocks [expr {[llength $spare_flops] > 0 && [llength $clock_faults] 
   [format "%d spare flops on %s, %d on %s in %d clusters (at least %d in %d), farthest %s %.1f um from the APB logic (at most %.1f); %d faults %s" \
     $clk_flops $clock_pin $pclk_flops $apb_clock [llength $pclk_clusters] $pclk_flop_target $pclk_cluster_target \
     [expr {$apb_farthest eq "" ? "none" : $apb_farthest}] $apb_worst $spare_apb_distance [llength $clock_faults] [lrange $clock_faults 0 3]]
+
+# REGION CLUSTERS
+# D's clusters may lean out of its box by the margin, but their gates stand
+# inside it. Every other region holds its clusters whole.
+proc within {inst boxes margin} {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMin] >= $x1 - $margin && [$box yMin] >= $y1 - $margin && [$box xMax] <= $x2 + $margin && [$box yMax] <= $y2 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc region_boxes {name} {
+  foreach region [[[[ord::get_db] getChip] getBlock] getRegions] {
+    if {[$region getName] eq $name} {
+      return [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    }
+  }
+  return {}
+}
+
+# Clusters whose flops lie within the margin of the boxes and whose other
+# cells lie inside them.
+proc clusters_in {boxes flop_margin} {
+  global clusters spare_prefix spare_flop_role
+  set found {}
+  if {![llength $boxes]} {
+    return $found
+  }
+  dict for {number entries} $clusters {
+    set whole 1
+    foreach entry $entries {
+      lassign $entry inst role
+      if {![within $inst $boxes [expr {$role eq $spare_flop_role ? $flop_margin : 0}]]} {
+        set whole 0
+        break
+      }
+    }
+    if {$whole} {
+      lappend found $spare_prefix$number
+    }
+  }
+  return [lsort $found]
+}
+
+set decision_boxes [region_boxes $spare_decision_region]
+set decision_clusters [clusters_in $decision_boxes [dbu $spare_decision_margin]]
+set decision_target [dict get $spare_region_clusters $spare_decision_region]
+check spare_decision_region [expr {[llength $decision_boxes] > 0 && [llength $decision_clusters] >= $decision_target}] \
+  [format "%d clusters (at least %d) with their gates in %s's box and flops within %.1f um of it: %s" \
+    [llength $decision_clusters] $decision_target $spare_decision_region $spare_decision_margin $decision_clusters]
+
+set region_ok 1
+set region_text {}
+foreach {region target} $spare_region_clusters {
+  if {$region eq $spare_decision_region} {
+    continue
+  }
+  set boxes [region_boxes $region]
+  set inside [clusters_in $boxes 0]
+  if {![llength $boxes] || [llength $inside] < $target} {
+    set region_ok 0
+  }
+  lappend region_text [format "%s %d (at least %d) %s" $region [llength $inside] $target \
+    [expr {[llength $boxes] ? $inside : "no region"}]]
+}
+check spare_other_regions [expr {$region_ok && [llength $region_text] > 0}] "whole clusters in the boxes: [join $region_text {, }]"
+
+# REACH
+# Every function cell has a cluster's centre (the mean of its cells' centres)
+# within the reach. Clock and hold buffers of a finished layout count.
+set reach_worst 0.0
+set reach_farthest ""
+set beyond 0
+set function_count 0
+set centres [dict values $cluster_centre]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master getName] eq $tap_master
+      || [$master getName] in $fill_cells || [regexp "^${spare_prefix}\\d+_" [$inst getName]]} {
+    continue
+  }
+  incr function_count
+  lassign [centre $inst] x y
+  set nearest 1e9
+  foreach point $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+  }
+  if {$nearest > $spare_reach} {
+    incr beyond
+  }
+  if {$nearest >= $reach_worst} {
+    set reach_worst $nearest
+    set reach_farthest [$inst getName]
+  }
+}
+check spare_reach [expr {$function_count > 0 && [llength $centres] > 0 && $beyond == 0}] \
+  [format "%d function cells, %d beyond %.1f um of a cluster, farthest %s at %.1f um" \
+    $function_count $beyond $spare_reach [expr {$reach_farthest eq "" ? "none" : $reach_farthest}] $reach_worst]
 
 # SPARE FLOPS IN THE CHAINS
 # A spare flop never ends a chain segment, since a later change may make it a
