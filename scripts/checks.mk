@@ -264,11 +264,11 @@ macro-table-gate-fault:
 
 # Copies of the placed layout: chains 0 and 1 trade a piece of 300 flops for
 # one of 10, a lockup latch on the capturing clock, a latch outside the chains,
-# a scan input on a net that drives an output port, and unconnected buffers
-# that lift the utilisation by 1.5 points. Each copy must fail its own check
-# and pass every other.
+# a scan input on a net that drives an output port, unconnected buffers that
+# lift the utilisation by 1.5 points, and D's spare clusters taken out. Each
+# copy must fail its own check and pass every other.
 FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups stray_latch:full_scan \
-                    scan_on_port_net:scan_port_nets crowded_core:utilisation
+                    scan_on_port_net:scan_port_nets crowded_core:utilisation no_decision_spares:spare_decision_region
 
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)

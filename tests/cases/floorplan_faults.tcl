@@ -9,11 +9,14 @@ source [file join [file dirname [info script]] .. .. scripts checks_common.tcl]
 # - the scan input after a port tap moved onto the tap's input, the net that
 #   drives an output port;
 # - unconnected buffers worth 1.5 points of the core, which lift the
-#   utilisation above its band.
+#   utilisation above its band;
+# - the spare clusters of D's group taken out, with the chains bridged over
+#   their flops.
 set traded {100 400 100 110}
 set added_points 1.5
 set buffer BUFx12f_ASAP7_75t_R
 set latch_cell DLLx1_ASAP7_75t_R
+set decision_group D
 
 open_design [need_env CHECK_DEF]
 set fault_dir [need_env FAULT_DIR]
@@ -155,3 +158,70 @@ for {set i 0} {$i < $count} {incr i} {
 }
 puts "$count $buffer added, [format %.1f [expr {$count * $cell_area}]] um2"
 write_def $fault_dir/crowded_core.def
+for {set i 0} {$i < $count} {incr i} {
+  odb::dbInst_destroy [[block] findInst added_buffer_$i]
+}
+
+# A flop leaves its chain: the net on its SI takes over every load of its QN.
+proc bridge_flop {flop} {
+  set input [[$flop findITerm SI] getNet]
+  set output [[$flop findITerm QN] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    error "[$flop getName] is not in a chain"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $flop} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
+}
+
+# NO SPARES IN D
+# This copy is written last, since its cells are not put back.
+set group [[block] findGroup $decision_group]
+if {$group eq "NULL"} {
+  error "the design has no group $decision_group"
+}
+set numbers {}
+foreach inst [$group getInsts] {
+  if {[is_spare $inst]} {
+    lappend numbers [lindex [split [$inst getName] _] 0]
+  }
+}
+set numbers [lsort -unique $numbers]
+if {![llength $numbers]} {
+  error "group $decision_group holds no spare cells"
+}
+set removed {}
+foreach inst [[block] getInsts] {
+  if {[lindex [split [$inst getName] _] 0] in $numbers} {
+    lappend removed $inst
+  }
+}
+set nets {}
+foreach inst $removed {
+  if {[regexp "_${spare_flop_role}_\\d+\$" [$inst getName]]} {
+    bridge_flop $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+}
+foreach inst $removed {
+  odb::dbInst_destroy $inst
+}
+foreach name [lsort -unique $nets] {
+  set net [[block] findNet $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "[llength $removed] cells of $numbers taken out of group $decision_group"
+write_def $fault_dir/no_decision_spares.def
