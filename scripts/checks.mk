@@ -265,10 +265,14 @@ macro-table-gate-fault:
 # Copies of the placed layout: chains 0 and 1 trade a piece of 300 flops for
 # one of 10, a lockup latch on the capturing clock, a latch outside the chains,
 # a scan input on a net that drives an output port, unconnected buffers that
-# lift the utilisation by 1.5 points, and D's spare clusters taken out. Each
+# lift the utilisation by 1.5 points, a spare gate's output wired, a spare flop
+# on an SRAM clock gate, a spare cell out of K, a buffer far from every spare
+# cluster, a spare flop at a chain end, and D's spare clusters taken out. Each
 # copy must fail its own check and pass every other.
 FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups stray_latch:full_scan \
-                    scan_on_port_net:scan_port_nets crowded_core:utilisation no_decision_spares:spare_decision_region
+                    scan_on_port_net:scan_port_nets crowded_core:utilisation spare_output_wired:spare_mix \
+                    gated_spare_clock:spare_clocks key_spare_outside:spare_other_regions far_buffer:spare_reach \
+                    spare_chain_end:spare_chain_ends no_decision_spares:spare_decision_region
 
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)

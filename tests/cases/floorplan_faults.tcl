@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] .. .. scripts checks_common.tcl]
 #   drives an output port;
 # - unconnected buffers worth 1.5 points of the core, which lift the
 #   utilisation above its band;
+# - a spare gate's output wired to a net;
+# - a spare flop clocked through a clock gate;
+# - K's spare tie cell just west of K's box;
+# - a buffer at the core point farthest from every spare cluster;
+# - a spare flop moved to the end of chain 0;
 # - the spare clusters of D's group taken out, with the chains bridged over
 #   their flops.
 set traded {100 400 100 110}
@@ -17,6 +22,8 @@ set added_points 1.5
 set buffer BUFx12f_ASAP7_75t_R
 set latch_cell DLLx1_ASAP7_75t_R
 set decision_group D
+set key_group K
+set grid_step 2.0                  ;# um, points tried for the far buffer
 
 open_design [need_env CHECK_DEF]
 set fault_dir [need_env FAULT_DIR]
@@ -162,23 +169,189 @@ for {set i 0} {$i < $count} {incr i} {
   odb::dbInst_destroy [[block] findInst added_buffer_$i]
 }
 
+# SPARE CELLS
+proc is_spare_role {inst roles} {
+  global spare_prefix
+  return [regexp "^${spare_prefix}\\d+_([join $roles |])_\\d+\$" [$inst getName]]
+}
+
+proc first_spare {what roles} {
+  foreach inst [[block] getInsts] {
+    if {[is_spare_role $inst $roles]} {
+      return $inst
+    }
+  }
+  error "the design has no spare $what"
+}
+
+proc reconnect {object net} {
+  $object disconnect
+  $object connect $net
+}
+
 # A flop leaves its chain: the net on its SI takes over every load of its QN.
+# Returns the pins and ports moved.
 proc bridge_flop {flop} {
   set input [[$flop findITerm SI] getNet]
   set output [[$flop findITerm QN] getNet]
   if {$input eq "NULL" || $output eq "NULL"} {
     error "[$flop getName] is not in a chain"
   }
+  set moved {}
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $flop} {
-      $iterm disconnect
-      $iterm connect $input
+      reconnect $iterm $input
+      lappend moved $iterm
     }
   }
   foreach bterm [$output getBTerms] {
-    $bterm disconnect
-    $bterm connect $input
+    reconnect $bterm $input
+    lappend moved $bterm
   }
+  return $moved
+}
+
+set gate_roles {}
+foreach {role master count} $spare_cluster {
+  if {$role ni [list $spare_flop_role $spare_tie_role]} {
+    lappend gate_roles $role
+  }
+}
+
+# SPARE GATE OUTPUT WIRED
+set gate [first_spare gate $gate_roles]
+set output ""
+foreach iterm [$gate getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set output $iterm
+  }
+}
+set wired [odb::dbNet_create [block] spare_output_wired]
+$output connect $wired
+puts "[$gate getName] drives [$wired getName]"
+write_def $fault_dir/spare_output_wired.def
+$output disconnect
+odb::dbNet_destroy $wired
+
+# GATED SPARE CLOCK
+set clock_gate [first_instance "clock gate" * $sram_gate_pattern]
+set gated_port [clock_port [[$clock_gate findITerm CLK] getNet]]
+set spare_flop ""
+foreach inst [[block] getInsts] {
+  if {[is_spare_role $inst $spare_flop_role] && [clock_port [[$inst findITerm CLK] getNet]] eq $gated_port} {
+    set spare_flop $inst
+    break
+  }
+}
+if {$spare_flop eq ""} {
+  error "no spare flop on $gated_port, the clock of [$clock_gate getName]"
+}
+set flop_clock [$spare_flop findITerm CLK]
+set clock_net [$flop_clock getNet]
+reconnect $flop_clock [[$clock_gate findITerm GCLK] getNet]
+puts "[$spare_flop getName] clocked through [$clock_gate getName]"
+write_def $fault_dir/gated_spare_clock.def
+reconnect $flop_clock $clock_net
+
+# SPARE CELL OUT OF K
+set group [[block] findGroup $key_group]
+if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+  error "the design has no group $key_group with a region"
+}
+set tie ""
+foreach inst [$group getInsts] {
+  if {[is_spare_role $inst $spare_tie_role]} {
+    set tie $inst
+  }
+}
+if {$tie eq ""} {
+  error "group $key_group holds no spare tie cell"
+}
+set key_box [lindex [[$group getRegion] getBoundaries] 0]
+lassign [$tie getLocation] tie_x tie_y
+$tie setLocation [expr {[$key_box xMin] - [[$tie getMaster] getWidth]}] $tie_y
+puts "[$tie getName] moved west of $key_group's box"
+write_def $fault_dir/key_spare_outside.def
+$tie setLocation $tie_x $tie_y
+
+# BUFFER BEYOND REACH
+set sums {}
+foreach inst [[block] getInsts] {
+  if {[is_spare $inst]} {
+    set box [$inst getBBox]
+    dict lappend sums [lindex [split [$inst getName] _] 0] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set centres {}
+dict for {name points} $sums {
+  lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+set step [dbu $grid_step]
+set far_point ""
+set far_distance -1
+for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+    set nearest 1e12
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $far_distance} {
+      set far_distance $nearest
+      set far_point [list $x $y]
+    }
+  }
+}
+if {[microns $far_distance] <= $spare_reach} {
+  error "every point of the core lies within $spare_reach um of a spare cluster"
+}
+set master [[ord::get_db] findMaster $buffer]
+set far_buffer [odb::dbInst_create [block] $master far_buffer]
+$far_buffer setLocation [expr {[lindex $far_point 0] - [$master getWidth] / 2}] [expr {[lindex $far_point 1] - [$master getHeight] / 2}]
+$far_buffer setPlacementStatus PLACED
+puts [format "far_buffer at (%.1f, %.1f), %.1f um from the nearest spare cluster" \
+  [microns [lindex $far_point 0]] [microns [lindex $far_point 1]] [microns $far_distance]]
+write_def $fault_dir/far_buffer.def
+odb::dbInst_destroy $far_buffer
+
+# SPARE FLOP AT A CHAIN END
+# A spare flop of chain 0 leaves its place and takes the buffers (or port) of
+# scan_out[0] from the chain's last flop, whose QN then feeds its SI.
+set inputs [chain_inputs 0]
+set last [[lindex $inputs end] getInst]
+set end_net [[$last findITerm QN] getNet]
+set spare_flop ""
+foreach input [lrange $inputs 0 end-2] {
+  if {[is_spare_role [$input getInst] $spare_flop_role]} {
+    set spare_flop [$input getInst]
+    break
+  }
+}
+if {$spare_flop eq ""} {
+  error "chain 0 holds no spare flop"
+}
+set port_step [[block] findBTerm "scan_out\[0\]"]
+set net [$port_step getNet]
+for {set depth 0} {$net ne $end_net} {incr depth} {
+  set driver [output_iterm $net]
+  if {$driver eq "" || [llength [set inputs [input_iterms [$driver getInst]]]] != 1 || $depth > 16} {
+    error "scan_out\[0\] is not reached from [$last getName] through buffers"
+  }
+  set port_step [lindex $inputs 0]
+  set net [$port_step getNet]
+}
+set scan_input [$spare_flop findITerm SI]
+set input_net [$scan_input getNet]
+set output_net [[$spare_flop findITerm QN] getNet]
+set moved [bridge_flop $spare_flop]
+reconnect $port_step $output_net
+reconnect $scan_input $end_net
+puts "[$spare_flop getName] now ends chain 0 after [$last getName]"
+write_def $fault_dir/spare_chain_end.def
+reconnect $scan_input $input_net
+reconnect $port_step $end_net
+foreach object $moved {
+  reconnect $object $output_net
 }
 
 # NO SPARES IN D
@@ -205,7 +378,7 @@ foreach inst [[block] getInsts] {
 }
 set nets {}
 foreach inst $removed {
-  if {[regexp "_${spare_flop_role}_\\d+\$" [$inst getName]]} {
+  if {[is_spare_role $inst $spare_flop_role]} {
     bridge_flop $inst
   }
   foreach iterm [$inst getITerms] {
