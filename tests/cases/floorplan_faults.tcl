@@ -175,15 +175,6 @@ proc is_spare_role {inst roles} {
   return [regexp "^${spare_prefix}\\d+_([join $roles |])_\\d+\$" [$inst getName]]
 }
 
-proc first_spare {what roles} {
-  foreach inst [[block] getInsts] {
-    if {[is_spare_role $inst $roles]} {
-      return $inst
-    }
-  }
-  error "the design has no spare $what"
-}
-
 proc reconnect {object net} {
   $object disconnect
   $object connect $net
@@ -219,12 +210,20 @@ foreach {role master count} $spare_cluster {
 }
 
 # SPARE GATE OUTPUT WIRED
-set gate [first_spare gate $gate_roles]
 set output ""
-foreach iterm [$gate getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set output $iterm
+foreach inst [[block] getInsts] {
+  if {[is_spare_role $inst $gate_roles]} {
+    set gate $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    break
   }
+}
+if {$output eq ""} {
+  error "the design has no spare gate with an output"
 }
 set wired [odb::dbNet_create [block] spare_output_wired]
 $output connect $wired
