@@ -348,6 +348,47 @@ sram-power-floor-fault:
 	@python3 scripts/sram_power_floor.py $(FAULT_DIR)/low_sram_power > $(FAULT_DIR)/sram_power_floor.log 2>&1; \
 	$(call expect_failure,sram_power_floor,$(FAULT_DIR)/sram_power_floor.log)
 
+# SPARE CELLS
+# Every spare cell with its clock leaf, its clock arrival at both corners and
+# its place in the scan chains, from the routed layout with the flow's own
+# extraction. The table is written into doc/ and committed, so the target is
+# not among the own checks.
+SPARE_DIR   = $(CHECK_DIR)/spares
+SPARE_DB   ?= $(FLOW_DIR)/final.odb
+SPARE_SPEF ?= $(FLOW_DIR)/final.spef
+SPARE_DOCS ?= doc
+
+.PHONY: spare-tables spare-cells-fault
+
+spare-tables:
+	@$(call need_file,$(SPARE_DB),spare_cells)
+	@$(call need_file,$(SPARE_SPEF),spare_cells)
+	@$(call need_file,$(CHECK_CHAINS),spare_cells)
+	@mkdir -p $(SPARE_DIR)
+	@for corner in $(CORNERS_CHECKED); do \
+	    $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DB=$(SPARE_DB) CHECK_SPEF=$(SPARE_SPEF) CHECK_OUT=$(SPARE_DIR)/cells_$$corner.tsv \
+	        $(CHECK_PNR) scripts/spare_cells.tcl > $(SPARE_DIR)/cells_$$corner.log 2>&1 \
+	        || { echo "spare_cells: FAIL no rows at $$corner, see $(SPARE_DIR)/cells_$$corner.log"; exit 1; }; \
+	done
+	@python3 scripts/spare_cells.py $(SPARE_DOCS)/spare_cells.rst $(CHECK_CHAINS) $(foreach corner,$(CORNERS_CHECKED),$(SPARE_DIR)/cells_$(corner).tsv) \
+	    > $(SPARE_DIR)/cells.log 2>&1; \
+	status=$$?; grep -h '^FAIL ' $(SPARE_DIR)/cells.log; (exit $$status); \
+	$(call check_result,spare_cells,$(SPARE_DIR)/cells.log)
+
+# Both corners' spare lists with the first spare flop out of every chain.
+spare-cells-fault:
+	@$(call need_file,$(SPARE_DIR)/cells_SS.tsv,spare_cells)
+	@mkdir -p $(FAULT_DIR)
+	@for corner in $(CORNERS_CHECKED); do \
+	    python3 tests/cases/unchain_spare.py < $(SPARE_DIR)/cells_$$corner.tsv > $(FAULT_DIR)/spares_unchained_$$corner.tsv || exit 1; \
+	done
+	@python3 scripts/spare_cells.py $(FAULT_DIR)/spare_cells.rst $(CHECK_CHAINS) \
+	    $(foreach corner,$(CORNERS_CHECKED),$(FAULT_DIR)/spares_unchained_$(corner).tsv) > $(FAULT_DIR)/spare_cells.log 2>&1; \
+	$(call expect_failure,spare_cells,$(FAULT_DIR)/spare_cells.log)
+	@grep -h '^FAIL ' $(FAULT_DIR)/spare_cells.log
+	@[ "$$(grep -c '^FAIL ' $(FAULT_DIR)/spare_cells.log)" = 1 ] && grep -q '^FAIL spare[0-9]*_flop_[0-9]*: no scan chain$$' $(FAULT_DIR)/spare_cells.log \
+	    || { echo "fault missed: spare_cells failed for another reason, see $(FAULT_DIR)/spare_cells.log"; exit 1; }
+
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which
 # add cells to the chains' nets. Utilisation is printed and not judged there,
