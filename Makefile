@@ -14,8 +14,9 @@
 # make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
-# make spare-tables the spare cell table, from build/flow into doc/
-# make spare-cells-fault               the table on a spare flop out of the chains, which must fail
+# make spare-tables the spare cells and their sizing for the type disable, from build/flow into doc/
+# make spare-cells-fault, spare-sizing-fault   the tables on a spare flop out of the chains and on a spare list
+#                   without D's clusters and the pclk flops, each of which must fail
 # make ci           what CI runs
 # make signoff      every stage to GDS, then make signoff-checks
 # make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole

@@ -350,15 +350,16 @@ sram-power-floor-fault:
 
 # SPARE CELLS
 # Every spare cell with its clock leaf, its clock arrival at both corners and
-# its place in the scan chains, from the routed layout with the flow's own
-# extraction. The table is written into doc/ and committed, so the target is
-# not among the own checks.
+# its place in the scan chains, and the spares that release 1.1's type disable
+# would take, from the routed layout with the flow's own extraction. Both
+# tables are written into doc/ and committed, so neither target is among the
+# own checks.
 SPARE_DIR   = $(CHECK_DIR)/spares
 SPARE_DB   ?= $(FLOW_DIR)/final.odb
 SPARE_SPEF ?= $(FLOW_DIR)/final.spef
 SPARE_DOCS ?= doc
 
-.PHONY: spare-tables spare-cells-fault
+.PHONY: spare-tables spare-cells-fault spare-sizing-fault
 
 spare-tables:
 	@$(call need_file,$(SPARE_DB),spare_cells)
@@ -374,6 +375,9 @@ spare-tables:
 	    > $(SPARE_DIR)/cells.log 2>&1; \
 	status=$$?; grep -h '^FAIL ' $(SPARE_DIR)/cells.log; (exit $$status); \
 	$(call check_result,spare_cells,$(SPARE_DIR)/cells.log)
+	@python3 scripts/spare_sizing.py $(SPARE_DOCS)/spare_sizing.rst $(SPARE_DIR)/cells_SS.tsv > $(SPARE_DIR)/sizing.log 2>&1; \
+	status=$$?; grep -v '^spare_sizing:' $(SPARE_DIR)/sizing.log; (exit $$status); \
+	$(call check_result,spare_sizing,$(SPARE_DIR)/sizing.log)
 
 # Both corners' spare lists with the first spare flop out of every chain.
 spare-cells-fault:
@@ -388,6 +392,18 @@ spare-cells-fault:
 	@grep -h '^FAIL ' $(FAULT_DIR)/spare_cells.log
 	@[ "$$(grep -c '^FAIL ' $(FAULT_DIR)/spare_cells.log)" = 1 ] && grep -q '^FAIL spare[0-9]*_flop_[0-9]*: no scan chain$$' $(FAULT_DIR)/spare_cells.log \
 	    || { echo "fault missed: spare_cells failed for another reason, see $(FAULT_DIR)/spare_cells.log"; exit 1; }
+
+# The spare list without the four clusters in D and without the pclk flops.
+# Exactly the decision gates and the type register must come up short.
+spare-sizing-fault:
+	@$(call need_file,$(SPARE_DIR)/cells_SS.tsv,spare_sizing)
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/drop_spares.py < $(SPARE_DIR)/cells_SS.tsv > $(FAULT_DIR)/spares_dropped.tsv
+	@python3 scripts/spare_sizing.py $(FAULT_DIR)/spare_sizing.rst $(FAULT_DIR)/spares_dropped.tsv > $(FAULT_DIR)/spare_sizing.log 2>&1; \
+	$(call expect_failure,spare_sizing,$(FAULT_DIR)/spare_sizing.log)
+	@grep -h '^FAIL ' $(FAULT_DIR)/spare_sizing.log
+	@[ "$$(grep '^FAIL ' $(FAULT_DIR)/spare_sizing.log | cut -d: -f1 | sort | tr '\n' ,)" = "FAIL decision gates,FAIL type register," ] \
+	    || { echo "fault missed: spare_sizing failed on other parts than the decision gates and the type register, see $(FAULT_DIR)/spare_sizing.log"; exit 1; }
 
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which
