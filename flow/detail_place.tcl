@@ -130,6 +130,10 @@ dict for {port entry} $wire_buffers {
 release_group_buffers
 detailed_placement -max_displacement $detail_max_displacement
 improve_placement
+source [file join [file dirname [info script]] spare_reach.tcl]
+if {[move_spares_for_reach]} {
+  detailed_placement -max_displacement $detail_max_displacement
+}
 set placement_report $reports/6_detail_place.placement.rpt
 file delete $placement_report
 check_placement -verbose -report_file_name $placement_report

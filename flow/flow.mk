@@ -43,7 +43,7 @@ $(FLOW_DIR)/4_spares.odb: $(FLOW_DIR)/4_global_place.odb flow/spares.tcl $(FLOW_
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/scan_stitch.tcl
 
-$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl flow/spare_reach.tcl $(FLOW_COMMON)
 	$(FLOW_ENV) $(PNR) $(PNR_LOG) flow/detail_place.tcl
 
 $(FLOW_DIR)/2_scan_swap.def: $(FLOW_DIR)/2_scan_swap.odb

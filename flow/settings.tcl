@@ -96,12 +96,12 @@ set spare_tie_role tie
 set spare_flop_role flop
 set spare_area_share 1.9           ;# percent of the function cells' area, which sets how many cells a cluster serves
 set spare_reach 30.0               ;# um, Manhattan, from any function cell to its nearest cluster
-set spare_reach_margin 3.0         ;# um kept back for legalisation when the clusters are laid out
+set spare_reach_margin 4.0         ;# um kept back for legalisation when the clusters are laid out
 set spare_bin 1.08                 ;# um, bins of cells counted together when a cluster is placed for reach
 set spare_grid 2.7                 ;# um, pitch of the places tried for such a cluster
 set spare_region_clusters {D 4 K 1 H 1}
 set spare_apb_cells {u_control.u_apb.*}
-set spare_apb_clusters {pclk 2 clk 3}
+set spare_apb_clusters {pclk 4 clk 3}     ;# two pclk clusters for a register like the type disable, two for a second change
 
 # SCAN
 set scan_chains 8

@@ -273,10 +273,11 @@ foreach group [bisect $function_cells [expr {$planned - $fixed}]] {
 }
 
 # Then reach: one cluster at a time until every function cell and port pin
-# has one within reach, less a margin for legalisation. Port pins stand for
-# the port buffers that detailed placement adds. The points are counted in
-# bins, and each cluster goes to the free place on a finer grid over the core
-# that brings the most of them within reach.
+# has one within reach, less a margin for legalisation. Port buffers go to the
+# pins, and legalisation draws the port logic after them. Buffers and tie
+# cells that repair adds later are not function cells. The points are counted
+# in bins, and each cluster goes to the free place on a finer grid over the
+# core that brings the most of them within reach.
 set reach [expr {$spare_reach - $spare_reach_margin}]
 proc nearest_cluster {x y} {
   global clusters
@@ -356,7 +357,7 @@ while {[llength [set uncovered [uncovered_points $points $reach]]]} {
       set best_count $count
     }
   }
-  puts [format "SPARE %d points beyond %.1f um of a cluster, %d of them within reach of the next" [llength $uncovered] $reach $best_count]
+  puts [format "SPARE %d function cells and port pins beyond %.1f um of a cluster, %d of them within reach of the next" [llength $uncovered] $reach $best_count]
   add_cluster reach "" clk $best $default_rows
 }
 
@@ -401,6 +402,9 @@ foreach cluster $clusters {
       }
       if {$role ne $spare_flop_role} {
         $inst setDoNotTouch 1
+      }
+      if {$role eq $spare_tie_role} {
+        odb::dbStringProperty_create $inst spare_kind $kind
       }
       $inst setLocation [dbu $x] [dbu $y]
       $inst setPlacementStatus PLACED
