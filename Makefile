@@ -14,7 +14,7 @@
 # make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
-# make spare-tables the spare cells and their sizing for the type disable, from build/flow into doc/
+# make spare-tables  the spare cells and their sizing for the type disable, from build/flow (SPARE_DOCS=doc writes the committed tables)
 # make spare-cells-fault, spare-sizing-fault   the tables on a spare flop out of the chains and on a spare list
 #                   without D's clusters and the pclk flops, each of which must fail
 # make ci           what CI runs
@@ -159,7 +159,7 @@ ci-early: $(PLACED_DEF)
 	exit $$status
 
 CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault sim-assertion-faults \
-            sim-faults-1g2 place equivalence ci-early check_floorplan
+            sim-faults-1g2 place equivalence ci-early check_floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \

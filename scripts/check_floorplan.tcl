@@ -1014,7 +1014,21 @@ check spare_other_regions [expr {$region_ok && [llength $region_text] > 0}] "who
 
 # REACH
 # Every function cell has a cluster's centre (the mean of its cells' centres)
-# within the reach. Clock and hold buffers of a finished layout count.
+# within the reach. Function cells are those of the netlist after scan
+# insertion; buffers, tie copies and clock cells that the layout adds are not.
+set netlist_cells {}
+set channel [open $::env(CHECK_SCAN_DEF)]
+set inside 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^COMPONENTS} $line]} {
+    set inside 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+\S+} $line -> name]} {
+    dict set netlist_cells $name 1
+  }
+}
+close $channel
 set reach_worst 0.0
 set reach_farthest ""
 set beyond 0
@@ -1023,7 +1037,8 @@ set centres [dict values $cluster_centre]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master getName] eq $tap_master
-      || [$master getName] in $fill_cells || [regexp "^${spare_prefix}\\d+_" [$inst getName]]} {
+      || [$master getName] in $fill_cells || [regexp "^${spare_prefix}\\d+_" [$inst getName]]
+      || ![dict exists $netlist_cells [$inst getName]]} {
     continue
   }
   incr function_count

@@ -32,7 +32,7 @@ GRADE_FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
 OWN_CHECKS      := scan-shift reset-x-netlist reset-x-rtl $(addprefix clock-tree-,$(CORNERS_CHECKED)) \
-                   hold-buffers slvt-share m7-reservation floorplan-final
+                   hold-buffers slvt-share m7-reservation floorplan-final spare-tables
 GRADE_CHECKS    := macro-table tier-slack power-summary
 
 .PHONY: own-checks own-checks-grade own-checks-faults $(OWN_CHECKS) $(GRADE_CHECKS)
@@ -151,7 +151,7 @@ FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
                   m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault \
-                  macro-table-gate-fault power-summary-fault power-summary-goal-fault
+                  macro-table-gate-fault power-summary-fault power-summary-goal-fault spare-cells-fault spare-sizing-fault
 
 .PHONY: $(FAULTS)
 
@@ -266,12 +266,12 @@ macro-table-gate-fault:
 # one of 10, a lockup latch on the capturing clock, a latch outside the chains,
 # a scan input on a net that drives an output port, unconnected buffers that
 # lift the utilisation by 1.5 points, a spare gate's output wired, a spare flop
-# on an SRAM clock gate, a spare cell out of K, a buffer far from every spare
+# on a clock gate, a spare cell out of K, a logic cell far from every spare
 # cluster, a spare flop at a chain end, and D's spare clusters taken out. Each
 # copy must fail its own check and pass every other.
 FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups stray_latch:full_scan \
                     scan_on_port_net:scan_port_nets crowded_core:utilisation spare_output_wired:spare_mix \
-                    gated_spare_clock:spare_clocks key_spare_outside:spare_other_regions far_buffer:spare_reach \
+                    gated_spare_clock:spare_clocks key_spare_outside:spare_other_regions far_cell:spare_reach \
                     spare_chain_end:spare_chain_ends no_decision_spares:spare_decision_region
 
 check-floorplan-fault:
@@ -355,13 +355,13 @@ sram-power-floor-fault:
 # SPARE CELLS
 # Every spare cell with its clock leaf, its clock arrival at both corners and
 # its place in the scan chains, and the spares that release 1.1's type disable
-# would take, from the routed layout with the flow's own extraction. Both
-# tables are written into doc/ and committed, so neither target is among the
-# own checks.
+# would take, from the routed layout with the flow's own extraction. The
+# tables go to the check's folder; with SPARE_DOCS=doc they replace the
+# committed ones.
 SPARE_DIR   = $(CHECK_DIR)/spares
 SPARE_DB   ?= $(FLOW_DIR)/final.odb
 SPARE_SPEF ?= $(FLOW_DIR)/final.spef
-SPARE_DOCS ?= doc
+SPARE_DOCS ?= $(SPARE_DIR)
 
 .PHONY: spare-tables spare-cells-fault spare-sizing-fault
 

@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] .. .. scripts checks_common.tcl]
 # - a spare gate's output wired to a net;
 # - a spare flop clocked through a clock gate;
 # - K's spare tie cell just west of K's box;
-# - a buffer at the core point farthest from every spare cluster;
+# - a logic cell from synthesis moved to the core point farthest from every
+#   spare cluster;
 # - a spare flop moved to the end of chain 0;
 # - the spare clusters of D's group taken out, with the chains bridged over
 #   their flops.
@@ -23,7 +24,7 @@ set buffer BUFx12f_ASAP7_75t_R
 set latch_cell DLLx1_ASAP7_75t_R
 set decision_group D
 set key_group K
-set grid_step 2.0                  ;# um, points tried for the far buffer
+set grid_step 2.0                  ;# um, points tried for the far cell
 
 open_design [need_env CHECK_DEF]
 set fault_dir [need_env FAULT_DIR]
@@ -273,7 +274,7 @@ puts "[$tie getName] moved west of $key_group's box"
 write_def $fault_dir/key_spare_outside.def
 $tie setLocation $tie_x $tie_y
 
-# BUFFER BEYOND REACH
+# FUNCTION CELL BEYOND REACH
 set sums {}
 foreach inst [[block] getInsts] {
   if {[is_spare $inst]} {
@@ -304,14 +305,23 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
 if {[microns $far_distance] <= $spare_reach} {
   error "every point of the core lies within $spare_reach um of a spare cluster"
 }
-set master [[ord::get_db] findMaster $buffer]
-set far_buffer [odb::dbInst_create [block] $master far_buffer]
-$far_buffer setLocation [expr {[lindex $far_point 0] - [$master getWidth] / 2}] [expr {[lindex $far_point 1] - [$master getHeight] / 2}]
-$far_buffer setPlacementStatus PLACED
-puts [format "far_buffer at (%.1f, %.1f), %.1f um from the nearest spare cluster" \
+set far_cell ""
+foreach inst [[block] getInsts] {
+  if {[regexp {^_\d+_$} [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    set far_cell $inst
+    break
+  }
+}
+if {$far_cell eq ""} {
+  error "no logic cell from synthesis to move"
+}
+lassign [$far_cell getLocation] cell_x cell_y
+set master [$far_cell getMaster]
+$far_cell setLocation [expr {[lindex $far_point 0] - [$master getWidth] / 2}] [expr {[lindex $far_point 1] - [$master getHeight] / 2}]
+puts [format "%s moved to (%.1f, %.1f), %.1f um from the nearest spare cluster" [$far_cell getName] \
   [microns [lindex $far_point 0]] [microns [lindex $far_point 1]] [microns $far_distance]]
-write_def $fault_dir/far_buffer.def
-odb::dbInst_destroy $far_buffer
+write_def $fault_dir/far_cell.def
+$far_cell setLocation $cell_x $cell_y
 
 # SPARE FLOP AT A CHAIN END
 # A spare flop of chain 0 leaves its place and takes the buffers (or port) of
