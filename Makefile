@@ -25,7 +25,7 @@
 # make handoff      the hand-off views and their checks, after make signoff
 # make power-full-rate   sign-off's power and IR checks at 1.2 GHz with a key in all but one cycle in 2,500,
 #                        and each SRAM against its specified power (part of make signoff)
-# make model-changes     the functional timing models against release 1.3's, after make signoff
+# make model-changes     the functional timing models against release 1.4's, after make signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -274,9 +274,9 @@ power-full-rate:
 
 # MODEL CHANGES FOR THE CHIP
 # The functional timing models that make signoff wrote against those of an
-# earlier release, by default release 1.3's record commit. The shift models
+# earlier release, by default release 1.4's record commit. The shift models
 # lack the key and decision arcs that the comparison reads.
-MODELS_BEFORE      ?= 0433bcb
+MODELS_BEFORE      ?= f2b9465
 MODELS_BEFORE_PATH ?= views
 MODELS_COMPARED    := func_SS func_TT func_FF
 
