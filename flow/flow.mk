@@ -98,6 +98,27 @@ unit_table: $(UNIT_PICTURE_DEF) scripts/unit_table.tcl
 	    || { tail -n 20 $(FLOW_DIR)/unit_table.log; exit 1; }
 	@grep -v '^\[INFO' $(FLOW_DIR)/unit_table.log
 
+# SPARE PICTURE
+# The spare cells of the routed layout over the SRAMs and region boxes, the
+# other cells left out. The log holds the colour legend. doc/spare_cells.png is
+# made by the second rule and committed.
+SPARE_PICTURE     ?= $(FLOW_DIR)/spare_picture.png
+SPARE_PICTURE_DEF ?= $(FLOW_DIR)/final.def
+
+.PHONY: spare_picture readme_spare_picture
+
+spare_picture: $(SPARE_PICTURE)
+
+$(SPARE_PICTURE): $(SPARE_PICTURE_DEF) scripts/spare_picture.tcl scripts/layout_lefs.tcl flow/settings.tcl
+	@mkdir -p $(FLOW_DIR)
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(SPARE_PICTURE_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/spare_picture.tcl > $(FLOW_DIR)/spare_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/spare_picture.log; exit 1; }
+	@grep -E '^(colour|spare clusters) ' $(FLOW_DIR)/spare_picture.log
+
+readme_spare_picture: $(SPARE_PICTURE)
+	cp $< doc/spare_cells.png
+
 # CLOCK TREE, ROUTING AND FINISHING
 # From the tree on, each stage also writes reports/STAGE.summary.rpt. The
 # routing stage writes the SPEF of its own extraction, which the ECO reads.
