@@ -917,3 +917,188 @@ Power
 At 595 keys per microsecond the SRAMs take the same energy per second at both grades, and only the part of the clock tree and of the flops that is clocked in every cycle takes 20% more.
 Sign-off's power of release 1.3's layout under the grade's configuration is 37.65 mW at SS, 0.51 mW more than at 1.0 GHz and 4.45 mW under the 42.1 mW goal (run 23, an estimate on the abstract SRAM view); release 1.4's repairs add about 1% of cells to it.
 The static drop at the specified SRAM power is judged at 1.2 GHz with ``-D key_mpps=1200``, the worst case of both grades: on release 1.3's layout it is 1.30% on VSS, with every SRAM at 3.27 mW or more (run 23).
+
+
+Release 1.5: spare cells for metal-only changes
+------------------------------------------------
+
+A block in production takes its late changes on metal alone, because a new set of base masks costs far more than new metal and via masks.
+Release 1.4 has no spare cell, so any change of function needs new base layers, as release 1.1's ECO did with 69 cells added and placed (run 14).
+Release 1.5 is release 1.4 with spare cells laid into the base.
+Its RTL (frozen at ``4e2dcc3``), function, pins, LEF, outline, power grid and both speed grades are release 1.4's.
+
+The next change, release 1.6, is to be made on metal alone with these spares.
+Its function is not known while the base is laid out, so the spares are placed by rule.
+We size them on a change we know (Sizing case) and spread them so that every part of the logic has a cluster within reach (Placement of the spares).
+
+Spare cluster
+~~~~~~~~~~~~~
+
+Spares stand in clusters of 14 cells, 1.75 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - flavour
+     - use
+   * - ``SDFHx1``
+     - 2
+     - LVT
+     - register bits and synchroniser stages, as the design's own scan flop
+   * - ``NAND2x1``
+     - 2
+     - LVT
+     - decode terms, AND with an inverter
+   * - ``NOR2x1``
+     - 2
+     - LVT
+     - decode terms, clear, inverter with one input tied
+   * - ``INVx1``
+     - 2
+     - LVT
+     - polarity, AND with a ``NAND2``
+   * - ``AO22x1``
+     - 1
+     - LVT
+     - two-input select, write enable, AND
+   * - ``OA21x2``
+     - 1
+     - LVT
+     - clear, AND with one OR input tied
+   * - ``XOR2x1``
+     - 1
+     - LVT
+     - compare bit, controlled inversion
+   * - ``BUFx2``
+     - 1
+     - LVT
+     - drive for a longer wire
+   * - ``HB1xp67``
+     - 1
+     - RVT
+     - hold fix, the cell that hold repair uses
+   * - ``TIELOx1``
+     - 1
+     - LVT
+     - the cluster's own tie
+
+The flops are LVT, as the design's flops are.
+The gates are LVT, the fast flavour that repair uses, because a spare cannot be resized later without a base change.
+With this mix a change can make, on metal alone, a register bit with write enable and synchronous clear, a two-input select, a few terms of address decode, one more gate ahead of a register's D input, or a hold fix.
+
+* Every input is tied low from the cluster's own tie cell and no output is connected, so no spare output switches in function mode.
+* The gates and the tie cell are ``dont_touch``, so that repair and sizing leave them.
+* Spare flops are scan flops on ungated leaves, stitched into the chains with D tied low.
+  A flop that a later change takes is then already clocked, balanced in the tree and on a chain.
+  They are not ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
+* The clock of each spare flop (``clk`` or ``pclk``) is chosen now, because a metal-only change keeps the clock tree frozen and may not move a sink to another clock.
+* No spare flop ends a chain segment or stands just ahead of a lockup latch, because a later change may make it a synchroniser's first stage (Clocking, gating and scan).
+
+Sizing case
+~~~~~~~~~~~
+
+The base must take a change the size of release 1.1's type disable (Type disable) once more, on metal alone and at 1.2 GHz:
+
+* 4 register flops on ``pclk`` with a write enable and a clear by the core reset, and their decode and read-mux gates
+* 8 synchroniser flops on ``clk``
+* a 4-to-1 select
+* a two-input gate ahead of each of the 16 decision data registers.
+
+The gates ahead of ``D`` sit on ``R`` to ``D``, which holds +96.2 ps at SS at 1.2 GHz (run 26).
+A spare 30 um away adds about 60 um of wire to that path, about 10 fF, which would take most of the margin.
+The gates for ``D`` must therefore stand at ``D`` itself.
+
+The spare sizing table (Spare cells for the type disable, ``doc/spare_sizing.rst``, written by ``make spare-tables``) lays this change onto the layout's spares part by part, with the distance of every spare taken, and fails on any part short of spares.
+
+Placement of the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` lays the clusters in after global placement, ahead of scan stitching and the clock tree, in this order:
+
+1. Four clusters inside the box of region ``D`` and in its group, which give 16 gates that can make a two-input AND and 8 ``clk`` flops.
+   The region boxes count their planned spares as members, so D's box grows from release 1.4's 5.0 x 5.1 um to 6.3 x 6.5 um at density 0.5.
+2. One cluster inside each of the boxes of ``K`` and ``H``.
+3. Seven clusters by the APB logic, whose cells (``u_control.u_apb.*``) are split by bisection into seven groups of equal count.
+   The four groups with the most ``pclk`` registers get ``pclk`` clusters, and the other three get ``clk`` clusters for their gates.
+   After a change like the type disable (4 ``pclk`` flops), four ``pclk`` clusters (8 flops) rather than two still leave flops for a second change, such as a status bit with a two-flop ``pclk`` synchroniser and a sticky register (3 flops).
+4. Clusters by density, 1.9% of the function cells' area at global placement (3,034 um2), which is 33 clusters.
+   The 13 above leave 20, placed at the medians of 20 groups of function cells of equal count, cut by recursive bisection across the longer side.
+5. Clusters for reach, one at a time, each at the free place on a 2.7 um grid over the core that brings the most function cells and port pins within 26 um, until all are within it.
+   That is the 30 um reach less 4 um kept for legalisation, and cells and pins are counted in 1.08 um bins.
+   This step adds 28 clusters (run 27).
+
+Free places keep clear of the macros and their halos, of other clusters, and of the region boxes and their channel.
+Distances are Manhattan, from a cell to the centre of a cluster.
+Function cells are the netlist's cells after scan insertion, and the buffers and tie copies that repair adds are not counted.
+
+Port buffering and legalisation then move a few cells on port paths.
+After legalisation ``flow/spare_reach.tcl`` draws, for any function cell beyond 29 um, the nearest cluster placed by density or reach to that cell, provided every other cell stays covered (three clusters moved in run 27).
+The flops of a moved cluster keep their places in the chains.
+
+Spares in a region stay in its group, and the release of repair cells from the groups ahead of each legalisation leaves them.
+The floorplan check holds the rules on the placed layout:
+
+* every cluster holds the mix above on its own tie net, with no gate output connected (``spare_mix``)
+* every spare flop reaches ``clk`` or ``pclk`` through buffers and inverters alone, at least four clusters and 8 flops are on ``pclk``, and every ``pclk`` spare flop is within 30 um of an APB cell (``spare_clocks``)
+* at least four clusters have their gates inside D's box and their flops within 5 um of it (``spare_decision_region``), and ``K`` and ``H`` each hold a whole cluster (``spare_other_regions``)
+* every function cell is within 30 um of a cluster's centre (``spare_reach``)
+* no spare flop ends a chain segment or feeds a lockup latch (``spare_chain_ends``).
+
+The spare table (Spare cells, ``doc/spare_cells.rst``, written by ``make spare-tables``) lists every spare cell with its place, region, clock leaf, clock arrival and chain position.
+
+Budgets
+~~~~~~~
+
+We take the budgets from release 1.4's record (run 26), which has 3,353.1 um2 of cells on the 48,658 um2 core and the figures in the table's first column below.
+The power goal stays 42.1 mW at SS at 595 keys per microsecond, which release 1.4 meets with 37.46 mW at 1.0 GHz and 38.00 mW at 1.2 GHz.
+
+Our first estimate, from the density rule alone, was about 36 clusters of 500 cells and 63 um2 (1.9% of the cell area), with about 72 new clock sinks.
+The reach rule over the whole core then needed 28 clusters beyond density, for the function cells in the macro channels of the band, at the port edges and in the tier 3 strip.
+The planned size is corrected to the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 26)
+     - release 1.5, planned
+   * - spare clusters, cells
+     -
+     - 61, 854
+   * - spare cell area
+     -
+     - 106.7 um2, 3.2% of release 1.4's cell area
+   * - spare flops (new clock sinks)
+     -
+     - 122 (114 on ``clk``, 8 on ``pclk``)
+   * - placed utilisation over the core
+     - 52.59%
+     - about 52.8% (band 51 to 53%)
+   * - scan flops
+     - 5,431 in 8 chains
+     - about 5,550 in 8 chains, each within 10% of the mean
+   * - hold buffer area, the spare ``HB1xp67`` counted
+     - 4.64%
+     - about 4.6% (limit 10%)
+   * - SLVT share of cells
+     - 0.11%
+     - slightly lower, since spares use none (limit 32%)
+   * - power at SS, 595 keys per microsecond, 1.2 GHz
+     - 38.00 mW
+     - about 38.3 mW, an estimate (goal 42.1 mW), measured in the release record
+   * - static drop at full rate, 1.2 GHz
+     - 1.72% on VDD
+     - measured in the release record
+
+The utilisation leaves about 0.2 points to the top of the band, about 90 um2 of cells.
+No spare output switches, so the power that the spares add is the clock of the spare flops, whose clock pins toggle in every cycle.
+We estimate it at about 0.25 mW at SS at 1.2 GHz for the 114 ``clk`` flops, from about 0.5 fJ of internal energy per cycle in each flop (the kit's SS library) and about 2.5 fF of clock pin and leaf wire.
+The ``pclk`` flops and the spares' leakage add a few microwatts.
+The block's power rests on the abstract SRAM view and is an estimate.
+
+Release 1.5 results
+~~~~~~~~~~~~~~~~~~~
+
+The results of release 1.5 are in its run record.
