@@ -672,3 +672,27 @@ At the line rate the SRAMs take the same energy per second at both grades, and o
 With a key in every cycle the block's own static drop is 1.72% on VDD and 1.08% on VSS at 1.2 GHz, the worst case of both grades, with every SRAM at 3.27 mW or more against its specified 2.0 mW, and 1.43% and 0.90% at 1.0 GHz (a power and IR run of the 1.0 GHz configuration with 1000 keys per microsecond on the same build).
 The worst point is a buffer of the SRAM clock tree on the north edge. Release 1.3 dropped 1.08% with a key in every cycle at 1.0 GHz, so at 1.2 GHz the block leaves the chip 0.64 points less of a 2% budget at its pins.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with spare cells laid into the base layers, so that later changes can be made on metal alone (``doc/plan.rst``, Release 1.5).
+It replaces release 1.4 on the chip.
+
+For the chip:
+
+* Register map, ports, latency (four cycles) and reset behaviour are release 1.4's.
+* Pins and abstract: unchanged. The release 1.5 LEF is byte for byte that of releases 1.0 to 1.4.
+* The GDS and the timing models are new, because the block is placed and its clock tree built anew with the spares.
+  The release 1.5 models must be used with a release 1.5 block, and one set serves both grades, as in release 1.4.
+* The SDC files of both modes and grades are release 1.4's in content, except for what the hand-off writes from the layout, such as the reference registers.
+* The port margins, the model changes against release 1.4 and the power are given in the release record.
+
+A later change on metal alone takes its cells from two generated tables.
+Spare cells (``doc/spare_cells.rst``) lists every spare cell with its place, region, clock leaf, clock arrival and scan chain position.
+Spare cells for the type disable (``doc/spare_sizing.rst``) lays a change the size of release 1.1's onto them and gives the distance of every spare taken.
+
+* The change reconnects spare inputs from their cluster's tie net and spare outputs in metal and via layers alone.
+* It keeps the base layers, the ports, pins and pin order, the outline and the clock tree.
+* The spare flops are already on ungated leaves of ``clk`` or ``pclk`` and in the scan chains, so the change needs no new clock tree cell and no restitching, and the chains keep their lengths and order.
+
+A sign-off configuration that freezes release 1.5's placement and clock trees, as release 1.1's did for release 1.0, shows with sign-off's frozen checks that a change kept the base.
