@@ -243,3 +243,45 @@ The last column names what covers each finding now, or the release 1.4 step that
      - S
      - The power summary reads the design file of the run it summarises; the check list is expanded when the checks run, and a 1.0 GHz SDC timed against the 1.2 GHz run is a new bad input.
      - commits ``e2c4851`` and ``07638c4``; ``make signoff`` in run 26 (the SDC check at each grade and the full-rate run's clocked shares)
+
+Release 1.5: spare cells
+------------------------
+
+The plan for release 1.5 was reviewed in the same way, with the requirements, the plan, release 1.4's records and the flow scripts.
+The reviewer worked release 1.1's type disable and an APB status bit through the planned spares.
+The last column names what covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 4 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - M1
+     - Too few spares at ``D`` for a change the size of release 1.1's. One cluster makes at most five two-input ANDs and holds two flops, and gates 30 um away add about 60 um of wire (about 10 fF) on ``R`` to ``D``, which holds +96.2 ps at SS at 1.2 GHz (run 26).
+     - S
+     - Release 1.1's change is the sizing case. At least four clusters (16 gates that can make an AND, 8 ``clk`` flops) stand within about 5 um of D's box, and a table shows each part of the change covered.
+     - the sizing table (``make spare-tables``, among ``make signoff``'s own checks), seen to fail on a spare list without D's clusters and the ``pclk`` flops (``make spare-sizing-fault``); the floorplan check's ``spare_decision_region`` rule in CI, which fails on a placed layout with D's clusters taken out; release 1.6's change on them
+   * - M2
+     - One or two clusters of ``pclk`` flops give 2 to 4 flops, and a change like the type disable leaves none for a second one (a status bit needs 3 ``pclk`` flops, release 1.1's register needed 4). A ``clk`` spare cannot move to ``pclk`` later.
+     - S
+     - At least two ``pclk`` clusters (4 flops or more), with further ``clk`` clusters by the APB logic for their gates. We lay four ``pclk`` clusters (8 flops) and three ``clk`` clusters.
+     - the floorplan check's ``spare_clocks`` rule, which fails on a spare flop clocked through a clock gate; the clock column of the spare table; the type register part of the sizing table
+   * - M3
+     - Spare gates placed in the groups of ``D``, ``K`` and ``H`` would leave them, because the flow removes every non-sequential cell from every group before legalisation.
+     - m
+     - Spares stay in their region's group, and the release of repair cells from the groups leaves them.
+     - the region column of the spare table; the floorplan check's ``spare_decision_region`` and ``spare_other_regions`` rules; the flow's region check at every stage
+   * - M4
+     - A spare flop can end a chain segment (about 11 segment ends among about 5,500 flops), and a later change may make it a synchroniser's first stage.
+     - m
+     - Stitching treats spare flops as first stages, so none ends a segment or stands just ahead of a lockup latch.
+     - the floorplan check's ``spare_chain_ends`` rule, which fails on a layout with a spare flop moved to the end of chain 0; the chain positions in the spare table; the scan shift simulation
+   * - M5
+     - The budget figures were stale: release 1.2's 3,308 um2 of cells, a cluster area that the planned mix does not give, and utilisation taken over the die.
+     - m
+     - Budgets from release 1.4 (3,353 um2 of cells, 1.75 um2 a cluster, utilisation over the 48,658 um2 core). Worked through the reach rule, the design then needed 61 clusters rather than the 36 first estimated, and the plan's budget is corrected.
+     - the plan's Release 1.5 budgets; the release record
