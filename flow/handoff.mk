@@ -130,7 +130,9 @@ $(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-mode
 # port that sign-off times and the model or the flat timing lacks. The table
 # is printed and logged, and the figures of every port go to a TSV among the
 # logs. The bad inputs are the functional SS model without the arcs of
-# key_valid, and the same model with the hold arcs of key_valid 3 ps lower.
+# key_valid, and the same model with the hold arcs of the input port whose
+# hold arc is least pessimistic there lowered by that pessimism and 3 ps more,
+# so that the arc is kinder than sign-off by more than the limit.
 HANDOFF_COMPARE = $(PYTHON_EXE) scripts/compare_timing_model.py --signoff $(SIGNOFF_OUT)/timing --top $(TOP)
 
 handoff-compare:
@@ -146,7 +148,12 @@ handoff-compare-fault:
 	@$(HANDOFF_COMPARE) --model func_SS=$(FAULT_DIR)/dropped_arc.lib --flat func_SS=$(HANDOFF_LOGS)/port_timing_func_SS.tsv \
 	    > $(FAULT_DIR)/compare_timing_model.log 2>&1; \
 	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model.log)
-	@$(PYTHON_EXE) tests/cases/lower_model_arc.py key_valid hold_rising 3 < $(HANDOFF_DIR)/$(TOP)_func_SS.lib > $(FAULT_DIR)/lowered_arc.lib
+	@read -r pessimism port <<< "$$(awk -F '\t' '$$1 == "func" && $$2 == "SS" && $$6 == "min" && $$10 != "-" {print $$10, $$3}' \
+	    $(HANDOFF_LOGS)/model_ports.tsv | sort -g | head -n 1)"; \
+	[ -n "$$port" ] || { echo "compare_timing_model: no hold row of a compared port in $(HANDOFF_LOGS)/model_ports.tsv"; exit 1; }; \
+	amount=$$(awk -v p="$$pessimism" 'BEGIN {print (p > 0 ? p : 0) + 3}'); \
+	echo "lowered: hold arcs of $$port by $$amount ps, its pessimism at func SS $$pessimism ps"; \
+	$(PYTHON_EXE) tests/cases/lower_model_arc.py "$$port" hold_rising $$amount < $(HANDOFF_DIR)/$(TOP)_func_SS.lib > $(FAULT_DIR)/lowered_arc.lib
 	@$(HANDOFF_COMPARE) --model func_SS=$(FAULT_DIR)/lowered_arc.lib --flat func_SS=$(HANDOFF_LOGS)/port_timing_func_SS.tsv \
 	    > $(FAULT_DIR)/compare_timing_model_lowered.log 2>&1; \
 	$(call expect_failure,compare_timing_model,$(FAULT_DIR)/compare_timing_model_lowered.log)

@@ -398,7 +398,8 @@ spare-cells-fault:
 	    || { echo "fault missed: spare_cells failed for another reason, see $(FAULT_DIR)/spare_cells.log"; exit 1; }
 
 # The spare list without the four clusters in D and without the pclk flops.
-# Exactly the decision gates and the type register must come up short.
+# The decision gates and the type register must fail; the select and the
+# synchronisers may, since they too take spares of D's clusters.
 spare-sizing-fault:
 	@$(call need_file,$(SPARE_DIR)/cells_SS.tsv,spare_sizing)
 	@mkdir -p $(FAULT_DIR)
@@ -406,8 +407,13 @@ spare-sizing-fault:
 	@python3 scripts/spare_sizing.py $(FAULT_DIR)/spare_sizing.rst $(FAULT_DIR)/spares_dropped.tsv > $(FAULT_DIR)/spare_sizing.log 2>&1; \
 	$(call expect_failure,spare_sizing,$(FAULT_DIR)/spare_sizing.log)
 	@grep -h '^FAIL ' $(FAULT_DIR)/spare_sizing.log
-	@[ "$$(grep '^FAIL ' $(FAULT_DIR)/spare_sizing.log | cut -d: -f1 | sort | tr '\n' ,)" = "FAIL decision gates,FAIL type register," ] \
-	    || { echo "fault missed: spare_sizing failed on other parts than the decision gates and the type register, see $(FAULT_DIR)/spare_sizing.log"; exit 1; }
+	@failed="$$(grep '^FAIL ' $(FAULT_DIR)/spare_sizing.log | cut -d: -f1 | sed 's/^FAIL //' | sort | tr '\n' ,)"; \
+	case "$$failed" in \
+	    "decision gates,"*"type register,"*) ;; \
+	    *) echo "fault missed: spare_sizing did not fail the decision gates and the type register, see $(FAULT_DIR)/spare_sizing.log"; exit 1;; \
+	esac; \
+	others="$$(echo "$$failed" | tr , '\n' | grep -v -x -e '' -e 'decision gates' -e 'type register' -e 'type select' -e 'synchronisers')"; \
+	[ -z "$$others" ] || { echo "fault missed: spare_sizing failed on parts that take no spare of D or no pclk flop: $$others"; exit 1; }
 
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which
