@@ -27,3 +27,5 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 24,53be883 and fbec74b,fresh clone: make signoff of this tree at 1.0 GHz and a whole sign-off after recording the latency figure,5,+126.0,0,+9.0,0,0,3298,18984,make signoff: all but record (new figure bench_latency_cycles) passed with release 1.3 figures and views rebuilt equal; whole run at fbec74b SIGNOFF PASS 30 checks,24_main_signoff.rst
 25,6abb655 (RTL 0ff7aa7),release 1.4 first layout at the 1.2 GHz constraints; whole sign-off under both configurations,5,+69.4,0,+7.8,0,0,3353,18891,sign-off setup +69.4 ps at 1.2 GHz and +199.7 ps at 1.0 GHz; hold +7.8 ps; both runs failed only rebuilt and record; power 38.00 / 37.46 mW at 595 keys/us; SRAM lead 15.9 to 33.8 ps at FF,25_first_layout_1g2.rst
 26,903353c (record f2b9465),release 1.4: fresh clone make signoff --record under both configurations; release runs under both,5,+69.4,0,+7.8,0,0,3353,18891,SIGNOFF PASS at 1.0 GHz (setup +199.7 ps) and 1.2 GHz (+69.4 ps) with 29 checks each; every own check at each grade and every view check; power 37.46 / 38.00 mW at 595; full rate 68.85 mW at 1200 with drop 1.72%; latency 4,26_release_1_4.rst
+27,a76227f (views a1f99dd),release 1.5 first layout with spare cells; make signoff-checks under both configurations,5,+46.1,0,+8.0,0,0,3445,19973,61 spare clusters (854 cells); sign-off setup +46.1 ps at 1.2 GHz and +213.1 ps at 1.0 GHz; hold +8.0 ps; both runs failed only record (release 1.4's figures); two bad inputs mended after it; power 38.24 / 37.65 mW at 595,27_first_layout_spares.rst
+28,f499cd5 (record 5994973),release 1.5: fresh clone make signoff --record under both configurations; release runs under both,5,+46.1,0,+8.0,0,0,3445,19973,SIGNOFF PASS at 1.0 GHz (setup +213.1 ps) and 1.2 GHz (+46.1 ps) with 29 checks each; release runs PASS 30 each; every own check with the spare tables and every view check; 61 spare clusters; power 37.65 / 38.24 mW at 595; full rate 69.05 mW at 1200 with drop 1.72%; LEF byte-equal to release 1.4,28_release_1_5.rst
