@@ -35,7 +35,7 @@ Parts
      - 16
      - 16
      - 0.00
-     - 6
+     - 3
      - fits
    * - synchronisers
      - 8 x flop on clk
@@ -44,7 +44,7 @@ Parts
      - 8
      - 8
      - 0.00
-     - 12
+     - 8
      - fits
    * - type select
      - 3 x mux AO22; 2 x type bit INV; 1 x enable NOR2
@@ -52,8 +52,8 @@ Parts
      - 30.0
      - 6
      - 6
-     - 10.80
-     - 32
+     - 26.41
+     - 20
      - fits
    * - type register
      - 4 x flop on pclk
@@ -61,8 +61,8 @@ Parts
      - 30.0
      - 4
      - 4
-     - 1.46
-     - 0
+     - 0.92
+     - 4
      - fits
    * - write enable and clear
      - 4 x enable AO22; 4 x clear
@@ -70,8 +70,8 @@ Parts
      - 30.0
      - 8
      - 8
-     - 0.97
-     - 48
+     - 0.70
+     - 56
      - fits
    * - decode and read mux
      - 2 x decode NAND2; 1 x decode NOR2; 1 x enable INV; 4 x read mux
@@ -79,11 +79,11 @@ Parts
      - 30.0
      - 8
      - 8
-     - 0.89
-     - 96
+     - 0.68
+     - 114
      - fits
 
-Every part finds its spares within reach, 58 of the 826 spare cells in all. The type register takes every spare of its kinds within reach, with no margin.
+Every part finds its spares within reach, 58 of the 854 spare cells in all.
 
 How the spares serve
 --------------------
@@ -131,33 +131,33 @@ synchronisers           flop on clk 6   spare02_flop_1                  0.00
 synchronisers           flop on clk 7   spare03_flop_0                  0.00
 synchronisers           flop on clk 8   spare03_flop_1                  0.00
 
-type select             mux AO22 1      spare28_ao22_0                  4.45
-type select             mux AO22 2      spare30_ao22_0                  7.80
-type select             mux AO22 3      spare27_ao22_0                  10.80
-type select             type bit INV 1  spare28_inv_1                   4.78
-type select             type bit INV 2  spare28_inv_0                   4.94
+type select             mux AO22 1      spare30_ao22_0                  4.56
+type select             mux AO22 2      spare29_ao22_0                  12.15
+type select             mux AO22 3      spare27_ao22_0                  26.41
+type select             type bit INV 1  spare30_inv_0                   4.02
+type select             type bit INV 2  spare30_inv_1                   4.24
 type select             enable NOR2 1   spare00_nor_0                   0.00
 
-type register           flop on pclk 1  spare07_flop_1                  0.32
-type register           flop on pclk 2  spare06_flop_0                  0.59
-type register           flop on pclk 3  spare07_flop_0                  0.76
-type register           flop on pclk 4  spare06_flop_1                  1.46
+type register           flop on pclk 1  spare08_flop_1                  0.32
+type register           flop on pclk 2  spare09_flop_1                  0.49
+type register           flop on pclk 3  spare07_flop_1                  0.81
+type register           flop on pclk 4  spare06_flop_0                  0.92
 
-write enable and clear  enable AO22 1   spare07_ao22_0                  0.59
-write enable and clear  enable AO22 2   spare08_ao22_0                  0.65
-write enable and clear  enable AO22 3   spare06_ao22_0                  0.92
-write enable and clear  enable AO22 4   spare10_ao22_0                  0.97
-write enable and clear  clear 1         spare08_nor_1                   0.35
-write enable and clear  clear 2         spare08_nor_0                   0.40
-write enable and clear  clear 3         spare07_nor_1                   0.46
-write enable and clear  clear 4         spare06_nor_1                   0.62
+write enable and clear  enable AO22 1   spare12_ao22_0                  0.27
+write enable and clear  enable AO22 2   spare09_ao22_0                  0.32
+write enable and clear  enable AO22 3   spare10_ao22_0                  0.70
+write enable and clear  enable AO22 4   spare07_ao22_0                  0.70
+write enable and clear  clear 1         spare10_oa21_0                  0.49
+write enable and clear  clear 2         spare12_nor_1                   0.51
+write enable and clear  clear 3         spare12_nor_0                   0.57
+write enable and clear  clear 4         spare09_nor_1                   0.68
 
-decode and read mux     decode NAND2 1  spare06_nand_1                  0.46
-decode and read mux     decode NAND2 2  spare09_nand_0                  0.67
-decode and read mux     decode NOR2 1   spare06_nor_0                   0.84
-decode and read mux     enable INV 1    spare10_inv_1                   0.43
-decode and read mux     read mux 1      spare06_oa21_0                  0.70
-decode and read mux     read mux 2      spare07_oa21_0                  0.70
-decode and read mux     read mux 3      spare08_oa21_0                  0.86
-decode and read mux     read mux 4      spare07_nor_0                   0.89
+decode and read mux     decode NAND2 1  spare12_nand_0                  0.30
+decode and read mux     decode NAND2 2  spare10_nand_1                  0.35
+decode and read mux     decode NOR2 1   spare10_nor_0                   0.68
+decode and read mux     enable INV 1    spare10_inv_0                   0.27
+decode and read mux     read mux 1      spare09_nand_0                  0.51
+decode and read mux     read mux 2      spare11_nand_1                  0.57
+decode and read mux     read mux 3      spare12_nand_1                  0.68
+decode and read mux     read mux 4      spare09_nand_1                  0.68
 ======================  ==============  ==============================  ===========
