@@ -264,7 +264,7 @@ The last column names what covers each finding.
      - Too few spares at ``D`` for a change the size of release 1.1's. One cluster makes at most five two-input ANDs and holds two flops, and gates 30 um away add about 60 um of wire (about 10 fF) on ``R`` to ``D``, which holds +96.2 ps at SS at 1.2 GHz (run 26).
      - S
      - Release 1.1's change is the sizing case. At least four clusters (16 gates that can make an AND, 8 ``clk`` flops) stand within about 5 um of D's box, and a table shows each part of the change covered.
-     - the sizing table (``make spare-tables``, among ``make signoff``'s own checks), seen to fail on a spare list without D's clusters and the ``pclk`` flops (``make spare-sizing-fault``); the floorplan check's ``spare_decision_region`` rule in CI, which fails on a placed layout with D's clusters taken out; release 1.6's change on them
+     - the sizing table (``make spare-tables``, among ``make signoff``'s own checks), seen to fail on a spare list without D's clusters and the ``pclk`` flops (``make spare-sizing-fault``); the floorplan check's ``spare_decision_region`` rule in CI, which fails on a placed layout with D's clusters taken out (release 1.6's change on the spares is still to come)
    * - M2
      - One or two clusters of ``pclk`` flops give 2 to 4 flops, and a change like the type disable leaves none for a second one (a status bit needs 3 ``pclk`` flops, release 1.1's register needed 4). A ``clk`` spare cannot move to ``pclk`` later.
      - S
@@ -284,4 +284,4 @@ The last column names what covers each finding.
      - The budget figures were stale: release 1.2's 3,308 um2 of cells, a cluster area that the planned mix does not give, and utilisation taken over the die.
      - m
      - Budgets from release 1.4 (3,353 um2 of cells, 1.75 um2 a cluster, utilisation over the 48,658 um2 core). Worked through the reach rule, the design then needed 61 clusters rather than the 36 first estimated, and the plan's budget is corrected.
-     - the plan's Release 1.5 budgets; the release record
+     - the plan's Release 1.5 budgets; the release record (run 28)

@@ -685,7 +685,90 @@ For the chip:
 * The GDS and the timing models are new, because the block is placed and its clock tree built anew with the spares.
   The release 1.5 models must be used with a release 1.5 block, and one set serves both grades, as in release 1.4.
 * The SDC files of both modes and grades are release 1.4's in content, except for what the hand-off writes from the layout, such as the reference registers.
-* The port margins, the model changes against release 1.4 and the power are given in the release record.
+* Power at the line rate rises by 0.19 and 0.24 mW at 1.0 and 1.2 GHz (37.65 and 38.24 mW at SS at 595 keys per microsecond, run 28), mostly the clock of the 122 spare flops; with a key in every cycle at 1.2 GHz it is 69.05 mW and the drop stays 1.72% on VDD. These rest on the abstract SRAM view and are estimates.
+
+The port margins, from the hand-off SDC timed alone against each grade's sign-off run (within 0.05 ps of sign-off at both grades, run 28), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, ``func``
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.2 GHz, SS
+     - 1.2 GHz, FF
+   * - setup from input ports
+     - +213.1
+     - +373.6
+     - +46.1
+     - +206.6
+   * - setup to output ports
+     - +240.1
+     - +337.0
+     - +73.1
+     - +170.0
+   * - hold from input ports
+     - +41.2
+     - +17.1
+     - +41.2
+     - +17.1
+   * - hold to output ports
+     - +124.0
+     - +58.0
+     - +124.0
+     - +58.0
+   * - worst setup, all paths
+     - +213.1
+     - +330.8
+     - +46.1
+     - +170.0
+   * - worst hold, all paths
+     - +25.0
+     - +8.0
+     - +25.0
+     - +8.0
+
+The input margin at 1.2 GHz is the path from ``key_valid`` to the clock gate of the key registers, 27.6 ps less than in release 1.4.
+``make model-changes`` reads every arc of the ``func`` models at 20 ps slews and a 10 fF load against release 1.4's, old to new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - key setup requirement, largest
+     - 27.5 to 62.8
+     - 5.4 to 36.0
+     - -0.9 to 23.8
+   * - key hold requirement, largest
+     - 206.9 to 200.4
+     - 155.6 to 148.2
+     - 129.0 to 120.9
+   * - decision clock-to-output, latest
+     - 514.1 to 514.0
+     - 383.1 to 379.9
+     - 308.2 to 303.5
+   * - APB setup requirement, largest
+     - 798.5 to 795.8
+     - 526.2 to 524.1
+     - 377.9 to 375.8
+   * - APB clock-to-output, latest
+     - 458.6 to 451.8
+     - 318.1 to 313.2
+     - 238.9 to 236.9
+   * - ``clk`` clock tree arcs
+     - 269.0-306.1 to 254.3-288.0
+     - 198.1-228.3 to 190.8-217.7
+     - 158.8-185.5 to 154.3-179.1
+   * - ``clk`` minimum period
+     - 767.3 to 782.6
+     - 537.4 to 549.0
+     - 412.2 to 423.5
+
+The key ports' largest setup requirement grows by 35 ps at SS (``key_valid``), and the largest change of one arc is ``key_src[15]``'s setup, +91.4 ps, whose requirement moves from -106.7 to -14.4 ps and stays well below ``key_valid``'s.
+A chip that met release 1.4's key timing with less than 35 ps of margin must time the key ports again with the release 1.5 models.
 
 A later change on metal alone takes its cells from two generated tables.
 Spare cells (``doc/spare_cells.rst``) lists every spare cell with its place, region, clock leaf, clock arrival and scan chain position.

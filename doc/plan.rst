@@ -1084,7 +1084,7 @@ The planned size is corrected to the following.
      - about 4.6% (limit 10%)
    * - SLVT share of cells
      - 0.11%
-     - slightly lower, since spares use none (limit 32%)
+     - set by repair, since spares use none (limit 32%)
    * - power at SS, 595 keys per microsecond, 1.2 GHz
      - 38.00 mW
      - about 38.3 mW, an estimate (goal 42.1 mW), measured in the release record
@@ -1101,4 +1101,11 @@ The block's power rests on the abstract SRAM view and is an estimate.
 Release 1.5 results
 ~~~~~~~~~~~~~~~~~~~
 
-The results of release 1.5 are in its run record.
+Run 28 signed release 1.5 off at both grades with the layout of run 27, and its record compares it with release 1.4 (``runs/28_release_1_5.rst``).
+
+* The spares came out as corrected above: 61 clusters, 854 cells, 106.7 um2, 122 spare flops (114 on ``clk``, 8 on ``pclk``), the farthest netlist cell 28.0 um from a cluster, and placed utilisation 52.81%.
+* Every part of the sizing case found its spares within reach: the 16 gates and 8 synchroniser flops at ``D`` in its box, the select within 26.4 um of it, and the ``pclk`` register and its gates within 1 um of the APB logic.
+* Scan holds 5,553 flops in chains of 694 and 695, with no spare flop at a segment's end.
+* Power at 595 keys per microsecond rose by 0.19 and 0.24 mW at 1.0 and 1.2 GHz, to 37.65 and 38.24 mW, and the full-rate drop stayed 1.72%.
+* Hold buffers took 4.98% of cell area with the spare ``HB1`` counted, and repair chose 0.53% SLVT cells.
+* Setup at 1.2 GHz fell from +69.4 to +46.1 ps and the worst tier's ``R`` to ``D`` from +96.2 to +61.4 ps. The worst paths hold no spare, and we have not separated the spares' cost from the change in placement and repair that they bring. A gate ahead of each decision register as in the sizing case (about 29 ps, run 14) still fits in the ``R`` to ``D`` margin.
