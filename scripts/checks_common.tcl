@@ -143,6 +143,17 @@ proc time_mode {mode corner spef} {
   return $source
 }
 
+# Mean of the early and late rising arrival at a pin, or "" where the timer
+# has none.
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc ps {value} {
   return [format %.1f $value]
 }

@@ -14,15 +14,6 @@ set parasitics [time_mode func $corner ""]
 # SINKS
 # Flop clock pins come from the timer, clock gates left out. Macro clock pins
 # come from the database, so that a macro the timer misses is still counted.
-proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 set macro_pins {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -27,15 +27,6 @@ read_corner_liberty $corner
 open_design [need_env CHECK_DB]
 set parasitics [time_mode $mode $corner $spef]
 
-proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 # Slack of an unconstrained pin reads as a huge number and is left out.
 proc worst_pin {pins property} {
   set worst ""

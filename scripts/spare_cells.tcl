@@ -11,15 +11,6 @@ open_design [need_env CHECK_DB]
 set constraints [string trim [lindex [split [time_mode func $corner $spef] ,] end]]
 set block [block]
 
-proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
