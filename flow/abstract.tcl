@@ -206,12 +206,6 @@ foreach bterm [$block getBTerms] {
 # while the block's own metal beside a notch, an opening or the block edge is
 # of minimum width, and a notch must hold nothing but its pin's net: no other
 # net, no supply shape and no cell. Both are checked on the layout.
-proc overlaps {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
-}
-
 proc bounding {boxes} {
   lassign [lindex $boxes 0] x1 y1 x2 y2
   foreach box $boxes {
@@ -221,11 +215,6 @@ proc bounding {boxes} {
     set y2 [expr {max($y2, [lindex $box 3])}]
   }
   return [list $x1 $y1 $x2 $y2]
-}
-
-proc grown {box margin} {
-  lassign $box x1 y1 x2 y2
-  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
 }
 
 proc wide_spacing {layer} {

@@ -324,6 +324,71 @@ proc is_spare {inst} {
   return [regexp "^${spare_prefix}\\d+_" [$inst getName]]
 }
 
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc grown {box margin} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc inside {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}]
+}
+
+# The core, the macros grown by their halo and the region boxes by name, in um.
+proc spare_floorplan {} {
+  global macro_halo
+  set block [block]
+  set row_h [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [grown [box_microns [$inst getBBox]] [expr {$macro_halo * $row_h}]]
+    }
+  }
+  set regions {}
+  foreach region [$block getRegions] {
+    dict set regions [$region getName] [box_microns [lindex [$region getBoundaries] 0]]
+  }
+  return [list [box_microns [$block getCoreArea]] $macros $regions]
+}
+
+# A box is free for a spare cluster when it lies in the core, clear of the
+# macros and their halos and of the other boxes given, and clear of every
+# region box and its channel but the named region's, inside which it must lie.
+proc spare_place_free {floorplan box region others} {
+  global region_channel
+  lassign $floorplan core macros regions
+  if {![inside $box $core]} {
+    return 0
+  }
+  foreach other [concat $macros $others] {
+    if {[overlaps $box $other]} {
+      return 0
+    }
+  }
+  dict for {name region_box} $regions {
+    if {$name eq $region} {
+      if {![inside $box $region_box]} {
+        return 0
+      }
+    } elseif {[overlaps $box [grown $region_box $region_channel]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc spare_cluster_area {} {
   global spare_cluster
   set area 0.0

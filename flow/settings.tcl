@@ -94,7 +94,7 @@ set spare_cluster {
 }
 set spare_tie_role tie
 set spare_flop_role flop
-set spare_area_share 1.9           ;# percent of the function cells' area, which sets how many cells a cluster serves
+set spare_area_share 1.9           ;# percent of the function cells' area, which sets how many clusters go by density
 set spare_reach 30.0               ;# um, Manhattan, from any function cell to its nearest cluster
 set spare_reach_margin 4.0         ;# um kept back for legalisation when the clusters are laid out
 set spare_bin 1.08                 ;# um, bins of cells counted together when a cluster is placed for reach

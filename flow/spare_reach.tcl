@@ -15,15 +15,19 @@ proc spare_centre {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+proc nearest_distance {x y centres} {
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+  }
+  return $nearest
+}
+
 proc worst_reach {points centres} {
   set worst 0.0
   set farthest ""
   foreach point $points {
-    lassign $point x y
-    set nearest 1e9
-    foreach centre $centres {
-      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-    }
+    set nearest [nearest_distance {*}$point $centres]
     if {$nearest > $worst} {
       set worst $nearest
       set farthest $point
@@ -32,41 +36,12 @@ proc worst_reach {points centres} {
   return [list $worst $farthest]
 }
 
-proc spare_place_free {box} {
-  global spare_blocked
-  set core [[block] getCoreArea]
-  lassign $box x1 y1 x2 y2
-  if {$x1 < [microns [$core xMin]] || $y1 < [microns [$core yMin]] || $x2 > [microns [$core xMax]] || $y2 > [microns [$core yMax]]} {
-    return 0
-  }
-  foreach other $spare_blocked {
-    lassign $other u1 v1 u2 v2
-    if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc move_spares_for_reach {} {
-  global spare_reach spare_reach_margin macro_halo region_channel tap_master
+  global spare_reach spare_reach_margin tap_master
   set block [block]
   set row_h [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
   set site_w [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
-  set ::spare_blocked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set halo [expr {$macro_halo * $row_h}]
-      lappend ::spare_blocked [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
-        [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
-    }
-  }
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    lappend ::spare_blocked [list [expr {[microns [$box xMin]] - $region_channel}] [expr {[microns [$box yMin]] - $region_channel}] \
-      [expr {[microns [$box xMax]] + $region_channel}] [expr {[microns [$box yMax]] + $region_channel}]]
-  }
+  set floorplan [spare_floorplan]
 
   set points {}
   set clusters {}
@@ -131,7 +106,7 @@ proc move_spares_for_reach {} {
           foreach sign [expr {$dy ? {1 -1} : {1}}] {
             set shift_x [expr {round(($fx + $dx * 0.54 - $cx) / $site_w) * $site_w}]
             set shift_y [expr {round(($fy + $sign * $dy * 0.54 - $cy) / $row_h) * $row_h}]
-            if {[spare_place_free [list [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}] [expr {$x2 + $shift_x}] [expr {$y2 + $shift_y}]]]} {
+            if {[spare_place_free $floorplan [list [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}] [expr {$x2 + $shift_x}] [expr {$y2 + $shift_y}]] "" {}]} {
               set target [list $shift_x $shift_y]
               break
             }
@@ -153,11 +128,7 @@ proc move_spares_for_reach {} {
         if {abs($x - $cx) + abs($y - $cy) > $limit} {
           continue
         }
-        set nearest 1e9
-        foreach centre [dict values $trial] {
-          set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-        }
-        if {$nearest > $limit} {
+        if {[nearest_distance $x $y [dict values $trial]] > $limit} {
           set covered 0
           break
         }

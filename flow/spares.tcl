@@ -5,8 +5,9 @@ set block [block]
 set db [ord::get_db]
 
 # GRID AND BLOCKAGES
-set core [$block getCoreArea]
-set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set floorplan [spare_floorplan]
+set core_box [lindex $floorplan 0]
+set region_boxes [lindex $floorplan 2]
 set first_row [lindex [$block getRows] 0]
 set site_w [microns [[$first_row getSite] getWidth]]
 set row_h [microns [[$first_row getSite] getHeight]]
@@ -16,36 +17,6 @@ proc centre {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc grown {box margin} {
-  lassign $box x1 y1 x2 y2
-  return [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-}
-
-proc overlaps {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
-}
-
-proc inside {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 >= $bx1 && $ay1 >= $by1 && $ax2 <= $bx2 && $ay2 <= $by2}]
-}
-
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [grown [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
-      [expr {$macro_halo * $row_h}]]
-  }
-}
-set region_boxes {}
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  dict set region_boxes [$region getName] [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-}
 foreach {name count} $spare_region_clusters {
   if {![dict exists $region_boxes $name]} {
     error "spare cells: the floorplan has no region $name"
@@ -118,36 +89,15 @@ proc footprint_at {x y size} {
   return [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]]
 }
 
-proc footprint_free {box region} {
-  global core_box blocked footprints region_boxes
-  if {![inside $box $core_box]} {
-    return 0
-  }
-  foreach other [concat $blocked $footprints] {
-    if {[overlaps $box $other]} {
-      return 0
-    }
-  }
-  dict for {name region_box} $region_boxes {
-    if {$name eq $region} {
-      if {![inside $box $region_box]} {
-        return 0
-      }
-    } elseif {[overlaps $box [grown $region_box $::region_channel]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc free_footprint {x y size region} {
+  global floorplan footprints
   set step 0.54
   for {set ring 0} {$ring <= 120} {incr ring} {
     for {set dx -$ring} {$dx <= $ring} {incr dx} {
       set dy [expr {$ring - abs($dx)}]
       foreach sign [expr {$dy ? {1 -1} : {1}}] {
         set box [footprint_at [expr {$x + $dx * $step}] [expr {$y + $sign * $dy * $step}] $size]
-        if {[footprint_free $box $region]} {
+        if {[spare_place_free $floorplan $box $region $footprints]} {
           return $box
         }
       }
@@ -193,7 +143,7 @@ proc group_point {points} {
 }
 
 # CLUSTERS
-# Each cluster is {kind region clock box}.
+# Each cluster is {kind region clock box rows}.
 set clusters {}
 proc add_cluster {kind region clock point rows} {
   global clusters footprints
@@ -296,16 +246,6 @@ proc nearest_cluster {x y} {
   return [list $best $nearest]
 }
 
-proc uncovered_points {points reach} {
-  set uncovered {}
-  foreach point $points {
-    if {[lindex [nearest_cluster {*}$point] 0] > $reach} {
-      lappend uncovered $point
-    }
-  }
-  return $uncovered
-}
-
 # {x y count} for each bin, at the mean of its points
 proc binned {points size} {
   set bins {}
@@ -335,12 +275,18 @@ lassign $core_box core_x1 core_y1 core_x2 core_y2
 set candidates {}
 for {set x [expr {$core_x1 + $spare_grid / 2}]} {$x < $core_x2} {set x [expr {$x + $spare_grid}]} {
   for {set y [expr {$core_y1 + $spare_grid / 2}]} {$y < $core_y2} {set y [expr {$y + $spare_grid}]} {
-    if {[footprint_free [footprint_at $x $y [rows_size $default_rows]] ""]} {
+    if {[spare_place_free $floorplan [footprint_at $x $y [rows_size $default_rows]] "" $footprints]} {
       lappend candidates [list $x $y]
     }
   }
 }
-while {[llength [set uncovered [uncovered_points $points $reach]]]} {
+set uncovered {}
+foreach point $points {
+  if {[lindex [nearest_cluster {*}$point] 0] > $reach} {
+    lappend uncovered $point
+  }
+}
+while {[llength $uncovered]} {
   set bins [binned $uncovered $spare_bin]
   set best ""
   set best_count -1
@@ -359,6 +305,15 @@ while {[llength [set uncovered [uncovered_points $points $reach]]]} {
   }
   puts [format "SPARE %d function cells and port pins beyond %.1f um of a cluster, %d of them within reach of the next" [llength $uncovered] $reach $best_count]
   add_cluster reach "" clk $best $default_rows
+  lassign [lindex $clusters end 3] x1 y1 x2 y2
+  set remaining {}
+  foreach point $uncovered {
+    lassign $point x y
+    if {abs($x - ($x1 + $x2) / 2) + abs($y - ($y1 + $y2) / 2) > $reach} {
+      lappend remaining $point
+    }
+  }
+  set uncovered $remaining
 }
 
 puts [format "SPARE %d clusters: %d in regions and by the APB logic, %d by density, %d for reach" [llength $clusters] $fixed \
