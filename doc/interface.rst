@@ -229,6 +229,11 @@ Registers are 32 bits at word addresses, and unused bits read 0.
      - RW, from release 1.1
      - 0, by the core reset
      - [3:0] one bit per key type: a lookup whose ``key_type`` has its bit set gets the decision of a miss
+   * - 0x028
+     - ``MISS_TRAP``
+     - RW, from release 1.6
+     - 0, by the core reset
+     - [3:0] one bit per key type: a miss of a type whose bit is set gets action 2 (trap)
 
 The queue levels in ``STATUS`` are seen from the ``pclk`` side through synchronisers, so the insertion queue can read fuller, and the result queue emptier, than it is for a few ``pclk`` cycles.
 ``IRQ_STATUS.full`` is set when a record with the outcome full reaches the ``pclk`` side of the result queue, so it is set before that record can be read.
@@ -253,24 +258,49 @@ A write while queue accesses are blocked (``STATUS[8]``, from a core reset until
 
 Each bit reaches the ``clk`` side through its own two-flop synchroniser.
 Let P be the ``pclk`` rising edge at which a write to ``TYPE_DISABLE`` completes, and c1, c2, c3 and c4 the first four ``clk`` rising edges after P.
-A decision registered at c2 or earlier uses the old value of its type's bit, one registered at c3 may use either, and every decision registered at c4 or later uses the new value.
-The register changes after P, so the first synchroniser stage can take the new value at c1 at the earliest, or at c2 when c1 follows P too closely.
+From release 1.6, a decision registered at c1 or earlier uses the old value of its type's bit, one registered at c2 or c3 may use either, and every decision registered at c4 or later uses the new value.
+The register is clocked up to about 80 ps ahead of the first synchroniser stage at the fast corner, so a ``clk`` edge that comes a few tens of picoseconds before P can already take the new value, and a decision at c2 then uses it.
+The crossing is bounded so that the first stage takes the new value by c2 at the latest at either speed grade (Lehigh-TTD design plan, section "Release 1.6: miss trap per key type").
 c4 comes at most 4 ns after P.
 Software can therefore rely on this: every decision registered after the end of the next APB access that follows the write uses the new setting, because an APB access lasts at least two ``pclk`` cycles (20 ns).
 Decisions of keys in flight at the write may use either setting.
-The bits cross independently, so after a write that changes several bits, decisions of different types can change over at c3 or at c4.
+The bits cross independently, so after a write that changes several bits, decisions of different types can change over in different cycles of the window.
+
+Releases 1.1 to 1.5 state the window as old at c2 or earlier and new at c4 or later.
+Their layouts give the earlier change described above, and their crossing bound of 1 ns at 1.2 GHz does not ensure the change by c4, so the narrower statement is not met there and stays open for those releases.
+The software guarantee holds in every release.
+
+Miss trap
+~~~~~~~~~
+
+``MISS_TRAP`` exists from release 1.6 on.
+In releases 1.0 to 1.5, 0x028 is an error address like any other unused one.
+
+A lookup of an enabled type that no tier holds gets ``dec_action`` 2 (trap) in place of 0 (transit) when its key type has its bit set in ``MISS_TRAP``, with ``dec_vrf`` 0, ``dec_tier`` 0 and its own ``dec_tag``, four cycles after its key's transfer as usual.
+A hit is unchanged whatever ``MISS_TRAP`` holds.
+A lookup of a type that is disabled in ``TYPE_DISABLE`` gets transit (the decision of a miss as described above) whatever ``MISS_TRAP`` holds, so the two registers are independent: software can rewrite a type's entries under ``TYPE_DISABLE`` while misses of that type are trapped, and no known endpoint is trapped meanwhile.
+The decision fields stay 0 whenever ``dec_valid`` is low and during the core reset.
+A write sets bits [3:0] and ignores the others, which read 0.
+
+Resets and errors are those of ``TYPE_DISABLE``.
+``MISS_TRAP`` is reset to 0 by the core reset as the ``pclk`` side sees it, at the same edge as ``TYPE_DISABLE``, and an APB reset alone leaves it unchanged.
+A write while queue accesses are blocked (``STATUS[8]``) ends with ``apb_slverr`` and no effect, and a read completes normally.
+
+Each bit reaches the ``clk`` side through its own two-flop synchroniser, with the window and the software guarantee stated for ``TYPE_DISABLE`` above: with P the edge at which a write to ``MISS_TRAP`` completes, a decision registered at c1 or earlier uses the old bit, at c2 or c3 either, and at c4 or later the new bit.
+The two registers cross independently, so after a write to each, decisions can change over for one register in a different cycle than for the other.
 
 Errors
 ~~~~~~
 
 An access completes with ``apb_slverr`` high, ``apb_rdata`` 0 and no effect on any register or queue when:
 
-* the address is not one of the above, or is not a multiple of 4 (in release 1.0, 0x024 is one of these);
+* the address is not one of the above, or is not a multiple of 4 (in release 1.0, 0x024 is one of these, and in releases 1.0 to 1.5, 0x028);
 * it is a write to ``RESULT``, ``STATUS`` or ``INFO``;
 * it is a write to ``CMD_PUSH`` while the insertion queue is full;
 * it is a read of ``RESULT`` while the result queue is empty;
 * it is a write to ``CMD_PUSH`` or a read of ``RESULT`` while queue accesses are blocked (``STATUS[8]``);
-* it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (from release 1.1).
+* it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (from release 1.1);
+* it is a write to ``MISS_TRAP`` while queue accesses are blocked (from release 1.6).
 
 A read of ``CMD_PUSH`` returns 0 with OKAY.
 
@@ -313,7 +343,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - a result record of a command in flight at an APB reset
      - dropped; the command's writes complete
    * - a write to ``TYPE_DISABLE`` while lookups are in flight (from release 1.1)
-     - decisions registered at c2 or earlier use the old bit, at c4 or later the new bit, and at c3 either (see "Type disable")
+     - decisions registered at c1 or earlier use the old bit, at c4 or later the new bit, and at c2 or c3 either (see "Type disable"; releases 1.1 to 1.5 state c2 and c3, which is open there)
    * - a write to ``TYPE_DISABLE`` that changes several bits (from release 1.1)
      - each bit changes over on its own within the same window, so for one cycle some types can see the new setting and others the old
    * - an APB reset alone (from release 1.1)
@@ -328,3 +358,17 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (from release 1.1)
      - queue accesses are still blocked until the clear is done, so a write ends with ``apb_slverr`` and no effect, and a read returns 0
+   * - a write to ``MISS_TRAP`` while lookups are in flight (from release 1.6)
+     - decisions registered at c1 or earlier use the old bit, at c4 or later the new bit, and at c2 or c3 either (see "Miss trap")
+   * - a write to ``MISS_TRAP`` that changes several bits (from release 1.6)
+     - each bit changes over on its own within the same window, so for one or two cycles misses of some types can be trapped under the new setting and others under the old
+   * - a lookup of a type whose bits are set in both ``TYPE_DISABLE`` and ``MISS_TRAP`` (from release 1.6)
+     - transit, whether the tiers hold the key or not
+   * - writes to ``TYPE_DISABLE`` and ``MISS_TRAP`` close together (from release 1.6)
+     - each register's bits cross on their own, so between the two windows a type can be disabled and not yet trapped, or trapped and not yet disabled; from c4 after the later write every decision uses both new settings
+   * - an APB reset alone (from release 1.6)
+     - ``MISS_TRAP`` keeps its value, and misses of a trapped type are trapped throughout
+   * - a core reset alone (from release 1.6)
+     - ``MISS_TRAP`` is cleared at the ``pclk`` edge at which ``STATUS[8]`` is set, together with ``TYPE_DISABLE``, and reads 0 once the reset and the clear are over
+   * - a write to ``MISS_TRAP`` during a core reset or the clear (from release 1.6)
+     - ``apb_slverr`` and no effect for every write whose setup phase ends at or after the edge at which ``STATUS[8]`` is set; a read completes normally
