@@ -50,6 +50,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # FUNCTION
 bench:
