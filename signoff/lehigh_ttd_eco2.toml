@@ -10,6 +10,16 @@ synth = "build/eco2/synth/lehigh_ttd.v"
 def = "build/eco2/flow/final.def"
 gds = "build/eco2/flow/final.gds"
 
+# FROZEN
+# Release 1.5's routed layout is the start. The change is made on metal and via
+# layers alone: every cell, fill cell and tree cell stays where it was, the
+# spare flops that it takes were sinks of their leaves already, and the power
+# grid's layers are held.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M8", "M9", "V7", "V8"]
+
 # MODES
 [[mode]]
 name = "func"
@@ -62,6 +72,13 @@ scheme = "synchroniser"
 from = ["u_control.u_apb.type_disable_q"]
 reason = "type-disable bits, each a static level set by software and taken into its own two-flop synchroniser; the bits are independent, so they may change over in different cycles"
 
+# The miss trap register is four pclk spare flops of release 1.5, named here
+# as the layout has them, and so are its synchronisers' first stages.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare08_flop_0", "spare08_flop_1", "spare07_flop_1", "spare07_flop_0"]
+reason = "miss trap bits, each a static level set by software and taken into its own two-flop synchroniser of spare flops; the bits are independent, so they may change over in different cycles"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_command_queue.g_word[*].word_q"]
@@ -83,6 +100,24 @@ min = 4
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 4
+
+# SIZE OF THE CHANGE
+# Spare cells alone: nothing added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # HAND-OFF VIEWS
 # Written by make eco-handoff from the release 1.6 database and sign-off's
