@@ -18,7 +18,11 @@
 # make spare-cells-fault, spare-sizing-fault   the tables on a spare flop out of the chains and on a spare list
 #                   without D's clusters and the pclk flops, each of which must fail
 # make ci           what CI runs
-# make signoff      every stage to GDS, then make signoff-checks
+# make signoff      every stage to GDS, then make signoff-checks, then release 1.6 (make eco-signoff)
+# make eco-sources, eco-synth, eco-wire, eco-layout   release 1.6: the patched copy, its netlist for the
+#                   equivalence proof, and the change wired on release 1.5's routed database
+# make eco-signoff-checks   on the release 1.6 layout: extraction, views, sign-off at both grades, own
+#                   checks, routing changes, views' checks and the full-rate run
 # make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole
 #                   sign-off run at 1.0 GHz and at 1.2 GHz, the own checks, the views' checks and the
 #                   full-rate power and IR run, with the bad input of each check
@@ -218,8 +222,14 @@ EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
 .PHONY: signoff-checks
 
+# Release 1.5 first, then release 1.6 wired on its routed database. A miss at
+# either grade of either release fails the target, after both have run.
 signoff: layout
-	$(MAKE) --no-print-directory signoff-checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "signoff: releases 1.5 and 1.6 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 signoff-checks:
 	@$(call need_file,$(FLOW_DIR)/final.gds,signoff)
@@ -247,7 +257,8 @@ signoff-checks:
 # instance power and activity. Fails when an SRAM is clocked in idle cycles,
 # more than 1 point over its enable share.
 POWER_RUN     ?= $(GRADE_RUN)
-POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' signoff/$(GRADE).limits.toml)
+POWER_LIMITS  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["include"])' signoff/$(GRADE).toml)
+POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' $(POWER_LIMITS))
 
 power-summary:
 	@mkdir -p $(CHECK_DIR)
@@ -262,10 +273,11 @@ power-summary:
 # the 256x128 SRAMs take less at the line rate, so this run must also show each
 # SRAM at or above that power, and that check must fail on a copy of the run
 # with one SRAM below it.
-FULL_RATE_RUN := $(BUILD)/signoff/power_full_rate
+FULL_RATE_RUN    ?= $(BUILD)/signoff/power_full_rate
+FULL_RATE_CONFIG ?= signoff/$(TOP)_1g2.toml
 
 power-full-rate:
-	signoff run signoff/$(TOP)_1g2.toml -j $(THREADS) --only power,ir -D key_mpps=1200 --out $(FULL_RATE_RUN); status=$$?; \
+	signoff run $(FULL_RATE_CONFIG) -j $(THREADS) --only power,ir -D key_mpps=1200 --out $(FULL_RATE_RUN); status=$$?; \
 	$(MAKE) --no-print-directory power-summary POWER_RUN=$(FULL_RATE_RUN) POWER_GOAL_MW=none || status=1; \
 	mkdir -p $(CHECK_DIR); \
 	python3 scripts/sram_power_floor.py $(FULL_RATE_RUN) > $(CHECK_DIR)/sram_power_floor.txt; \

@@ -85,3 +85,70 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 eco-synth: $(ECO_DESIGNS)
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(ECO_SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# RELEASE 1.6 SIGN-OFF
+# The rules of release 1.5 run on the release 1.6 layout with these files in
+# place of its own: the patched constraints and RTL, the table of spares
+# taken, and release 1.5's scan chains, which the change keeps.
+ECO_EXTRACTION_OUT := $(BUILD)/signoff/eco2_extraction
+ECO_CHECK_DIR      := $(BUILD)/checks_eco2
+ECO_TAKEN          := $(ECO_FLOW_DIR)/reports/spares_taken.tsv
+ECO_OVERRIDES       = FLOW_DIR=$(ECO_FLOW_DIR) CONFIG=signoff/$(TOP)_eco2.toml CHECK_DIR=$(ECO_CHECK_DIR) \
+                      GRADES="$(ECO_GRADES)" CHECK_CONSTRAINTS=$(ECO_SRC)/constraints HANDOFF_CONSTRAINTS=$(ECO_SRC)/constraints \
+                      HANDOFF_DIR=$(ECO_DIR)/handoff SPARES_TAKEN=$(ECO_TAKEN) CHECK_CHAINS=$(FLOW_DIR)/reports/5_scan_stitch.chains.rpt \
+                      CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-signoff eco-signoff-checks eco-handoff eco-route-changes eco-route-changes-fault
+
+eco-signoff: eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-signoff-checks
+
+eco-signoff-checks: $(ECO_DESIGNS)
+	@$(call need_file,$(ECO_FLOW_DIR)/final.gds,eco_signoff)
+	signoff run signoff/$(TOP)_eco2_1g2.toml -j $(THREADS) --only parasitics --out $(ECO_EXTRACTION_OUT)
+	$(MAKE) --no-print-directory handoff-views $(ECO_OVERRIDES) SIGNOFF_OUT=$(ECO_EXTRACTION_OUT)
+	@status=0; \
+	for grade in $(ECO_GRADES); do \
+	    echo "=== sign-off of $$grade"; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks-faults || status=1; \
+	$(MAKE) --no-print-directory eco-route-changes || status=1; \
+	$(MAKE) --no-print-directory eco-route-changes-fault || status=1; \
+	$(MAKE) --no-print-directory handoff-checks $(ECO_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory power-full-rate $(ECO_OVERRIDES) FULL_RATE_CONFIG=signoff/$(TOP)_eco2_1g2.toml \
+	    FULL_RATE_RUN=$(BUILD)/signoff/eco2_power_full_rate || status=1; \
+	for grade in $(ECO_GRADES); do \
+	    python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	        $$grade $(BUILD)/signoff/$$grade/report.json || echo "$$grade: no sign-off report"; \
+	done; \
+	echo "eco-signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+eco-handoff: $(ECO_DESIGNS)
+	$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES) SIGNOFF_OUT=$(ECO_EXTRACTION_OUT)
+
+# ROUTING OF THE CHANGE
+# Shapes added and removed on each metal and via layer against release 1.5,
+# and the nets rerouted. Fails when a net whose pins the stage did not change
+# was moved, or when a supply net differs. The bad input is the same layout
+# with one touched net left out of the stage's list.
+ECO_ROUTE_DIR := $(ECO_CHECK_DIR)/routing
+
+eco-route-changes:
+	@$(call need_file,$(ECO_FLOW_DIR)/reports/nets_changed.txt,route_changes)
+	@mkdir -p $(ECO_ROUTE_DIR)
+	@python3 scripts/route_changes.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def \
+	    --touched $(ECO_FLOW_DIR)/reports/nets_changed.txt > $(ECO_ROUTE_DIR)/changes.log 2>&1; \
+	status=$$?; grep -v '^route_changes:' $(ECO_ROUTE_DIR)/changes.log; (exit $$status); \
+	$(call check_result,route_changes,$(ECO_ROUTE_DIR)/changes.log)
+
+eco-route-changes-fault:
+	@$(call need_file,$(ECO_ROUTE_DIR)/changes.log,route_changes)
+	@mkdir -p $(ECO_CHECK_DIR)/faults
+	@grep -v "^$$(grep -m1 '^miss_trap_' $(ECO_FLOW_DIR)/reports/nets_changed.txt)$$" $(ECO_FLOW_DIR)/reports/nets_changed.txt \
+	    > $(ECO_CHECK_DIR)/faults/nets_changed.txt
+	@python3 scripts/route_changes.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def \
+	    --touched $(ECO_CHECK_DIR)/faults/nets_changed.txt > $(ECO_CHECK_DIR)/faults/route_changes.log 2>&1; \
+	$(call expect_failure,route_changes,$(ECO_CHECK_DIR)/faults/route_changes.log)

@@ -11,6 +11,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_ENV      = PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_REPORTS=$(HANDOFF_LOGS) HANDOFF_DB=$(HANDOFF_DB)
 
 # $(1) file, $(2) file it must be newer than
@@ -71,7 +72,7 @@ TCLSH ?= tclsh
 handoff-sdc: handoff-inputs flow/handoff_sdc.tcl
 	@$(call need_file,$(FLOW_DIR)/final.def,handoff)
 	$(foreach sdc,$(HANDOFF_SDCS), \
-	    $(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$(sdc)) HANDOFF_SDC=constraints/$(sdc).sdc \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$(sdc)) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(sdc).sdc \
 	        HANDOFF_CORNERS="$(HANDOFF_SDC_CORNERS)" HANDOFF_DEF=$(FLOW_DIR)/final.def \
 	        HANDOFF_SIGNOFF=$(SIGNOFF_OUT) HANDOFF_RAW=$(HANDOFF_LOGS)/$(TOP)_$(sdc)_written.sdc \
 	        HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$(sdc).sdc \
@@ -86,7 +87,7 @@ handoff-sdc: handoff-inputs flow/handoff_sdc.tcl
 # 1.0 GHz functional constraints, and compared with the 1.0 GHz sign-off run.
 handoff-model-sdc: handoff-inputs
 	$(foreach mode,$(HANDOFF_MODES), \
-	    $(PYTHON_EXE) scripts/flatten_sdc.py constraints/$(mode).sdc --drop set_driving_cell \
+	    $(PYTHON_EXE) scripts/flatten_sdc.py $(HANDOFF_CONSTRAINTS)/$(mode).sdc --drop set_driving_cell \
 	        --out $(HANDOFF_LOGS)/$(TOP)_$(mode)_model.sdc &&) true
 
 # ABSTRACT AND NETLISTS
@@ -116,7 +117,7 @@ $(addprefix handoff-liberty-,$(HANDOFF_MODELS)): handoff-liberty-%: handoff-mode
 	$(call handoff_session,$*) HANDOFF_SDC=$(HANDOFF_LOGS)/$(TOP)_$(call handoff_mode,$*)_model.sdc \
 	    HANDOFF_OUT=$(HANDOFF_LOGS)/$(TOP)_$*_written.lib HANDOFF_SINKS=$(HANDOFF_LOGS)/register_latency_$*.tsv \
 	    $(PNR) -log $(HANDOFF_LOGS)/timing_model_$*.log flow/timing_model.tcl
-	$(call handoff_session,$*) HANDOFF_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_PORTS=$(HANDOFF_LOGS)/port_timing_$*.tsv \
+	$(call handoff_session,$*) HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/$(call handoff_mode,$*).sdc HANDOFF_PORTS=$(HANDOFF_LOGS)/port_timing_$*.tsv \
 	    $(PNR) -log $(HANDOFF_LOGS)/port_timing_$*.log flow/port_timing.tcl
 	$(PYTHON_EXE) scripts/model_margins.py --written $(HANDOFF_LOGS)/$(TOP)_$*_written.lib --flat $(HANDOFF_LOGS)/port_timing_$*.tsv \
 	    --sinks $(HANDOFF_LOGS)/register_latency_$*.tsv --top $(TOP) --out $(HANDOFF_DIR)/$(TOP)_$*.lib \
@@ -206,7 +207,7 @@ handoff-sdc-check-fault:
 	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(FAULT_DIR)/sdc func_SS \
 	    > $(FAULT_DIR)/sdc_check.log 2>&1; \
 	$(call expect_failure,handoff_sdc_check,$(FAULT_DIR)/sdc_check.log)
-	@$(TCLSH) scripts/plain_sdc.tcl constraints/func.sdc > $(FAULT_DIR)/plain_sdc.log 2>&1; \
+	@$(TCLSH) scripts/plain_sdc.tcl $(HANDOFF_CONSTRAINTS)/func.sdc > $(FAULT_DIR)/plain_sdc.log 2>&1; \
 	$(call expect_failure,plain_sdc,$(FAULT_DIR)/plain_sdc.log)
 
 # The 1.0 GHz functional SDC in place of the 1.2 GHz one, against the 1.2 GHz

@@ -259,6 +259,7 @@ proc wire {role part inputs output {registers {}} {near {}} {inst ""}} {
     lappend pins "Y=[[net_of $output] getName]"
     foreach register $registers {
       set iterm [$register findITerm D]
+      dict set ::touched [[$iterm getNet] getName] [$iterm getNet]
       $iterm disconnect
       $iterm connect [net_of $output]
     }
@@ -431,6 +432,9 @@ foreach row $rows {
 }
 close $channel
 puts "miss trap: [llength $rows] spares taken, [dict size $touched] nets with changed pins"
+set channel [open $reports/nets_changed.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
 
 # ROUTING
 # Only the nets whose pins changed lose their wires and are routed again.
