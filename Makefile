@@ -164,7 +164,7 @@ ci-early: $(PLACED_DEF)
 	exit $$status
 
 CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault sim-assertion-faults \
-            sim-faults-1g2 place equivalence ci-early check_floorplan check-floorplan-fault
+            sim-faults-1g2 eco-bench place equivalence ci-early check_floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \

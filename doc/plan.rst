@@ -1109,3 +1109,107 @@ Run 28 signed release 1.5 off at both grades with the layout of run 27, and its 
 * Power at 595 keys per microsecond rose by 0.19 and 0.24 mW at 1.0 and 1.2 GHz, to 37.65 and 38.24 mW, and the full-rate drop stayed 1.72%.
 * Hold buffers took 4.98% of cell area with the spare ``HB1`` counted, and repair chose 0.53% SLVT cells.
 * Setup at 1.2 GHz fell from +69.4 to +46.1 ps and the worst tier's ``R`` to ``D`` from +96.2 to +61.4 ps. The worst paths hold no spare, and we have not separated the spares' cost from the change in placement and repair that they bring. A gate ahead of each decision register as in the sizing case (about 29 ps, run 14) still fits in the ``R`` to ``D`` margin.
+
+Release 1.6: miss trap per key type
+-----------------------------------
+
+Software can send the misses of chosen tunnel types to the CPU, so that unknown tunnel endpoints of a type can be learned or policed.
+A new register, ``MISS_TRAP`` at 0x028, holds one bit per key type, and a miss of an enabled type whose bit is set gets action 2 (trap) in place of 0 (transit).
+The interface specification gives the function, the resets, the errors and the window after a write (Lehigh-TTD interface, sections "Miss trap" and "Type disable").
+
+The chip keeps release 1.5's base masks, so the change is made on metal and via layers alone, on release 1.5's routed database, with its spare cells.
+No cell is added, removed, moved or resized.
+The RTL freeze (``4e2dcc3``), the testbench, the constraints and the release 1.5 flow stay as they are, and ``make signoff`` still rebuilds and signs release 1.5 off first.
+Every change to RTL, testbench, reference model and constraints is a patch in ``eco/`` that make applies to a copy in ``build/eco2/src``, and the patched RTL is synthesised for the equivalence proof alone.
+
+In RTL terms, the change is one register and one ``ttd_sync`` instance beside the type disable's, and bit 1 of ``dec_action`` takes ``dec_enable & trap_sel & ~hit``.
+Here ``trap_sel`` is the synchronised bit of the lookup's type and ``hit`` is any tier's hit.
+``dec_enable`` already holds ``r_lookup``, the type disable and the core reset, so a disabled type keeps transit and the decision fields stay 0 outside a decision.
+
+Parts of the change
+~~~~~~~~~~~~~~~~~~~
+
+``flow/miss_trap.tcl`` wires the change on ``build/flow/final.odb`` as one stage with its checkpoint (``build/eco2/flow/1_miss_trap.odb``).
+It finds every net that it taps by query: a register's data input or output by the register's RTL name, an address or data bit after its port buffer, and six terms of the APB decode and the decision enable by name, each checked against the cell that drives it (``flow/eco_settings.tcl``).
+It stops with an error when a tap, a spare or a pin is missing or driven by another cell, so that a changed base is never patched silently.
+Spares are taken by role, the nearest untaken one first, measured from the cells that the new gate connects to.
+The tie connections of the pins that it uses are cut, and the other inputs of a taken spare stay tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - logic
+     - spares
+   * - write enable
+     - index 10 of ``apb_addr[5:2]`` with ``write_done``, and the load and hold terms with the core reset as the ``pclk`` side sees it
+     - 2 ``NAND2``, 3 ``NOR2``, 1 ``INV``
+   * - register
+     - per bit an ``AO22`` of load and write data with hold and the bit's value, and an inverter on ``QN`` for the value
+     - 4 ``pclk`` flops, 4 ``AO22``, 4 ``INV``
+   * - error decode
+     - 0x028 leaves the address error, and a write there is an error while ``STATUS[8]`` is set; an ``OA21`` ahead of ``slverr_q``
+     - 1 ``NOR2``, 2 ``NAND2``, 1 ``INV``, 1 ``OA21``
+   * - read data
+     - a read of 0x028 in the setup phase ORs each bit into the data input of ``rdata_q[3:0]``
+     - 1 ``INV``, 1 ``NAND2``, 1 ``NOR2``, 4 ``AO22``
+   * - synchronisers
+     - two ``clk`` flops a bit near ``D``, an inverter between them so that each stage holds the bit as the register does
+     - 8 ``clk`` flops, 4 ``INV``
+   * - select
+     - the bit of the lookup's type from tier 1's key copy, the copy that the type disable uses, ANDed with ``dec_enable``
+     - 4 ``INV``, 3 ``AO22``, 1 ``NOR2``
+   * - trap term
+     - the NOR of ``dec_tier``'s data inputs, which are 0 on a miss or without ``dec_enable``, NANDed with the select, and a ``NAND2`` that takes over the inverter ahead of ``dec_action[1]``
+     - 1 ``NOR2``, 2 ``NAND2``
+
+The key copy's type bits also feed tier 1's compare, so the select takes them through one spare inverter each and adds one small load to them.
+The synchronisers' first stages are ``D``'s ``spare00`` to ``spare03`` ``flop_0``, and the crossing constraints name them.
+The table of spares taken (``build/eco2/flow/reports/spares_taken.tsv``, and Spares taken by the miss trap) gives each spare, its place, its distance to what it drives, and the nets made and cut.
+
+Trap term timing
+~~~~~~~~~~~~~~~~
+
+``R`` to ``D`` is the tightest cycle: tier 1 had +61.4 ps at SS at 1.2 GHz in release 1.5 (run 28), ending at ``dec_action[1]``.
+A spare costs about 30 ps a level with its wire inside ``D``'s box, and it is an x1 cell that no metal change can resize.
+The late signals are the resolved action and the miss.
+
+* The last gate ahead of ``dec_action[1]`` was an inverter of the resolved action.
+  A spare ``NAND2`` next to the register takes over its input and adds the trap term, so the resolved action passes one spare level where it passed the inverter.
+  The inverter stays on its net with its output open, since no cell may be removed.
+* The miss is the NOR of ``dec_tier``'s data inputs, which arrive about 65 ps earlier than the action (+128 ps on tier 1 at 1.2 GHz in run 28).
+  It passes the ``NOR2``, the ``NAND2`` with the select and the final ``NAND2``, three spare levels.
+  A single-level miss needs a net that holds the miss already, and the netlist has none, so we spend the earlier arrival instead.
+* The select comes from registered values and settles early.
+
+The stage's own timing of the first wired layout gave +33.6 ps at SS at 1.2 GHz.
+An ``AO22`` behind the old inverter, the first form tried, gave +8.8 ps, because the action then passed the inverter and a spare level.
+A form that loaded tier 1's key bits directly gave -34.9 ps, since those bits also drive the compare.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+A write completes at ``pclk`` edge P.
+Let c1 be the first ``clk`` edge after P and c2 the next.
+c1 can follow P by almost nothing, so c2 can come as early as one ``clk`` period after P.
+The first synchroniser stage takes the new bit by c2 when the path from the register to the stage, with the stage's setup, takes at most that period, provided that the stage's clock arrives no earlier than the register's.
+
+At 1.2 GHz the period is 833 ps.
+We take off the 30 ps of setup uncertainty that every ``clk`` check carries and round down, so the bound is 800 ps, on both grades.
+The ``pclk`` spare flops are clocked at 150 to 152 ps at SS and 84 to 90 ps at FF, and ``D``'s spare flops at 273 to 281 ps and 165 to 169 ps (run 28), so the first stage is clocked after the register at both corners.
+The same bound replaces 1 ns on the type disable's crossing, which has had the same exposure since release 1.1.
+
+With the bound, the window is: a decision registered at c1 or earlier uses the old bit, at c2 or c3 either, and at c4 or later the new bit.
+A ``clk`` edge a few tens of picoseconds before P can already take the new bit, because the register is clocked about 80 ps before the first stage at FF.
+The software guarantee of the type disable holds for both registers.
+Releases 1.1 to 1.5 state c2 as old and bound the crossing at 1 ns, which at 1.2 GHz does not ensure the change by c4, so their statement is listed as open.
+
+Release 1.6 budgets
+~~~~~~~~~~~~~~~~~~~
+
+* Size: 12 spare flops and 41 spare gates of release 1.5's 854 spares, of which 4 of the 8 ``pclk`` flops and all 8 flops in ``D``'s clusters.
+* ``R`` to ``D``: the resolved action passes one spare level, about 20 ps at SS for a ``NAND2`` in place of an inverter of about 14 ps.
+* Hold at FF on the synchroniser pairs: each pair stands within 6 um on one leaf, with an inverter between the stages, so no spare hold buffer is planned; sign-off's hold check decides.
+* Read data and error paths are on ``pclk``, with about 9 ns to spare.
+* Clock: no sink is added, so skew, insertion delay and the SRAM lead window move only with the leaf loads of the taken flops.
+* Power and static drop move by the switching of the new logic, which is small against the 4 mW margin to the 42.1 mW goal.

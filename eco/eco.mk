@@ -33,7 +33,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 eco-bench: $(ECO_DESIGNS)
 	@for grade in $(ECO_GRADES); do \
-	    signoff run signoff/$$grade.toml --only lock,design,bench --out $(BUILD)/signoff/bench_$$grade || exit 1; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench_$$grade || exit 1; \
 	done
 
 eco-ci-function: $(ECO_DESIGNS)
@@ -98,7 +98,7 @@ ECO_OVERRIDES       = FLOW_DIR=$(ECO_FLOW_DIR) CONFIG=signoff/$(TOP)_eco2.toml C
                       HANDOFF_DIR=$(ECO_DIR)/handoff SPARES_TAKEN=$(ECO_TAKEN) CHECK_CHAINS=$(FLOW_DIR)/reports/5_scan_stitch.chains.rpt \
                       CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: eco-signoff eco-signoff-checks eco-handoff eco-route-changes eco-route-changes-fault
+.PHONY: eco-signoff eco-signoff-checks eco-handoff eco-route-changes eco-route-changes-fault eco-wire-fault eco-own-checks-faults
 
 eco-signoff: eco-synth eco-layout
 	$(MAKE) --no-print-directory eco-signoff-checks
@@ -152,3 +152,22 @@ eco-route-changes-fault:
 	@python3 scripts/route_changes.py $(FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def \
 	    --touched $(ECO_CHECK_DIR)/faults/nets_changed.txt > $(ECO_CHECK_DIR)/faults/route_changes.log 2>&1; \
 	$(call expect_failure,route_changes,$(ECO_CHECK_DIR)/faults/route_changes.log)
+
+# STAGE ON A CHANGED BASE
+# The stage on release 1.5's database with the write-done net that it taps
+# renamed must stop before it wires anything.
+ECO_FAULT_DIR := $(ECO_CHECK_DIR)/faults
+
+eco-wire-fault:
+	@mkdir -p $(ECO_FAULT_DIR)/reports
+	@FAULT_IN=$(FLOW_DIR)/final.odb FAULT_NET=_10143_ FAULT_OUT=$(ECO_FAULT_DIR)/changed_base.odb \
+	    $(PNR) tests/cases/rename_tap_net.tcl > $(ECO_FAULT_DIR)/changed_base.log 2>&1 \
+	    || { echo "miss_trap: FAIL the changed base could not be made, see $(ECO_FAULT_DIR)/changed_base.log"; exit 1; }
+	@PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=$(ECO_FLOW_SDC) FLOW_REPORTS=$(ECO_FAULT_DIR)/reports \
+	    FLOW_IN=$(ECO_FAULT_DIR)/changed_base.odb FLOW_OUT=$(ECO_FAULT_DIR)/miss_trap.odb \
+	    $(PNR) flow/miss_trap.tcl > $(ECO_FAULT_DIR)/miss_trap.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'has no net _10143_' $(ECO_FAULT_DIR)/miss_trap.log && [ ! -f $(ECO_FAULT_DIR)/miss_trap.odb ]; then \
+	    echo "miss_trap: fault seen, the stage stopped on the changed base: $$(grep -o 'the layout has no net [^ ]*' $(ECO_FAULT_DIR)/miss_trap.log)"; \
+	else \
+	    echo "miss_trap: FAIL the stage did not stop on the changed base, see $(ECO_FAULT_DIR)/miss_trap.log"; exit 1; \
+	fi
