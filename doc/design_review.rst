@@ -285,3 +285,40 @@ The last column names what covers each finding.
      - m
      - Budgets from release 1.4 (3,353 um2 of cells, 1.75 um2 a cluster, utilisation over the 48,658 um2 core). Worked through the reach rule, the design then needed 61 clusters rather than the 36 first estimated, and the plan's budget is corrected.
      - the plan's Release 1.5 budgets; the release record (run 28)
+
+Release 1.6
+-----------
+
+The plan for release 1.6 was reviewed with the requirements and the plan, release 1.5's interface specification, the RTL of the ``D`` stage and the APB block, the crossing constraints, the spare tables and run 28's figures.
+The reviewer worked a miss, a hit, a disabled type, writes around the core reset and the window, and ``R`` to ``D`` at 1.2 GHz through the spares.
+No netlist or routed database was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 4 30 24
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - E1
+     - The own spare checks fail on any layout that uses the spares: a taken spare has an input off its tie net and a connected output, the ``pclk`` rule asks for 8 spare flops where 4 are left, and the sizing table asks for 16 gates at ``D`` where fewer remain. ``make signoff`` runs both on each layout.
+     - S
+     - The ECO stage writes a table of the spares taken. On the release 1.6 layout untaken spares keep the tie and open-output rules, taken ones are held to their recorded nets, the counts take untaken spares against release 1.5's targets less what was taken, and the sizing table is re-run as a report.
+     - the floorplan check and the spare tables on the release 1.6 layout in ``make signoff``, and their bad inputs (a taken spare off its recorded net, an untaken spare wired)
+   * - E2
+     - With both registers set, every lookup of the type is trapped, known endpoints included, for the length of a rewrite under ``TYPE_DISABLE``, and ``TYPE_DISABLE``'s stated outcome changes.
+     - S
+     - Only a miss of an enabled type is trapped: bit 1 of ``dec_action`` takes ``dec_enable & trap_sel & ~hit``, and a disabled type gets transit whatever ``MISS_TRAP`` holds.
+     - the patched testbench's checks with both registers set (a hit, a miss, a disabled type) on the patched RTL and on both release 1.6 netlists under both configurations
+   * - E3
+     - Tier 1's ``R`` to ``D`` has +61.4 ps at 1.2 GHz, a spare is an x1 cell that cannot be resized, and a miss term of tied-low cells adds levels, so 20 ps a gate was too kind.
+     - m
+     - About 30 ps a spare level, and the resolved action passes one spare level: a spare ``NAND2`` takes over the inverter ahead of ``dec_action[1]``. The miss, from ``dec_tier``'s data inputs, arrives about 65 ps earlier and passes three levels, since no net of the netlist holds the miss.
+     - the tier slack check before and after at both grades, and sign-off's setup check at both grades, in release 1.6's record
+   * - E4
+     - The ``pclk`` spare flops are clocked about 80 ps ahead of ``D``'s at FF, so a ``clk`` edge just before the write can take the new bit, and at 1.2 GHz the 1 ns bound lets the bit miss c2, so a decision at c4 could still see the old value.
+     - m
+     - The new crossings and the type disable's are bounded at 800 ps from the 0.833 ns period, and the window reads: c1 or earlier old, c2 or c3 either, c4 or later new. Releases 1.1 to 1.5 list the narrower statement as open.
+     - sign-off's timing of the bounded crossings at both grades, and the patched testbench's window checks for both registers
