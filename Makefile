@@ -246,7 +246,7 @@ signoff-checks:
 # instance power and activity. Fails when an SRAM is clocked in idle cycles,
 # more than 1 point over its enable share.
 POWER_RUN     ?= $(GRADE_RUN)
-POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' signoff/$(GRADE).limits.toml)
+POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' $(GRADE_LIMITS))
 
 power-summary:
 	@mkdir -p $(CHECK_DIR)

@@ -6,13 +6,22 @@
 # grade, with that grade's functional SDC and sign-off run, and write into a
 # folder of the grade's name. The others do not depend on the clock period and
 # run once.
+#
+# A second layout, such as that of a metal-only change, takes the same checks
+# with FLOW_DIR, CHECK_DIR, GRADES, CONFIG and CHECK_CONSTRAINTS set to its
+# own and SPARES_TAKEN to the change's table of the spares it took. A layout
+# changed without restitching keeps the chain report and the scan-inserted DEF
+# of the layout it was made from, given as CHECK_CHAINS and CHECK_SCAN_DEF.
 include tools/checks.mk
 
 CHECK_DIR      ?= $(BUILD)/checks
 CHECK_THREADS  ?= 4
 CHECK_NETLIST  ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(PLACED_NETLIST))
 CHECK_CHAINS   ?= $(FLOW_DIR)/reports/5_scan_stitch.chains.rpt
+CHECK_SCAN_DEF ?= $(FLOW_DIR)/2_scan_swap.def
 CHECK_DB       ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/7_cts.odb)
+CHECK_CONSTRAINTS ?= constraints
+SPARES_TAKEN   ?=
 CHECK_RESET_NS ?= 80
 MACRO_LAYOUT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["def"])')
 CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
@@ -21,13 +30,18 @@ TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 
 # GRADES
 # Each grade is a sign-off configuration, signoff/GRADE.toml, whose whole run
-# is in build/signoff/GRADE. Its functional SDC carries the same suffix.
+# is in build/signoff/GRADE. Its functional SDC, in CHECK_CONSTRAINTS, carries
+# the suffix of its speed grade: func_1g2.sdc for a grade whose name ends in
+# _1g2, func.sdc for the others.
 GRADES         := $(TOP) $(TOP)_1g2
-GRADE          ?= $(TOP)_1g2
+GRADE          ?= $(lastword $(GRADES))
 GRADE_RUN       = $(BUILD)/signoff/$(GRADE)
 GRADE_DIR       = $(CHECK_DIR)/$(GRADE)
 GRADE_SUFFIX    = $(patsubst $(TOP)%,%,$(GRADE))
-GRADE_FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
+GRADE_SPEED     = $(if $(filter %_1g2,$(GRADE)),_1g2)
+GRADE_FUNC_SDC  = $(CHECK_CONSTRAINTS)/func$(GRADE_SPEED).sdc
+# A grade without limits of its own takes those of its speed grade.
+GRADE_LIMITS    = $(firstword $(wildcard signoff/$(GRADE).limits.toml) signoff/$(TOP)$(GRADE_SPEED).limits.toml)
 
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
@@ -277,13 +291,13 @@ FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups s
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)
 	@$(call need_file,$(PLACED_DEF),check_floorplan)
-	@$(call need_file,$(FLOW_DIR)/2_scan_swap.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) FAULT_DIR=$(FAULT_DIR) $(CHECK_PNR) tests/cases/floorplan_faults.tcl \
 	    > $(FAULT_DIR)/floorplan_faults.log 2>&1 || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/floorplan_faults.log"; exit 1; }
 	@missed=0; \
 	for fault in $(FLOORPLAN_FAULTS); do \
 	    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
-	    $(CHECK_ENV) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	    $(CHECK_ENV) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
 	        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
@@ -355,19 +369,19 @@ sram-power-floor-fault:
 # SPARE CELLS
 # Every spare cell with its clock leaf, its clock arrival at both corners and
 # its place in the scan chains, and the spares that release 1.1's type disable
-# would take, from the routed layout with the flow's own extraction. The
-# tables go to the check's folder; with SPARE_DOCS=doc they replace the
-# committed ones.
+# would take, from the routed layout with the flow's own extraction (extracted
+# by the check where the layout has no final.spef). The tables go to the
+# check's folder; with SPARE_DOCS=doc they replace the committed ones.
 SPARE_DIR   = $(CHECK_DIR)/spares
 SPARE_DB   ?= $(FLOW_DIR)/final.odb
-SPARE_SPEF ?= $(FLOW_DIR)/final.spef
+SPARE_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 SPARE_DOCS ?= $(SPARE_DIR)
 
 .PHONY: spare-tables spare-cells-fault spare-sizing-fault
 
 spare-tables:
 	@$(call need_file,$(SPARE_DB),spare_cells)
-	@$(call need_file,$(SPARE_SPEF),spare_cells)
+	@$(if $(SPARE_SPEF),$(call need_file,$(SPARE_SPEF),spare_cells),true)
 	@$(call need_file,$(CHECK_CHAINS),spare_cells)
 	@mkdir -p $(SPARE_DIR)
 	@for corner in $(CORNERS_CHECKED); do \
@@ -421,8 +435,9 @@ spare-sizing-fault:
 # since its band holds the placed design.
 floorplan-final:
 	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
 	    $(CHECK_PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|MISS|INFO utilisation)' $(CHECK_DIR)/floorplan_final.log; \
 	if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan_final.log; then \

@@ -105,7 +105,7 @@ proc time_mode {mode corner spef} {
   set_platform_rc
   set sdc $project/constraints/$mode.sdc
   if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)]} {
-    set sdc $project/[need_env CHECK_FUNC_SDC]
+    set sdc [file join $project [need_env CHECK_FUNC_SDC]]
   }
   if {![file exists $sdc]} {
     error "no constraints for mode $mode: $sdc"

@@ -196,6 +196,11 @@ def main():
         groups.append(group)
 
     region_words = "".join(f"{count} in region {name}, " for name, count in regions.items())
+    if notes["parasitics"] == "-":
+        extraction = ("with parasitics that the check extracted from the routing with the kit's rules, as the flow's "
+                      "own extraction does, since the layout came without a SPEF")
+    else:
+        extraction = f"with the parasitics of the flow's own extraction, ``{notes['parasitics']}``"
     lines = [
         "Spare cells",
         "===========",
@@ -216,7 +221,7 @@ def main():
         "The clock leaf is the net on the flop's ``CLK`` pin, and its clock is the port that the net reaches back to "
         "through the tree.",
         "The arrival is the mean of the early and late rising edge at ``CLK`` in ps, timed in the functional mode "
-        f"(``{notes['constraints']}``) with the parasitics of the flow's own extraction, ``{notes['parasitics']}``.",
+        f"(``{notes['constraints']}``) {extraction}.",
         "That one extraction is read with the SS and with the FF cell libraries, and sign-off's extraction was not used.",
         "A chain runs from ``scan_in[i]`` to ``scan_out[i]``, and the position counts its flops from ``scan_in[i]`` "
         "(1 is the first), whatever port taps, lockup latches and buffers stand between them.",

@@ -2,12 +2,16 @@ source [file join [file dirname [info script]] checks_common.tcl]
 
 # One corner: every spare cell with its place, region, clock leaf, clock
 # arrival and scan chain position, the region boxes, the APB logic's cells and
-# the chains as traced, written as tab-separated rows.
+# the chains as traced, written as tab-separated rows. Without a SPEF
+# (CHECK_SPEF empty) the routed layout is extracted here.
 set corner [need_env CHECK_CORNER]
 set output [need_env CHECK_OUT]
-set spef [need_env CHECK_SPEF]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 read_corner_liberty $corner
 open_design [need_env CHECK_DB]
+if {$spef eq "" && ![is_routed]} {
+  error "[need_env CHECK_DB] is not routed, and no SPEF is given"
+}
 set constraints [string trim [lindex [split [time_mode func $corner $spef] ,] end]]
 set block [block]
 
@@ -165,7 +169,7 @@ if {$apb == 0} {
 }
 
 puts $channel [join [list corner $corner] \t]
-puts $channel [join [list parasitics [file tail $spef]] \t]
+puts $channel [join [list parasitics [expr {$spef eq "" ? "-" : [file tail $spef]}]] \t]
 puts $channel [join [list constraints $constraints] \t]
 puts $channel [join [list database $::env(CHECK_DB)] \t]
 close $channel
