@@ -767,11 +767,34 @@ proc centre {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# SPARES TAKEN
+# On the layout of a metal-only change, CHECK_SPARES_TAKEN names the change's
+# table of the spares it took. A taken spare is held to the nets that its row
+# records, its other inputs to its tie net and its other gate outputs to no
+# net, and the counts below take only the spares left.
+source [file join [file dirname [info script]] spares_taken.tcl]
+set taken_path [spares_taken_path]
+set place_tolerance 0.01           ;# um between a taken spare's origin and its row, less than a site
+set taken {}
+set taken_faults {}
+if {$taken_path ne ""} {
+  foreach row [read_spares_taken $taken_path] {
+    if {[dict exists $taken [dict get $row spare]]} {
+      lappend taken_faults "[dict get $row spare] in two rows"
+    }
+    dict set taken [dict get $row spare] $row
+  }
+}
+
 set role_count {}
 set role_master {}
+set gate_roles {}
 foreach {role master count} $spare_cluster {
   dict set role_count $role $count
   dict set role_master $role [expr {$role eq $spare_flop_role ? [regsub {x\d+_.*$} $master x*] : $master}]
+  if {$role ni [list $spare_flop_role $spare_tie_role]} {
+    lappend gate_roles $role
+  }
 }
 set clusters {}
 set spare_count 0
@@ -788,13 +811,17 @@ foreach inst [$block getInsts] {
 set mix_faults {}
 set spare_flops {}
 set cluster_centre {}
+set gates_left {}
+set taken_roles {flops 0 gates 0}
 foreach number [lsort [dict keys $clusters]] {
   set name $spare_prefix$number
   set low [$block findNet ${name}_low]
   set found {}
   set tied {}
+  set connected {}
   set x 0.0
   set y 0.0
+  dict set gates_left $name 0
   foreach entry [dict get $clusters $number] {
     lassign $entry inst role index
     lassign [centre $inst] inst_x inst_y
@@ -812,6 +839,33 @@ foreach number [lsort [dict keys $clusters]] {
     if {$role eq $spare_flop_role} {
       lappend spare_flops [list $inst $name]
     }
+    set row [expr {[dict exists $taken [$inst getName]] ? [dict get $taken [$inst getName]] : ""}]
+    if {$role in $gate_roles && $row eq ""} {
+      dict incr gates_left $name
+    }
+    # The row against the cell: its master, its place and its pins.
+    if {$row ne ""} {
+      dict incr taken_roles [expr {$role eq $spare_flop_role ? "flops" : "gates"}]
+      if {$role eq $spare_tie_role} {
+        lappend taken_faults "[$inst getName] is its cluster's tie cell"
+      }
+      if {[dict get $row master] ne $master} {
+        lappend taken_faults "[$inst getName] is $master, the table says [dict get $row master]"
+      }
+      lassign [$inst getLocation] origin_x origin_y
+      if {abs([microns $origin_x] - [dict get $row x]) > $place_tolerance || abs([microns $origin_y] - [dict get $row y]) > $place_tolerance} {
+        lappend taken_faults [format "%s stands at (%.3f, %.3f), the table says (%s, %s)" [$inst getName] \
+          [microns $origin_x] [microns $origin_y] [dict get $row x] [dict get $row y]]
+      }
+      foreach pin [lsort -unique [concat [dict keys [dict get $row pins]] [dict keys [dict get $row cut]]]] {
+        if {[$inst findITerm $pin] eq "NULL"} {
+          lappend taken_faults "[$inst getName] has no pin $pin"
+        }
+      }
+      if {![dict size [dict get $row pins]]} {
+        lappend taken_faults "[$inst getName] connects nothing"
+      }
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -826,13 +880,40 @@ foreach number [lsort [dict keys $clusters]] {
       } else {
         set want any
       }
+      # A taken spare's pins are judged by spare_taken: a pin in its row on
+      # the recorded net, cut from the tie net exactly where the row says.
+      set faults mix_faults
+      if {$row ne ""} {
+        set faults taken_faults
+        set cut [dict exists $row cut $pin]
+        set made [dict exists $row pins $pin]
+        if {$cut && $want ne "tied"} {
+          lappend taken_faults "[$inst getName]/$pin cut, but it was never on the tie net"
+        } elseif {$cut && [dict get $row cut $pin] ne "${name}_low"} {
+          lappend taken_faults "[$inst getName]/$pin cut from [dict get $row cut $pin], not from ${name}_low"
+        } elseif {$cut && !$made} {
+          lappend taken_faults "[$inst getName]/$pin cut and not connected"
+        } elseif {!$cut && $made && $want eq "tied"} {
+          lappend taken_faults "[$inst getName]/$pin connected and not cut"
+        }
+        if {$made} {
+          lappend connected $iterm
+          set recorded [dict get $row pins $pin]
+          if {$recorded eq "${name}_low"} {
+            lappend taken_faults "[$inst getName]/$pin recorded on its tie net"
+          } elseif {$net eq "NULL" || [$net getName] ne $recorded} {
+            lappend taken_faults "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], recorded on $recorded"
+          }
+          continue
+        }
+      }
       if {$want eq "tied"} {
         if {$low eq "NULL" || $net ne $low} {
-          lappend mix_faults "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+          lappend $faults "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
         }
         lappend tied $iterm
       } elseif {$want eq "open" && $net ne "NULL"} {
-        lappend mix_faults "[$inst getName]/$pin drives [$net getName]"
+        lappend $faults "[$inst getName]/$pin drives [$net getName]"
       }
     }
   }
@@ -853,7 +934,7 @@ foreach number [lsort [dict keys $clusters]] {
     lappend mix_faults "${name}_low driven by [expr {[llength $drivers] ? $drivers : "nothing"}]"
   }
   foreach iterm [$low getITerms] {
-    if {$iterm ni $tied} {
+    if {$iterm ni $tied && $iterm ni $connected} {
       lappend mix_faults "${name}_low reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -861,11 +942,26 @@ foreach number [lsort [dict keys $clusters]] {
     lappend mix_faults "${name}_low reaches a port"
   }
 }
+dict for {spare row} $taken {
+  if {![regexp "^${spare_prefix}\\d+_" $spare] || [$block findInst $spare] eq "NULL"} {
+    lappend taken_faults "$spare is no spare cell of the layout"
+  }
+}
 set cluster_count [dict size $clusters]
 set per_cluster [tcl::mathop::+ {*}[dict values $role_count]]
 puts [format "INFO spare cells: %d clusters, %d cells, %.1f um2" $cluster_count $spare_count $spare_area]
+set mix_text "$cluster_count clusters of $per_cluster cells, each on its own tie net"
+if {$taken_path ne ""} {
+  append mix_text ", the [dict size $taken] spares taken left to spare_taken"
+}
 check spare_mix [expr {$cluster_count > 0 && [llength $mix_faults] == 0}] \
-  "$cluster_count clusters of $per_cluster cells, each on its own tie net; [llength $mix_faults] faults [lrange $mix_faults 0 3]"
+  "$mix_text; [llength $mix_faults] faults [lrange $mix_faults 0 3]"
+if {$taken_path ne ""} {
+  check spare_taken [expr {[dict size $taken] > 0 && [llength $taken_faults] == 0}] \
+    "[dict size $taken] spares taken in $taken_path ([dict get $taken_roles flops] flops, [dict get $taken_roles gates] gates),\
+    each on the nets its row records, its other inputs on its tie net and its other gate outputs open;\
+    [llength $taken_faults] faults [lrange $taken_faults 0 3]"
+}
 
 # Spare flops take their clock port's net or a leaf of its tree, through
 # buffers and inverters alone, so that no clock gate can stop them. pclk's
@@ -909,10 +1005,21 @@ set pclk_clusters {}
 set clk_flops 0
 set apb_worst 0.0
 set apb_farthest ""
+set pclk_taken 0
+set pclk_placed {}
+set clk_taken 0
 foreach entry $spare_flops {
   lassign $entry inst name
   lassign [ungated_port [$inst findITerm CLK]] port reason
+  set gone [dict exists $taken [$inst getName]]
   if {$port eq $apb_clock} {
+    if {$name ni $pclk_placed} {
+      lappend pclk_placed $name
+    }
+    if {$gone} {
+      incr pclk_taken
+      continue
+    }
     incr pclk_flops
     if {$name ni $pclk_clusters} {
       lappend pclk_clusters $name
@@ -927,20 +1034,37 @@ foreach entry $spare_flops {
       set apb_farthest [$inst getName]
     }
   } elseif {$port eq $clock_pin} {
-    incr clk_flops
+    if {$gone} {
+      incr clk_taken
+    } else {
+      incr clk_flops
+    }
   } elseif {$port ne ""} {
     lappend clock_faults "[$inst getName] on $port"
   } else {
     lappend clock_faults "[$inst getName] $reason"
   }
 }
-set pclk_cluster_target [dict get $spare_apb_clusters $apb_clock]
-set pclk_flop_target [expr {$pclk_cluster_target * [dict get $role_count $spare_flop_role]}]
-check spare_clocks [expr {[llength $spare_flops] > 0 && [llength $clock_faults] == 0 && [llength $apb_points] > 0
-    && [llength $pclk_clusters] >= $pclk_cluster_target && $pclk_flops >= $pclk_flop_target && $apb_worst <= $spare_apb_distance}] \
-  [format "%d spare flops on %s, %d on %s in %d clusters (at least %d in %d), farthest %s %.1f um from the APB logic (at most %.1f); %d faults %s" \
-    $clk_flops $clock_pin $pclk_flops $apb_clock [llength $pclk_clusters] $pclk_flop_target $pclk_cluster_target \
-    [expr {$apb_farthest eq "" ? "none" : $apb_farthest}] $apb_worst $spare_apb_distance [llength $clock_faults] [lrange $clock_faults 0 3]]
+# With a table, the targets lose the flops taken and the clusters whose pclk
+# flops were all taken.
+set pclk_cluster_target [expr {[dict get $spare_apb_clusters $apb_clock] - [llength $pclk_placed] + [llength $pclk_clusters]}]
+set pclk_flop_target [expr {[dict get $spare_apb_clusters $apb_clock] * [dict get $role_count $spare_flop_role] - $pclk_taken}]
+set clocks_ok [expr {[llength $spare_flops] > 0 && [llength $clock_faults] == 0 && [llength $apb_points] > 0
+    && [llength $pclk_clusters] >= $pclk_cluster_target && $pclk_flops >= $pclk_flop_target && $apb_worst <= $spare_apb_distance}]
+if {$taken_path eq ""} {
+  check spare_clocks $clocks_ok \
+    [format "%d spare flops on %s, %d on %s in %d clusters (at least %d in %d), farthest %s %.1f um from the APB logic (at most %.1f); %d faults %s" \
+      $clk_flops $clock_pin $pclk_flops $apb_clock [llength $pclk_clusters] $pclk_flop_target $pclk_cluster_target \
+      [expr {$apb_farthest eq "" ? "none" : $apb_farthest}] $apb_worst $spare_apb_distance [llength $clock_faults] [lrange $clock_faults 0 3]]
+} else {
+  check spare_clocks $clocks_ok \
+    [format "spare flops on %s %d untaken of %d placed, %d taken; on %s %d untaken of %d placed, %d taken, in %d of %d clusters\
+      (at least %d in %d); farthest untaken %s %.1f um from the APB logic (at most %.1f); %d faults %s" \
+      $clock_pin $clk_flops [expr {$clk_flops + $clk_taken}] $clk_taken \
+      $apb_clock $pclk_flops [expr {$pclk_flops + $pclk_taken}] $pclk_taken [llength $pclk_clusters] [llength $pclk_placed] \
+      $pclk_flop_target $pclk_cluster_target \
+      [expr {$apb_farthest eq "" ? "none" : $apb_farthest}] $apb_worst $spare_apb_distance [llength $clock_faults] [lrange $clock_faults 0 3]]
+}
 
 # REGION CLUSTERS
 # D's clusters may lean out of its box by the margin, but their gates stand
@@ -989,12 +1113,40 @@ proc clusters_in {boxes flop_margin} {
   return [lsort $found]
 }
 
+# With a table, the untaken spares of the clusters found, tie cells left out,
+# against those of the target's clusters less the spares taken from them:
+# whether they suffice, and the count line.
+set cluster_spares [expr {$per_cluster - [dict get $role_count $spare_tie_role]}]
+proc spares_left {names target} {
+  global clusters spare_prefix spare_tie_role taken cluster_spares
+  set placed 0
+  set gone 0
+  foreach name $names {
+    foreach entry [dict get $clusters [string range $name [string length $spare_prefix] end]] {
+      lassign $entry inst role
+      if {$role ne $spare_tie_role} {
+        incr placed
+        incr gone [dict exists $taken [$inst getName]]
+      }
+    }
+  }
+  set least [expr {$target * $cluster_spares - $gone}]
+  return [list [expr {$placed - $gone >= $least}] \
+    [format "spares %d untaken of %d placed, %d taken (at least %d)" [expr {$placed - $gone}] $placed $gone $least]]
+}
+
 set decision_boxes [region_boxes $spare_decision_region]
 set decision_clusters [clusters_in $decision_boxes [dbu $spare_decision_margin]]
 set decision_target [dict get $spare_region_clusters $spare_decision_region]
-check spare_decision_region [expr {[llength $decision_boxes] > 0 && [llength $decision_clusters] >= $decision_target}] \
-  [format "%d clusters (at least %d) with their gates in %s's box and flops within %.1f um of it: %s" \
-    [llength $decision_clusters] $decision_target $spare_decision_region $spare_decision_margin $decision_clusters]
+set decision_ok [expr {[llength $decision_boxes] > 0 && [llength $decision_clusters] >= $decision_target}]
+set decision_text [format "%d clusters (at least %d) with their gates in %s's box and flops within %.1f um of it: %s" \
+  [llength $decision_clusters] $decision_target $spare_decision_region $spare_decision_margin $decision_clusters]
+if {$taken_path ne ""} {
+  lassign [spares_left $decision_clusters $decision_target] left_ok left_text
+  set decision_ok [expr {$decision_ok && $left_ok}]
+  append decision_text "; $left_text"
+}
+check spare_decision_region $decision_ok $decision_text
 
 set region_ok 1
 set region_text {}
@@ -1007,8 +1159,13 @@ foreach {region target} $spare_region_clusters {
   if {![llength $boxes] || [llength $inside] < $target} {
     set region_ok 0
   }
-  lappend region_text [format "%s %d (at least %d) %s" $region [llength $inside] $target \
-    [expr {[llength $boxes] ? $inside : "no region"}]]
+  set text [format "%s %d (at least %d) %s" $region [llength $inside] $target [expr {[llength $boxes] ? $inside : "no region"}]]
+  if {$taken_path ne ""} {
+    lassign [spares_left $inside $target] left_ok left_text
+    set region_ok [expr {$region_ok && $left_ok}]
+    append text " with $left_text"
+  }
+  lappend region_text $text
 }
 check spare_other_regions [expr {$region_ok && [llength $region_text] > 0}] "whole clusters in the boxes: [join $region_text {, }]"
 
@@ -1016,6 +1173,7 @@ check spare_other_regions [expr {$region_ok && [llength $region_text] > 0}] "who
 # Every function cell has a cluster's centre (the mean of its cells' centres)
 # within the reach. Function cells are those of the netlist after scan
 # insertion; buffers, tie copies and clock cells that the layout adds are not.
+# With a table, only clusters that still hold an untaken gate count.
 set netlist_cells {}
 set channel [open $::env(CHECK_SCAN_DEF)]
 set inside 0
@@ -1034,6 +1192,9 @@ set reach_farthest ""
 set beyond 0
 set function_count 0
 set centres [dict values $cluster_centre]
+if {$taken_path ne ""} {
+  set centres [lmap {name point} $cluster_centre {expr {[dict get $gates_left $name] ? $point : [continue]}}]
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master getName] eq $tap_master
@@ -1055,9 +1216,16 @@ foreach inst [$block getInsts] {
     set reach_farthest [$inst getName]
   }
 }
-check spare_reach [expr {$function_count > 0 && [llength $centres] > 0 && $beyond == 0}] \
-  [format "%d function cells, %d beyond %.1f um of a cluster, farthest %s at %.1f um" \
+set reach_ok [expr {$function_count > 0 && [llength $centres] > 0 && $beyond == 0}]
+if {$taken_path eq ""} {
+  check spare_reach $reach_ok [format "%d function cells, %d beyond %.1f um of a cluster, farthest %s at %.1f um" \
     $function_count $beyond $spare_reach [expr {$reach_farthest eq "" ? "none" : $reach_farthest}] $reach_worst]
+} else {
+  check spare_reach $reach_ok [format "%d function cells, %d beyond %.1f um of a cluster with an untaken gate\
+    (clusters %d untaken of %d placed, %d taken), farthest %s at %.1f um" $function_count $beyond $spare_reach \
+    [llength $centres] $cluster_count [expr {$cluster_count - [llength $centres]}] \
+    [expr {$reach_farthest eq "" ? "none" : $reach_farthest}] $reach_worst]
+}
 
 # SPARE FLOPS IN THE CHAINS
 # A spare flop never ends a chain segment, since a later change may make it a

@@ -432,12 +432,13 @@ spare-sizing-fault:
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which
 # add cells to the chains' nets. Utilisation is printed and not judged there,
-# since its band holds the placed design.
+# since its band holds the placed design. With SPARES_TAKEN the spare rules
+# hold the taken spares to the table and count the spares left.
 floorplan-final:
 	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
 	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
+	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(SPARES_TAKEN) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
 	    $(CHECK_PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|MISS|INFO utilisation)' $(CHECK_DIR)/floorplan_final.log; \
 	if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan_final.log; then \
