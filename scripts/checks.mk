@@ -314,15 +314,18 @@ check-floorplan-fault:
 # Worst setup slack at SS from each tier's read registers and key copy, and
 # from the type select's synchronisers, to the decision registers, with
 # sign-off's SPEF. Release 1.1's figures (run 15) are printed beside them.
+# With SPARES_TAKEN the type select's row also starts from the second-stage
+# spare flops of the table, and their own worst path is printed.
 TIER_DIR        = $(GRADE_DIR)/tiers
 TIER_REFERENCE := tier1=121.2 tier2=153.8 tier3=183.8
 
 tier-slack:
 	@$(call need_file,$(GRADE_RUN)/parasitics/SS.spef,tier_slack)
 	@mkdir -p $(TIER_DIR)
-	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(GRADE_RUN)/parasitics/SS.spef CHECK_OUT=$(TIER_DIR)/slack.tsv \
-	    $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
+	@$(CHECK_ENV) CHECK_SPARES_TAKEN=$(SPARES_TAKEN) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(GRADE_RUN)/parasitics/SS.spef \
+	    CHECK_OUT=$(TIER_DIR)/slack.tsv $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
 	    || { echo "tier_slack: FAIL no rows, see $(TIER_DIR)/slack.log"; exit 1; }
+	@$(if $(SPARES_TAKEN),grep -h '^type_select s' $(TIER_DIR)/slack.log,true)
 	@python3 scripts/tier_slack.py $(TIER_DIR)/slack.tsv $(TIER_REFERENCE) > $(TIER_DIR)/compare.log 2>&1; \
 	status=$$?; grep -v '^tier_slack:' $(TIER_DIR)/compare.log; (exit $$status); \
 	$(call check_result,tier_slack,$(TIER_DIR)/compare.log)
