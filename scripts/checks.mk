@@ -72,11 +72,12 @@ own-checks-grade:
 	if [ -n "$$failed" ]; then echo "own checks of $(GRADE): FAIL$$failed"; exit 1; fi; \
 	echo "own checks of $(GRADE): PASS, all $(words $(GRADE_CHECKS))"
 
-# $(1) name in the result line, $(2) log. Right after the tool: prints the
-# result line, and fails unless the tool ended well and the line says PASS.
+# $(1) name in the result line, $(2) log, $(3) the word that passes, PASS
+# unless given. Right after the tool: prints the result line, and fails unless
+# the tool ended well and the line says that word.
 check_result = status=$$?; \
 	grep -h '^$(1)[^:]*: ' $(2) || echo "$(1): FAIL no result line, see $(2)"; \
-	[ $$status -eq 0 ] && grep -q '^$(1)[^:]*: PASS' $(2)
+	[ $$status -eq 0 ] && grep -q '^$(1)[^:]*: $(or $(3),PASS)' $(2)
 
 need_file = test -f $(1) || { echo "$(2): FAIL no file $(1)"; exit 1; }
 
@@ -374,7 +375,10 @@ sram-power-floor-fault:
 # its place in the scan chains, and the spares that release 1.1's type disable
 # would take, from the routed layout with the flow's own extraction (extracted
 # by the check where the layout has no final.spef). The tables go to the
-# check's folder; with SPARE_DOCS=doc they replace the committed ones.
+# check's folder; with SPARE_DOCS=doc they replace the committed ones. With
+# SPARES_TAKEN the spare list marks the spares taken and counts those left,
+# the sizing is a report on the spares left that fails no target, and the
+# table itself is written out as spares_taken.rst.
 SPARE_DIR   = $(CHECK_DIR)/spares
 SPARE_DB   ?= $(FLOW_DIR)/final.odb
 SPARE_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
@@ -386,6 +390,7 @@ spare-tables:
 	@$(call need_file,$(SPARE_DB),spare_cells)
 	@$(if $(SPARE_SPEF),$(call need_file,$(SPARE_SPEF),spare_cells),true)
 	@$(call need_file,$(CHECK_CHAINS),spare_cells)
+	@$(if $(SPARES_TAKEN),$(call need_file,$(SPARES_TAKEN),spare_cells),true)
 	@mkdir -p $(SPARE_DIR)
 	@for corner in $(CORNERS_CHECKED); do \
 	    $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DB=$(SPARE_DB) CHECK_SPEF=$(SPARE_SPEF) CHECK_OUT=$(SPARE_DIR)/cells_$$corner.tsv \
@@ -393,12 +398,16 @@ spare-tables:
 	        || { echo "spare_cells: FAIL no rows at $$corner, see $(SPARE_DIR)/cells_$$corner.log"; exit 1; }; \
 	done
 	@python3 scripts/spare_cells.py $(SPARE_DOCS)/spare_cells.rst $(CHECK_CHAINS) $(foreach corner,$(CORNERS_CHECKED),$(SPARE_DIR)/cells_$(corner).tsv) \
-	    > $(SPARE_DIR)/cells.log 2>&1; \
+	    $(SPARES_TAKEN) > $(SPARE_DIR)/cells.log 2>&1; \
 	status=$$?; grep -h '^FAIL ' $(SPARE_DIR)/cells.log; (exit $$status); \
 	$(call check_result,spare_cells,$(SPARE_DIR)/cells.log)
-	@python3 scripts/spare_sizing.py $(SPARE_DOCS)/spare_sizing.rst $(SPARE_DIR)/cells_SS.tsv > $(SPARE_DIR)/sizing.log 2>&1; \
+	@python3 scripts/spare_sizing.py $(SPARE_DOCS)/spare_sizing.rst $(SPARE_DIR)/cells_SS.tsv $(SPARES_TAKEN) > $(SPARE_DIR)/sizing.log 2>&1; \
 	status=$$?; grep -v '^spare_sizing:' $(SPARE_DIR)/sizing.log; (exit $$status); \
-	$(call check_result,spare_sizing,$(SPARE_DIR)/sizing.log)
+	$(call check_result,spare_sizing,$(SPARE_DIR)/sizing.log,$(if $(SPARES_TAKEN),REPORT,PASS))
+	@if [ -n "$(SPARES_TAKEN)" ]; then \
+	    python3 scripts/spares_taken.py $(SPARE_DOCS)/spares_taken.rst $(SPARES_TAKEN) > $(SPARE_DIR)/taken.log 2>&1; \
+	    $(call check_result,spares_taken,$(SPARE_DIR)/taken.log); \
+	fi
 
 # Both corners' spare lists with the first spare flop out of every chain.
 spare-cells-fault:

@@ -1,6 +1,8 @@
 import re
 import sys
 
+from spares_taken import read_table
+
 CORNERS = ("SS", "FF")
 CLOCKS = ("clk", "pclk")
 FLOP_ROLE = "flop"
@@ -97,11 +99,12 @@ def simple_table(header, groups):
 
 
 def main():
-    if len(sys.argv) != 3 + len(CORNERS):
-        fail("usage: spare_cells.py OUT.rst CHAINS.rpt ROWS_SS.tsv ROWS_FF.tsv")
+    if len(sys.argv) not in (3 + len(CORNERS), 4 + len(CORNERS)):
+        fail("usage: spare_cells.py OUT.rst CHAINS.rpt ROWS_SS.tsv ROWS_FF.tsv [SPARES_TAKEN.tsv]")
     output, report = sys.argv[1], sys.argv[2]
+    table = sys.argv[3 + len(CORNERS)] if len(sys.argv) > 3 + len(CORNERS) else None
     runs = {}
-    for path in sys.argv[3:]:
+    for path in sys.argv[3:3 + len(CORNERS)]:
         spares, chains, notes = read_rows(path)
         runs[notes["corner"]] = (spares, chains, notes)
     if sorted(runs) != sorted(CORNERS):
@@ -148,6 +151,21 @@ def main():
             faults.append(f"{name}: {', '.join(missing)}")
     if not flops:
         faults.append("no spare flops")
+
+    # The spares that a metal-only change took, by its table: each a spare of
+    # the list with the table's master. The counts below are of the others.
+    taken = {}
+    if table:
+        try:
+            rows = read_table(table)
+        except ValueError as error:
+            fail(error)
+        for row in rows:
+            if row["spare"] not in spares:
+                faults.append(f"{row['spare']} of {table} is no spare cell")
+            elif spares[row["spare"]]["master"] != row["master"]:
+                faults.append(f"{row['spare']} is {spares[row['spare']]['master']}, {table} says {row['master']}")
+            taken[row["spare"]] = row["part"]
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
@@ -161,26 +179,31 @@ def main():
         region = "none" if names == {"none"} else ",".join(sorted(names - {"none"}))
         regions[region] = regions.get(region, 0) + 1
     outside = regions.pop("none", 0)
+    left = {name: row for name, row in flops.items() if name not in taken}
     clock_rows = []
     for clock in CLOCKS:
-        members = [name for name, row in flops.items() if row["clock"] == clock]
+        members = [name for name, row in left.items() if row["clock"] == clock]
         if not members:
             continue
         leaves = {flops[name]["leaf"] for name in members}
         cells = [clock, str(len(members)), str(len(leaves))]
+        if table:
+            cells.insert(2, str(sum(1 for name, row in flops.items() if row["clock"] == clock and name in taken)))
         for corner in CORNERS:
             times = [runs[corner][0][name]["arrival"] for name in members]
             cells.append(f"{min(times):.1f} to {max(times):.1f}")
         clock_rows.append(cells)
     chain_rows = []
     for index in sorted(chains):
-        members = sorted(flops[name]["position"] for name in flops if flops[name]["chain"] == index)
+        members = sorted(left[name]["position"] for name in left if left[name]["chain"] == index)
         chain_rows.append([f"{index}", str(chains[index]["length"]), str(len(members)),
                            ", ".join(str(position) for position in members) or "none",
                            str(chains[index]["latches"]), str(chains[index]["others"])])
+        if table:
+            chain_rows[-1].insert(4, str(sum(1 for name in flops if flops[name]["chain"] == index and name in taken)))
 
     header = ["cell", "master", "x", "y", "region", "clock", "clock leaf",
-              f"arrival {CORNERS[0]}", f"arrival {CORNERS[1]}", "chain", "position"]
+              f"arrival {CORNERS[0]}", f"arrival {CORNERS[1]}", "chain", "position"] + (["taken for"] if table else [])
     groups = []
     for cluster in clusters:
         group = []
@@ -192,10 +215,24 @@ def main():
                 cells += [str(row["chain"]), str(row["position"])]
             else:
                 cells += [""] * 6
+            if table:
+                cells.append(taken.get(name, ""))
             group.append(cells)
         groups.append(group)
 
     region_words = "".join(f"{count} in region {name}, " for name, count in regions.items())
+    tie_lines = ["Every input of a cluster is tied low by the cluster's own tie cell on the net ``spare<NN>_low``, "
+                 "and no gate output is connected."]
+    if table:
+        flops_taken = sum(1 for name in taken if name in flops)
+        tie_lines = [
+            f"A metal-only change took {len(taken)} of them, {flops_taken} flops and {len(taken) - flops_taken} gates, "
+            f"as its table ``{table}`` records, and {len(spares) - len(taken)} are left.",
+            "Each taken cell is marked with the part of the change that it serves, and the tables of spare flops "
+            "count the flops left.",
+            "Every input of a spare left is tied low by its cluster's own tie cell on the net ``spare<NN>_low``, "
+            "and no gate output of a spare left is connected.",
+        ]
     if notes["parasitics"] == "-":
         extraction = ("with parasitics that the check extracted from the routing with the kit's rules, as the flow's "
                       "own extraction does, since the layout came without a SPEF")
@@ -211,8 +248,7 @@ def main():
         f"The layout holds {len(spares)} spare cells in {len(clusters)} clusters for metal-only changes.",
         f"Of the clusters, {region_words}and {outside} outside the regions.",
         "Each cell is named after its cluster, its role and an index (``spare07_flop_1``).",
-        "Every input of a cluster is tied low by the cluster's own tie cell on the net ``spare<NN>_low``, "
-        "and no gate output is connected.",
+        *tie_lines,
         "The spare flops are scan flops on ungated leaves of ``clk`` or ``pclk`` and are stitched into the chains.",
         "The gates have no clock and no chain, so those columns are left empty in their rows.",
         "",
@@ -235,7 +271,12 @@ def main():
         "   :header-rows: 1",
         "",
     ]
-    for cells in [["clock", "flops", "leaves", f"arrival {CORNERS[0]} (ps)", f"arrival {CORNERS[1]} (ps)"]] + clock_rows:
+    clock_header = ["clock", "flops", "leaves", f"arrival {CORNERS[0]} (ps)", f"arrival {CORNERS[1]} (ps)"]
+    chain_header = ["chain", "flops", "spare flops", "their positions", "lockup latches", "other cells"]
+    if table:
+        clock_header[1:2] = ["flops left", "taken"]
+        chain_header[2:4] = ["spare flops left", "their positions", "spare flops taken"]
+    for cells in [clock_header] + clock_rows:
         lines.append("   * - " + cells[0])
         lines.extend(f"     - {cell}" for cell in cells[1:])
     lines += [
@@ -250,7 +291,7 @@ def main():
         "   :header-rows: 1",
         "",
     ]
-    for cells in [["chain", "flops", "spare flops", "their positions", "lockup latches", "other cells"]] + chain_rows:
+    for cells in [chain_header] + chain_rows:
         lines.append("   * - " + cells[0])
         lines.extend(f"     - {cell}" for cell in cells[1:])
     lines += [
@@ -259,6 +300,7 @@ def main():
         "-----",
         "",
         "One row per cell, grouped by cluster. Places are in um and arrivals in ps.",
+        *(["The last column names the part of the change that took the cell."] if table else []),
         "",
     ]
     lines += simple_table(header, groups)
@@ -269,7 +311,11 @@ def main():
         fail(f"cannot write {output}: {error}")
 
     worst = {corner: max(runs[corner][0][name]["arrival"] for name in flops) for corner in CORNERS}
-    print(f"spare_cells: PASS {len(spares)} spare cells in {len(clusters)} clusters, {len(flops)} flops on "
+    counts = f"{len(spares)} spare cells in {len(clusters)} clusters, {len(flops)} flops on "
+    if table:
+        counts = (f"{len(spares) - len(taken)} untaken of {len(spares)} spare cells in {len(clusters)} clusters, "
+                  f"{len(taken)} taken, {len(left)} untaken flops on ")
+    print(f"spare_cells: PASS {counts}"
           f"{', '.join(f'{row[1]} {row[0]}' for row in clock_rows)}, all in the {len(chains)} chains, "
           f"latest arrival {worst[CORNERS[0]]:.1f} ps {CORNERS[0]} and {worst[CORNERS[1]]:.1f} ps {CORNERS[1]}, "
           f"written to {output}")

@@ -2,6 +2,7 @@ import fnmatch
 import sys
 
 from spare_cells import simple_table
+from spares_taken import read_table
 
 # ANCHORS
 REGION = "D"                       # the decision registers' region, measured to its box
@@ -104,10 +105,24 @@ def take(free, distances, choices):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: spare_sizing.py OUT.rst ROWS.tsv")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: spare_sizing.py OUT.rst ROWS.tsv [SPARES_TAKEN.tsv]")
     output, path = sys.argv[1], sys.argv[2]
     spares, box, apb, database = read_rows(path)
+
+    # With the table of a metal-only change, the spares it took are left out
+    # and the sizing is a report on the spares left, which fails no target.
+    table = sys.argv[3] if len(sys.argv) == 4 else None
+    gone = []
+    if table:
+        try:
+            gone = [row["spare"] for row in read_table(table)]
+        except ValueError as error:
+            fail(error)
+        unknown = [name for name in gone if name not in spares]
+        if unknown:
+            fail(f"{', '.join(unknown)} of {table} {'is no spare cell' if len(unknown) == 1 else 'are no spare cells'}")
+        spares = {name: row for name, row in spares.items() if name not in gone}
     distance = {
         "D": {name: box_distance(row["x"], row["y"], box) for name, row in spares.items()},
         "APB": {name: cell_distance(row["x"], row["y"], apb) for name, row in spares.items()},
@@ -143,11 +158,21 @@ def main():
     for result in results:
         worst = "none taken" if result["worst"] is None else f"worst {result['worst']:.2f} um"
         verdict = "FAIL" if result in short else "PASS"
+        if table:
+            verdict = "short" if result in short else "fits"
         print(f"{verdict} {result['part']}: {result['found']} of {result['needed']} within {result['reach']:.1f} um of "
               f"{ANCHOR_TEXT[result['anchor']].replace('``', '')}, {worst}, {result['left']} cells of its kinds left "
               f"within reach")
     cells = sum(len(names) for result in results for _, _, names, _ in result["taken"])
-    write_table(output, results, short, database, cells, len(spares))
+    write_table(output, results, short, database, cells, len(spares), table, len(gone))
+    if table:
+        found = (f"{len(short)} of {len(PARTS)} parts short of untaken spares within reach: "
+                 f"{', '.join(result['part'] for result in short)}" if short else
+                 f"every part of the type disable on untaken spares within reach, {cells} of the {len(spares)} "
+                 f"untaken spare cells taken")
+        print(f"spare_sizing: REPORT {found}, with the {len(gone)} spares of {table} left out; a report on the "
+              f"spares left, which fails no target, written to {output}")
+        return
     if short:
         fail(f"{len(short)} of {len(PARTS)} parts short of spares within reach: "
              f"{', '.join(result['part'] for result in short)}; written to {output}")
@@ -155,7 +180,7 @@ def main():
           f"spare cells taken, written to {output}")
 
 
-def write_table(output, results, short, database, cells, total):
+def write_table(output, results, short, database, cells, total, table, gone):
     lines = [
         "Spare cells for the type disable",
         "================================",
@@ -169,6 +194,9 @@ def write_table(output, results, short, database, cells, total):
         "The change needs four register flops on ``pclk`` in the APB block with a write enable, a clear by the core "
         "reset, an index decode and a read mux, eight synchroniser flops on ``clk``, a 4-to-1 select of the "
         "synchronised bit by the lookup's type, and one two-input AND ahead of each of the 16 decision data registers.",
+        *([f"This copy sizes it on the {total} spare cells that a metal-only change left after it took {gone}, as "
+           f"its table ``{table}`` records: a report of what a further change of this size would find, which is "
+           "not a target."] if table else []),
         "",
         "Distances are Manhattan, in um, from the centre of the spare cell to the part's anchor, either "
         f"{ANCHOR_TEXT['D']} (0 inside it) or {ANCHOR_TEXT['APB']}.",
@@ -195,7 +223,7 @@ def write_table(output, results, short, database, cells, total):
     for cells_row in rows:
         lines.append("   * - " + cells_row[0])
         lines.extend(f"     - {cell}".rstrip() for cell in cells_row[1:])
-    verdict = (f"Every part finds its spares within reach, {cells} of the {total} spare cells in all."
+    verdict = (f"Every part finds its spares within reach, {cells} of the {total} spare cells{' left' if table else ''} in all."
                if not short else
                f"{len(short)} of {len(results)} parts are short of spares within reach: "
                f"{', '.join(result['part'] for result in short)}.")
