@@ -166,7 +166,8 @@ FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
                   m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault \
-                  macro-table-gate-fault power-summary-fault power-summary-goal-fault spare-cells-fault spare-sizing-fault
+                  macro-table-gate-fault power-summary-fault power-summary-goal-fault spare-cells-fault spare-sizing-fault \
+                  spare-taken-fault
 
 .PHONY: $(FAULTS)
 
@@ -289,27 +290,62 @@ FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups s
                     gated_spare_clock:spare_clocks key_spare_outside:spare_other_regions far_cell:spare_reach \
                     spare_chain_end:spare_chain_ends no_decision_spares:spare_decision_region
 
+# $(1) layout:check pairs, $(2) settings of the floorplan check. Each layout
+# in FAULT_DIR must fail its check and pass every other.
+define floorplan_faults
+missed=0; \
+for fault in $(1); do \
+    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
+    $(CHECK_ENV) $(2) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
+        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
+    status=$$?; \
+    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
+    others=$$(grep '^FAIL ' $$log | grep -vc "^FAIL $$check: "); \
+    if [ $$status -ne 0 ] && grep -q "^FAIL $$check: " $$log && [ $$others -eq 0 ]; then \
+        echo "fault seen: $$check failed on $$layout.def"; \
+    else \
+        echo "fault missed: $$check on $$layout.def, exit $$status, $$others other failures"; missed=1; \
+    fi; \
+done; \
+exit $$missed
+endef
+
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)
 	@$(call need_file,$(PLACED_DEF),check_floorplan)
 	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) FAULT_DIR=$(FAULT_DIR) $(CHECK_PNR) tests/cases/floorplan_faults.tcl \
 	    > $(FAULT_DIR)/floorplan_faults.log 2>&1 || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/floorplan_faults.log"; exit 1; }
-	@missed=0; \
-	for fault in $(FLOORPLAN_FAULTS); do \
-	    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
-	    $(CHECK_ENV) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
-	        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
-	    others=$$(grep '^FAIL ' $$log | grep -vc "^FAIL $$check: "); \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL $$check: " $$log && [ $$others -eq 0 ]; then \
-	        echo "fault seen: $$check failed on $$layout.def"; \
-	    else \
-	        echo "fault missed: $$check on $$layout.def, exit $$status, $$others other failures"; missed=1; \
-	    fi; \
-	done; \
-	exit $$missed
+	@$(call floorplan_faults,$(FLOORPLAN_FAULTS))
+
+# SPARES TAKEN
+# The floorplan check's rules on spares taken, on the finished layout and the
+# table of its spares taken: a metal-only change's own, or release 1.5's
+# layout with the hand-made table tests/cases/spares_taken.tsv, which
+# tests/cases/spare_taken_faults.tcl wires in. The layout as the table records
+# must pass every rule; one taken gate input put back on its tie net must fail
+# spare_taken alone, and one untaken gate input moved onto a net of the change
+# spare_mix alone.
+FAULT_SPARES_TAKEN ?= $(or $(SPARES_TAKEN),tests/cases/spares_taken.tsv)
+SPARE_TAKEN_FAULTS := taken_spare_off_net:spare_taken untaken_spare_wired:spare_mix
+
+.PHONY: spare-taken-fault
+
+spare-taken-fault:
+	@mkdir -p $(FAULT_DIR)
+	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
+	@$(call need_file,$(FAULT_SPARES_TAKEN),check_floorplan)
+	@$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN) FAULT_DIR=$(FAULT_DIR) \
+	    $(CHECK_PNR) tests/cases/spare_taken_faults.tcl > $(FAULT_DIR)/spare_taken_faults.log 2>&1 \
+	    || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/spare_taken_faults.log"; exit 1; }
+	@log=$(FAULT_DIR)/check_floorplan_spares_wired.log; \
+	$(CHECK_ENV) CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN) CHECK_DEF=$(FAULT_DIR)/spares_wired.def \
+	    CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1 \
+	    && ! grep -q '^FAIL' $$log && grep -h '^PASS spare_taken: ' $$log \
+	    && echo "fault control: the layout wired as $(FAULT_SPARES_TAKEN) records passes every rule" \
+	    || { echo "fault missed: the layout wired as $(FAULT_SPARES_TAKEN) records does not pass, see $$log"; exit 1; }
+	@$(call floorplan_faults,$(SPARE_TAKEN_FAULTS),CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN))
 
 # R TO D SLACK BY TIER
 # Worst setup slack at SS from each tier's read registers and key copy, and
