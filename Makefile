@@ -14,9 +14,12 @@
 # make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
+#                   (a metal-only change's layout with its table of spares taken: see scripts/checks.mk)
 # make spare-tables  the spare cells and their sizing for the type disable, from build/flow (SPARE_DOCS=doc writes the committed tables)
 # make spare-cells-fault, spare-sizing-fault   the tables on a spare flop out of the chains and on a spare list
 #                   without D's clusters and the pclk flops, each of which must fail
+# make spare-taken-fault   the floorplan check on a layout wired as a table of spares taken records, with a taken
+#                   spare off its net and an untaken spare wired, each of which must fail its own rule
 # make ci           what CI runs
 # make signoff      every stage to GDS, then make signoff-checks
 # make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole
