@@ -24,7 +24,7 @@ CHECK_CONSTRAINTS ?= constraints
 SPARES_TAKEN   ?=
 CHECK_RESET_NS ?= 80
 MACRO_LAYOUT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["def"])')
-CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
+CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
 CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 

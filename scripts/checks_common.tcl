@@ -100,10 +100,12 @@ proc is_routed {} {
 # MODE AND PARASITICS
 # Sign-off's extracted SPEF is used when one is given. Otherwise a routed
 # database is extracted here and a placed one estimated, and the result says so.
+# A mode's constraints are MODE.sdc in CHECK_CONSTRAINTS (constraints unless
+# set), the functional mode's CHECK_FUNC_SDC where that is set.
 proc time_mode {mode corner spef} {
   global project platform
   set_platform_rc
-  set sdc $project/constraints/$mode.sdc
+  set sdc [file join $project [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? $::env(CHECK_CONSTRAINTS) : "constraints"}] $mode.sdc]
   if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)]} {
     set sdc [file join $project [need_env CHECK_FUNC_SDC]]
   }
