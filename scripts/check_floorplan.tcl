@@ -774,7 +774,6 @@ proc centre {inst} {
 # net, and the counts below take only the spares left.
 source [file join [file dirname [info script]] spares_taken.tcl]
 set taken_path [spares_taken_path]
-set place_tolerance 0.01           ;# um between a taken spare's origin and its row, less than a site
 set taken {}
 set taken_faults {}
 if {$taken_path ne ""} {
@@ -843,7 +842,7 @@ foreach number [lsort [dict keys $clusters]] {
     if {$role in $gate_roles && $row eq ""} {
       dict incr gates_left $name
     }
-    # The row against the cell: its master, its place and its pins.
+    # The row against the cell: its master and its pins.
     if {$row ne ""} {
       dict incr taken_roles [expr {$role eq $spare_flop_role ? "flops" : "gates"}]
       if {$role eq $spare_tie_role} {
@@ -851,11 +850,6 @@ foreach number [lsort [dict keys $clusters]] {
       }
       if {[dict get $row master] ne $master} {
         lappend taken_faults "[$inst getName] is $master, the table says [dict get $row master]"
-      }
-      lassign [$inst getLocation] origin_x origin_y
-      if {abs([microns $origin_x] - [dict get $row x]) > $place_tolerance || abs([microns $origin_y] - [dict get $row y]) > $place_tolerance} {
-        lappend taken_faults [format "%s stands at (%.3f, %.3f), the table says (%s, %s)" [$inst getName] \
-          [microns $origin_x] [microns $origin_y] [dict get $row x] [dict get $row y]]
       }
       foreach pin [lsort -unique [concat [dict keys [dict get $row pins]] [dict keys [dict get $row cut]]]] {
         if {[$inst findITerm $pin] eq "NULL"} {

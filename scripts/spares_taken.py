@@ -81,7 +81,7 @@ def main():
         "",
         f"The change took {len(rows)} spare cells, {flops} flops and {len(rows) - flops} gates, from {len(clusters)} clusters.",
         f"It connected {made} of their pins and cut {cut} of them from their cluster's tie net.",
-        "The place is the cell's placement origin in um, and the distance the Manhattan distance in um to what it drives.",
+        "The place is the table's x_um and y_um, and the distance the Manhattan distance in um to what it drives.",
         "Nets made are the nets on each pin that the change connected, and nets cut the tie net that each cut pin left.",
         "Inputs in neither list stay on the tie net.",
         "",

@@ -16,7 +16,7 @@ set selects {u_lookup.u_type_sync.sync_q*}
 set second_stages {}
 if {[spares_taken_path] ne ""} {
   foreach row [read_spares_taken [spares_taken_path]] {
-    if {[string match "*second stage" [dict get $row part]]} {
+    if {[string match "*second stage" [dict get $row part]] && [regexp "^${spare_prefix}\\d+_${spare_flop_role}_\\d+\$" [dict get $row spare]]} {
       if {![llength [get_cells -quiet [dict get $row spare]]]} {
         error "no cell [dict get $row spare], a second stage in [spares_taken_path]"
       }
