@@ -14,9 +14,12 @@
 # make place        floorplan, scan, power grid and placement, at the same constraints
 # make layout       clock tree, routing, ECO and finishing to build/flow/final.gds
 # make own-checks   the project's own checks on the latest layout, those that read slack or power at each grade
+#                   (a metal-only change's layout with its table of spares taken: see scripts/checks.mk)
 # make spare-tables  the spare cells and their sizing for the type disable, from build/flow (SPARE_DOCS=doc writes the committed tables)
 # make spare-cells-fault, spare-sizing-fault   the tables on a spare flop out of the chains and on a spare list
 #                   without D's clusters and the pclk flops, each of which must fail
+# make spare-taken-fault   the floorplan check on a layout wired as a table of spares taken records, with a taken
+#                   spare off its net and an untaken spare wired, each of which must fail its own rule
 # make ci           what CI runs
 # make signoff      every stage to GDS, then make signoff-checks, then release 1.6 (make eco-signoff)
 # make eco-sources, eco-synth, eco-wire, eco-layout   release 1.6: the patched copy, its netlist for the
@@ -257,8 +260,7 @@ signoff-checks:
 # instance power and activity. Fails when an SRAM is clocked in idle cycles,
 # more than 1 point over its enable share.
 POWER_RUN     ?= $(GRADE_RUN)
-POWER_LIMITS  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["include"])' signoff/$(GRADE).toml)
-POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' $(POWER_LIMITS))
+POWER_GOAL_MW ?= $(shell python3 -c 'import sys, tomllib; print(*[goal["max"] for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "power_mw" and "max" in goal])' $(GRADE_LIMITS))
 
 power-summary:
 	@mkdir -p $(CHECK_DIR)

@@ -179,7 +179,7 @@ define sdc_timing
 mkdir -p $(3); \
 for run in $(2); do \
     mode=$${run%_*}; corner=$${run#*_}; rm -f $(3)/$$run.tsv; \
-    sdc=$(1)/$(TOP)_$$mode.sdc; [ $$mode = func ] && sdc=$(1)/$(TOP)_func$(GRADE_SUFFIX).sdc; \
+    sdc=$(1)/$(TOP)_$$mode.sdc; [ $$mode = func ] && sdc=$(1)/$(TOP)_func$(GRADE_SPEED).sdc; \
     $(CHECK_ENV) TOP=$(TOP) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
         CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
         CHECK_SIGNOFF_TIMING=$(GRADE_RUN)/timing CHECK_OUT=$(3)/$$run.tsv \
@@ -187,7 +187,7 @@ for run in $(2); do \
 done
 endef
 
-GRADE_SDCS = $(TOP)_func$(GRADE_SUFFIX) $(TOP)_shift
+GRADE_SDCS = $(TOP)_func$(GRADE_SPEED) $(TOP)_shift
 
 handoff-sdc-check:
 	@echo "=== hand-off SDC of $(GRADE): $(addsuffix .sdc,$(GRADE_SDCS)) against $(GRADE_RUN)"
@@ -201,8 +201,8 @@ handoff-sdc-check:
 
 handoff-sdc-check-fault:
 	@mkdir -p $(FAULT_DIR)/sdc
-	@$(PYTHON_EXE) tests/cases/rename_reference_pin.py < $(HANDOFF_DIR)/$(TOP)_func$(GRADE_SUFFIX).sdc \
-	    > $(FAULT_DIR)/sdc/$(TOP)_func$(GRADE_SUFFIX).sdc
+	@$(PYTHON_EXE) tests/cases/rename_reference_pin.py < $(HANDOFF_DIR)/$(TOP)_func$(GRADE_SPEED).sdc \
+	    > $(FAULT_DIR)/sdc/$(TOP)_func$(GRADE_SPEED).sdc
 	@$(call sdc_timing,$(FAULT_DIR)/sdc,func_SS,$(FAULT_DIR)/sdc); \
 	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(FAULT_DIR)/sdc func_SS \
 	    > $(FAULT_DIR)/sdc_check.log 2>&1; \
@@ -212,11 +212,11 @@ handoff-sdc-check-fault:
 
 # The 1.0 GHz functional SDC in place of the 1.2 GHz one, against the 1.2 GHz
 # sign-off run. Only setup may fail: hold does not depend on the period.
-handoff-sdc-grade-fault: GRADE := $(TOP)_1g2
+handoff-sdc-grade-fault: GRADE := $(lastword $(GRADES))
 handoff-sdc-grade-fault:
 	@$(call need_file,$(HANDOFF_DIR)/$(TOP)_func.sdc,handoff_sdc_check)
 	@rm -rf $(FAULT_DIR)/sdc_grade && mkdir -p $(FAULT_DIR)/sdc_grade
-	@cp $(HANDOFF_DIR)/$(TOP)_func.sdc $(FAULT_DIR)/sdc_grade/$(TOP)_func$(GRADE_SUFFIX).sdc
+	@cp $(HANDOFF_DIR)/$(TOP)_func.sdc $(FAULT_DIR)/sdc_grade/$(TOP)_func$(GRADE_SPEED).sdc
 	@$(call sdc_timing,$(FAULT_DIR)/sdc_grade,func_SS,$(FAULT_DIR)/sdc_grade); \
 	$(PYTHON_EXE) scripts/compare_sdc_timing.py --signoff $(GRADE_RUN)/timing --runs $(FAULT_DIR)/sdc_grade func_SS \
 	    > $(FAULT_DIR)/sdc_grade_check.log 2>&1; \

@@ -6,28 +6,41 @@
 # grade, with that grade's functional SDC and sign-off run, and write into a
 # folder of the grade's name. The others do not depend on the clock period and
 # run once.
+#
+# A second layout, such as that of a metal-only change, takes the same checks
+# with FLOW_DIR, CHECK_DIR, GRADES, CONFIG and CHECK_CONSTRAINTS set to its
+# own and SPARES_TAKEN to the change's table of the spares it took. A layout
+# changed without restitching keeps the chain report and the scan-inserted DEF
+# of the layout it was made from, given as CHECK_CHAINS and CHECK_SCAN_DEF.
 include tools/checks.mk
 
 CHECK_DIR      ?= $(BUILD)/checks
 CHECK_THREADS  ?= 4
 CHECK_NETLIST  ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(PLACED_NETLIST))
 CHECK_CHAINS   ?= $(FLOW_DIR)/reports/5_scan_stitch.chains.rpt
+CHECK_SCAN_DEF ?= $(FLOW_DIR)/2_scan_swap.def
 CHECK_DB       ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/7_cts.odb)
+CHECK_CONSTRAINTS ?= constraints
+SPARES_TAKEN   ?=
 CHECK_RESET_NS ?= 80
 MACRO_LAYOUT   ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["def"])')
-CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
+CHECK_ENV       = PLATFORM=$(PLATFORM) CHECK_DIR=$(CHECK_DIR) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
 CHECK_OPENROAD  = timeout $(CHECK_PNR_SECONDS) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 TOP_MAKEFILE   := $(firstword $(MAKEFILE_LIST))
 
 # GRADES
 # Each grade is a sign-off configuration, signoff/GRADE.toml, whose whole run
-# is in build/signoff/GRADE. Its functional SDC carries the same suffix.
+# is in build/signoff/GRADE. Its functional SDC, in CHECK_CONSTRAINTS, carries
+# the suffix of its speed grade: func_1g2.sdc for a grade whose name ends in
+# _1g2, func.sdc for the others.
 GRADES         := $(TOP) $(TOP)_1g2
-GRADE          ?= $(TOP)_1g2
+GRADE          ?= $(lastword $(GRADES))
 GRADE_RUN       = $(BUILD)/signoff/$(GRADE)
 GRADE_DIR       = $(CHECK_DIR)/$(GRADE)
-GRADE_SUFFIX    = $(patsubst $(TOP)%,%,$(GRADE))
-GRADE_FUNC_SDC  = constraints/func$(GRADE_SUFFIX).sdc
+GRADE_SPEED     = $(if $(filter %_1g2,$(GRADE)),_1g2)
+GRADE_FUNC_SDC  = $(CHECK_CONSTRAINTS)/func$(GRADE_SPEED).sdc
+# A grade without limits of its own takes those of its speed grade.
+GRADE_LIMITS    = $(firstword $(wildcard signoff/$(GRADE).limits.toml) signoff/$(TOP)$(GRADE_SPEED).limits.toml)
 
 CORNERS_CHECKED := SS FF
 MODES_CHECKED   := func shift
@@ -58,11 +71,12 @@ own-checks-grade:
 	if [ -n "$$failed" ]; then echo "own checks of $(GRADE): FAIL$$failed"; exit 1; fi; \
 	echo "own checks of $(GRADE): PASS, all $(words $(GRADE_CHECKS))"
 
-# $(1) name in the result line, $(2) log. Right after the tool: prints the
-# result line, and fails unless the tool ended well and the line says PASS.
+# $(1) name in the result line, $(2) log, $(3) the word that passes, PASS
+# unless given. Right after the tool: prints the result line, and fails unless
+# the tool ended well and the line says that word.
 check_result = status=$$?; \
 	grep -h '^$(1)[^:]*: ' $(2) || echo "$(1): FAIL no result line, see $(2)"; \
-	[ $$status -eq 0 ] && grep -q '^$(1)[^:]*: PASS' $(2)
+	[ $$status -eq 0 ] && grep -q '^$(1)[^:]*: $(or $(3),PASS)' $(2)
 
 need_file = test -f $(1) || { echo "$(2): FAIL no file $(1)"; exit 1; }
 
@@ -151,7 +165,8 @@ FAULT_DIR      := $(CHECK_DIR)/faults
 FAULT_RESET_NS ?= 60
 FAULTS         := scan-shift-fault reset-x-fault clock-tree-fault hold-buffers-fault slvt-share-fault \
                   m7-reservation-fault macro-table-fault scan-shift-lockup-fault check-floorplan-fault tier-slack-fault \
-                  macro-table-gate-fault power-summary-fault power-summary-goal-fault spare-cells-fault spare-sizing-fault
+                  macro-table-gate-fault power-summary-fault power-summary-goal-fault spare-cells-fault spare-sizing-fault \
+                  spare-taken-fault
 
 .PHONY: $(FAULTS)
 
@@ -274,41 +289,79 @@ FLOORPLAN_FAULTS := unbalanced_chains:chain_balance lockup_clock:chain_lockups s
                     gated_spare_clock:spare_clocks key_spare_outside:spare_other_regions far_cell:spare_reach \
                     spare_chain_end:spare_chain_ends no_decision_spares:spare_decision_region
 
+# $(1) layout:check pairs, $(2) settings of the floorplan check. Each layout
+# in FAULT_DIR must fail its check and pass every other.
+define floorplan_faults
+missed=0; \
+for fault in $(1); do \
+    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
+    $(CHECK_ENV) $(2) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
+        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
+    status=$$?; \
+    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
+    others=$$(grep '^FAIL ' $$log | grep -vc "^FAIL $$check: "); \
+    if [ $$status -ne 0 ] && grep -q "^FAIL $$check: " $$log && [ $$others -eq 0 ]; then \
+        echo "fault seen: $$check failed on $$layout.def"; \
+    else \
+        echo "fault missed: $$check on $$layout.def, exit $$status, $$others other failures"; missed=1; \
+    fi; \
+done; \
+exit $$missed
+endef
+
 check-floorplan-fault:
 	@mkdir -p $(FAULT_DIR)
 	@$(call need_file,$(PLACED_DEF),check_floorplan)
-	@$(call need_file,$(FLOW_DIR)/2_scan_swap.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) FAULT_DIR=$(FAULT_DIR) $(CHECK_PNR) tests/cases/floorplan_faults.tcl \
 	    > $(FAULT_DIR)/floorplan_faults.log 2>&1 || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/floorplan_faults.log"; exit 1; }
-	@missed=0; \
-	for fault in $(FLOORPLAN_FAULTS); do \
-	    layout=$${fault%%:*}; check=$${fault##*:}; log=$(FAULT_DIR)/check_floorplan_$$layout.log; \
-	    $(CHECK_ENV) CHECK_DEF=$(FAULT_DIR)/$$layout.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
-	        $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    grep -h "^FAIL $$check: " $$log || echo "$$check: no result line, see $$log"; \
-	    others=$$(grep '^FAIL ' $$log | grep -vc "^FAIL $$check: "); \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL $$check: " $$log && [ $$others -eq 0 ]; then \
-	        echo "fault seen: $$check failed on $$layout.def"; \
-	    else \
-	        echo "fault missed: $$check on $$layout.def, exit $$status, $$others other failures"; missed=1; \
-	    fi; \
-	done; \
-	exit $$missed
+	@$(call floorplan_faults,$(FLOORPLAN_FAULTS))
+
+# SPARES TAKEN
+# The floorplan check's rules on spares taken, on the finished layout and the
+# table of its spares taken: a metal-only change's own, or release 1.5's
+# layout with the hand-made table tests/cases/spares_taken.tsv, which
+# tests/cases/spare_taken_faults.tcl wires in. The layout as the table records
+# must pass every rule; one taken gate input put back on its tie net must fail
+# spare_taken alone, and one untaken gate input moved onto a net of the change
+# spare_mix alone.
+FAULT_SPARES_TAKEN ?= $(or $(SPARES_TAKEN),tests/cases/spares_taken.tsv)
+SPARE_TAKEN_FAULTS := taken_spare_off_net:spare_taken untaken_spare_wired:spare_mix
+
+.PHONY: spare-taken-fault
+
+spare-taken-fault:
+	@mkdir -p $(FAULT_DIR)
+	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
+	@$(call need_file,$(FAULT_SPARES_TAKEN),check_floorplan)
+	@$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN) FAULT_DIR=$(FAULT_DIR) \
+	    $(CHECK_PNR) tests/cases/spare_taken_faults.tcl > $(FAULT_DIR)/spare_taken_faults.log 2>&1 \
+	    || { echo "check_floorplan: no bad layouts, see $(FAULT_DIR)/spare_taken_faults.log"; exit 1; }
+	@log=$(FAULT_DIR)/check_floorplan_spares_wired.log; \
+	$(CHECK_ENV) CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN) CHECK_DEF=$(FAULT_DIR)/spares_wired.def \
+	    CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl > $$log 2>&1 \
+	    && ! grep -q '^FAIL' $$log && grep -h '^PASS spare_taken: ' $$log \
+	    && echo "fault control: the layout wired as $(FAULT_SPARES_TAKEN) records passes every rule" \
+	    || { echo "fault missed: the layout wired as $(FAULT_SPARES_TAKEN) records does not pass, see $$log"; exit 1; }
+	@$(call floorplan_faults,$(SPARE_TAKEN_FAULTS),CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(FAULT_SPARES_TAKEN))
 
 # R TO D SLACK BY TIER
 # Worst setup slack at SS from each tier's read registers and key copy, and
 # from the type select's synchronisers, to the decision registers, with
 # sign-off's SPEF. Release 1.1's figures (run 15) are printed beside them.
+# With SPARES_TAKEN the type select's row also starts from the second-stage
+# spare flops of the table, and their own worst path is printed.
 TIER_DIR        = $(GRADE_DIR)/tiers
 TIER_REFERENCE := tier1=121.2 tier2=153.8 tier3=183.8
 
 tier-slack:
 	@$(call need_file,$(GRADE_RUN)/parasitics/SS.spef,tier_slack)
 	@mkdir -p $(TIER_DIR)
-	@$(CHECK_ENV) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(GRADE_RUN)/parasitics/SS.spef CHECK_OUT=$(TIER_DIR)/slack.tsv \
-	    $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
+	@$(CHECK_ENV) CHECK_SPARES_TAKEN=$(SPARES_TAKEN) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(GRADE_RUN)/parasitics/SS.spef \
+	    CHECK_OUT=$(TIER_DIR)/slack.tsv $(CHECK_PNR) scripts/tier_slack.tcl > $(TIER_DIR)/slack.log 2>&1 \
 	    || { echo "tier_slack: FAIL no rows, see $(TIER_DIR)/slack.log"; exit 1; }
+	@$(if $(SPARES_TAKEN),grep -h '^type_select s' $(TIER_DIR)/slack.log,true)
 	@python3 scripts/tier_slack.py $(TIER_DIR)/slack.tsv $(TIER_REFERENCE) > $(TIER_DIR)/compare.log 2>&1; \
 	status=$$?; grep -v '^tier_slack:' $(TIER_DIR)/compare.log; (exit $$status); \
 	$(call check_result,tier_slack,$(TIER_DIR)/compare.log)
@@ -355,20 +408,24 @@ sram-power-floor-fault:
 # SPARE CELLS
 # Every spare cell with its clock leaf, its clock arrival at both corners and
 # its place in the scan chains, and the spares that release 1.1's type disable
-# would take, from the routed layout with the flow's own extraction. The
-# tables go to the check's folder; with SPARE_DOCS=doc they replace the
-# committed ones.
+# would take, from the routed layout with the flow's own extraction (extracted
+# by the check where the layout has no final.spef). The tables go to the
+# check's folder; with SPARE_DOCS=doc they replace the committed ones. With
+# SPARES_TAKEN the spare list marks the spares taken and counts those left,
+# the sizing is a report on the spares left that fails no target, and the
+# table itself is written out as spares_taken.rst.
 SPARE_DIR   = $(CHECK_DIR)/spares
 SPARE_DB   ?= $(FLOW_DIR)/final.odb
-SPARE_SPEF ?= $(FLOW_DIR)/final.spef
+SPARE_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 SPARE_DOCS ?= $(SPARE_DIR)
 
 .PHONY: spare-tables spare-cells-fault spare-sizing-fault
 
 spare-tables:
 	@$(call need_file,$(SPARE_DB),spare_cells)
-	@$(call need_file,$(SPARE_SPEF),spare_cells)
+	@$(if $(SPARE_SPEF),$(call need_file,$(SPARE_SPEF),spare_cells),true)
 	@$(call need_file,$(CHECK_CHAINS),spare_cells)
+	@$(if $(SPARES_TAKEN),$(call need_file,$(SPARES_TAKEN),spare_cells),true)
 	@mkdir -p $(SPARE_DIR)
 	@for corner in $(CORNERS_CHECKED); do \
 	    $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DB=$(SPARE_DB) CHECK_SPEF=$(SPARE_SPEF) CHECK_OUT=$(SPARE_DIR)/cells_$$corner.tsv \
@@ -376,12 +433,16 @@ spare-tables:
 	        || { echo "spare_cells: FAIL no rows at $$corner, see $(SPARE_DIR)/cells_$$corner.log"; exit 1; }; \
 	done
 	@python3 scripts/spare_cells.py $(SPARE_DOCS)/spare_cells.rst $(CHECK_CHAINS) $(foreach corner,$(CORNERS_CHECKED),$(SPARE_DIR)/cells_$(corner).tsv) \
-	    > $(SPARE_DIR)/cells.log 2>&1; \
+	    $(SPARES_TAKEN) > $(SPARE_DIR)/cells.log 2>&1; \
 	status=$$?; grep -h '^FAIL ' $(SPARE_DIR)/cells.log; (exit $$status); \
 	$(call check_result,spare_cells,$(SPARE_DIR)/cells.log)
-	@python3 scripts/spare_sizing.py $(SPARE_DOCS)/spare_sizing.rst $(SPARE_DIR)/cells_SS.tsv > $(SPARE_DIR)/sizing.log 2>&1; \
+	@python3 scripts/spare_sizing.py $(SPARE_DOCS)/spare_sizing.rst $(SPARE_DIR)/cells_SS.tsv $(SPARES_TAKEN) > $(SPARE_DIR)/sizing.log 2>&1; \
 	status=$$?; grep -v '^spare_sizing:' $(SPARE_DIR)/sizing.log; (exit $$status); \
-	$(call check_result,spare_sizing,$(SPARE_DIR)/sizing.log)
+	$(call check_result,spare_sizing,$(SPARE_DIR)/sizing.log,$(if $(SPARES_TAKEN),REPORT,PASS))
+	@if [ -n "$(SPARES_TAKEN)" ]; then \
+	    python3 scripts/spares_taken.py $(SPARE_DOCS)/spares_taken.rst $(SPARES_TAKEN) > $(SPARE_DIR)/taken.log 2>&1; \
+	    $(call check_result,spares_taken,$(SPARE_DIR)/taken.log); \
+	fi
 
 # Both corners' spare lists with the first spare flop out of every chain.
 spare-cells-fault:
@@ -418,11 +479,13 @@ spare-sizing-fault:
 # FLOORPLAN AND SCAN ON THE FINISHED LAYOUT
 # The CI script's targets once more after the tree, repair and routing, which
 # add cells to the chains' nets. Utilisation is printed and not judged there,
-# since its band holds the placed design.
+# since its band holds the placed design. With SPARES_TAKEN the spare rules
+# hold the taken spares to the table and count the spares left.
 floorplan-final:
 	@$(call need_file,$(FLOW_DIR)/final.def,check_floorplan)
+	@$(call need_file,$(CHECK_SCAN_DEF),check_floorplan)
 	@mkdir -p $(CHECK_DIR)
-	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def \
+	@$(CHECK_ENV) CHECK_FINISHED=1 CHECK_SPARES_TAKEN=$(SPARES_TAKEN) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) \
 	    $(CHECK_PNR) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|MISS|INFO utilisation)' $(CHECK_DIR)/floorplan_final.log; \
 	if [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECK_DIR)/floorplan_final.log; then \
