@@ -59,14 +59,14 @@ $(ECO_FLOW_DIR)/1_miss_trap.odb: $(FLOW_DIR)/final.odb $(ECO_DESIGNS) flow/miss_
 # release 1.5's fill stands.
 $(ECO_FLOW_DIR)/1_miss_trap.def $(ECO_FLOW_DIR)/1_miss_trap.v $(ECO_FLOW_DIR)/1_miss_trap.spef: $(ECO_FLOW_DIR)/1_miss_trap.odb
 
+# A call that works on the release 1.6 layout with FLOW_DIR set to it must
+# not see these rules beside the flow's own.
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/1_miss_trap.odb
 	for suffix in odb def v spef; do cp $(ECO_FLOW_DIR)/1_miss_trap.$$suffix $(ECO_FLOW_DIR)/final.$$suffix || exit 1; done
 
 $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/final.odb
 
-# A call that works on the release 1.6 layout with FLOW_DIR set to it must
-# not see this rule beside the flow's own.
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 eco-layout: $(ECO_FLOW_DIR)/final.gds
 
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb scripts/merge_gds.py
@@ -96,7 +96,7 @@ ECO_TAKEN          := $(ECO_FLOW_DIR)/reports/spares_taken.tsv
 ECO_OVERRIDES       = FLOW_DIR=$(ECO_FLOW_DIR) CONFIG=signoff/$(TOP)_eco2.toml CHECK_DIR=$(ECO_CHECK_DIR) \
                       GRADES="$(ECO_GRADES)" CHECK_CONSTRAINTS=$(ECO_SRC)/constraints HANDOFF_CONSTRAINTS=$(ECO_SRC)/constraints \
                       HANDOFF_DIR=$(ECO_DIR)/handoff SPARES_TAKEN=$(ECO_TAKEN) CHECK_CHAINS=$(FLOW_DIR)/reports/5_scan_stitch.chains.rpt \
-                      CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def RTL_FILES="$(ECO_RTL_FILES)"
+                      CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def PLACED_DEF=$(PLACED_DEF) RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: eco-signoff eco-signoff-checks eco-handoff eco-route-changes eco-route-changes-fault eco-wire-fault eco-own-checks-faults
 
@@ -124,6 +124,14 @@ eco-signoff-checks: $(ECO_DESIGNS)
 	        $$grade $(BUILD)/signoff/$$grade/report.json || echo "$$grade: no sign-off report"; \
 	done; \
 	echo "eco-signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Every bad input of the own checks on the release 1.6 layout, and the stage
+# on a changed base.
+eco-own-checks-faults: $(ECO_DESIGNS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-faults $(ECO_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory eco-wire-fault || status=1; \
 	exit $$status
 
 eco-handoff: $(ECO_DESIGNS)
@@ -171,3 +179,27 @@ eco-wire-fault:
 	else \
 	    echo "miss_trap: FAIL the stage did not stop on the changed base, see $(ECO_FAULT_DIR)/miss_trap.log"; exit 1; \
 	fi
+
+# PICTURES
+# The spares taken and the nets that the change touched, over the SRAMs and
+# region boxes, the other cells left out. The log holds the colour legend.
+# doc/miss_trap.png is made by the second rule and committed, and the README's
+# layout picture is release 1.6's.
+ECO_PICTURE := $(ECO_FLOW_DIR)/miss_trap.png
+
+.PHONY: eco-picture readme-eco-pictures
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FLOW_DIR)/final.def $(ECO_TAKEN) scripts/eco_picture.tcl scripts/layout_lefs.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_TAKEN=$(ECO_TAKEN) \
+	    PICTURE_NETS=$(ECO_FLOW_DIR)/reports/nets_changed.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO_FLOW_DIR)/miss_trap_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW_DIR)/miss_trap_picture.log; exit 1; }
+	@grep -E '^colour ' $(ECO_FLOW_DIR)/miss_trap_picture.log
+
+readme-eco-pictures: $(ECO_PICTURE) $(ECO_FLOW_DIR)/final.def scripts/layout_picture.tcl
+	cp $(ECO_PICTURE) doc/miss_trap.png
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(ECO_FLOW_DIR)/readme_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW_DIR)/readme_picture.log; exit 1; }
