@@ -116,7 +116,7 @@ eco-signoff-checks: $(ECO_DESIGNS)
 	$(MAKE) --no-print-directory eco-own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory eco-route-changes || status=1; \
 	$(MAKE) --no-print-directory eco-route-changes-fault || status=1; \
-	$(MAKE) --no-print-directory handoff-checks $(ECO_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory handoff-checks $(ECO_OVERRIDES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco2 || status=1; \
 	$(MAKE) --no-print-directory power-full-rate $(ECO_OVERRIDES) FULL_RATE_CONFIG=signoff/$(TOP)_eco2_1g2.toml \
 	    FULL_RATE_RUN=$(BUILD)/signoff/eco2_power_full_rate || status=1; \
 	for grade in $(ECO_GRADES); do \
