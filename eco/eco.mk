@@ -38,3 +38,46 @@ eco-bench: $(ECO_DESIGNS)
 
 eco-ci-function: $(ECO_DESIGNS)
 	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco2_ci_function
+
+# PATCHED TESTBENCH IN VERILATOR
+# The copy's bench on the copy's RTL, built as tb/bench.mk builds the locked
+# bench but with the copy's tb/ on the include path. make eco-sim runs every
+# run of the copy's design.json at each clk period [ECO_PERIODS="0.833"], one
+# summary line per run.
+ECO_TB      := $(ECO_DIR)/tb
+ECO_JOBS    ?= 4
+ECO_PERIODS ?= 0.8 0.833 1.0 1.25
+ECO_RUNS    := python3 -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))'
+
+ECO_TB_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+
+# $(1) folder of the binary, its objects and build.log; $(2) RTL files
+eco_verilate = verilator --binary --timing -j $(ECO_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -I$(ECO_SRC)/tb --top-module tb_lehigh_ttd -Mdir $(1)/obj -o ../tb_lehigh_ttd \
+	  $(2) $(CELL_MODEL) $(ECO_TB_FILES) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
+
+.PHONY: eco-sim
+
+$(ECO_TB)/tb_lehigh_ttd: $(ECO_DESIGNS)
+	mkdir -p $(@D)
+	$(call eco_verilate,$(@D),$(ECO_RTL_FILES))
+
+eco-sim: $(ECO_TB)/tb_lehigh_ttd
+	@fail=0; for period in $(ECO_PERIODS); do \
+	  mkdir -p $(ECO_TB)/period_$$period; \
+	  count=0; \
+	  while read -r run; do \
+	    count=$$((count + 1)); \
+	    name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	    log=$(ECO_TB)/period_$$period/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $< $$run +period_ns=$$period < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    end=$$(date +%s.%N); \
+	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
+	    printf '%-6s %-16s %6.2f s  %s\n' $$period $$name $$(echo "$$end - $$start" | bc) "$$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then fail=1; fi; \
+	  done < <($(ECO_RUNS)); \
+	  if [ $$count -eq 0 ]; then echo "$$period no runs read from $(ECO_DESIGN)"; fail=1; fi; \
+	done; exit $$fail
+
