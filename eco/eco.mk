@@ -56,7 +56,7 @@ eco_verilate = verilator --binary --timing -j $(ECO_JOBS) --timescale 1ns/1ps -W
 	  -I$(ECO_SRC)/tb --top-module tb_lehigh_ttd -Mdir $(1)/obj -o ../tb_lehigh_ttd \
 	  $(2) $(CELL_MODEL) $(ECO_TB_FILES) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; false)
 
-.PHONY: eco-sim
+.PHONY: eco-sim eco-bench-fault
 
 $(ECO_TB)/tb_lehigh_ttd: $(ECO_DESIGNS)
 	mkdir -p $(@D)
@@ -81,3 +81,31 @@ eco-sim: $(ECO_TB)/tb_lehigh_ttd
 	  if [ $$count -eq 0 ]; then echo "$$period no runs read from $(ECO_DESIGN)"; fail=1; fi; \
 	done; exit $$fail
 
+# BROKEN MISS TRAP
+# Each fault of tests/cases/break_miss_trap.py breaks one file of the patched
+# RTL in one place, and the run it names must fail with a message that matches
+# its pattern.
+ECO_FAULTS    := $(shell python3 tests/cases/break_miss_trap.py --list | cut -d' ' -f1)
+ECO_FAULT_DIR := $(ECO_DIR)/tb_faults
+
+eco_fault_field = $(word $(2),$(shell python3 tests/cases/break_miss_trap.py --list | grep '^$(1) '))
+
+$(ECO_FAULT_DIR)/%/tb_lehigh_ttd: $(ECO_DESIGNS) tests/cases/break_miss_trap.py
+	mkdir -p $(@D)
+	python3 tests/cases/break_miss_trap.py $* < $(ECO_SRC)/$(call eco_fault_field,$*,2) > $(@D)/$(notdir $(call eco_fault_field,$*,2))
+	$(call eco_verilate,$(@D),$(subst $(ECO_SRC)/$(call eco_fault_field,$*,2),$(@D)/$(notdir $(call eco_fault_field,$*,2)),$(ECO_RTL_FILES)))
+
+eco-bench-fault: $(foreach fault,$(ECO_FAULTS),$(ECO_FAULT_DIR)/$(fault)/tb_lehigh_ttd)
+	@fail=0; for fault in $(ECO_FAULTS); do \
+	    line=$$(python3 tests/cases/break_miss_trap.py --list | grep "^$$fault "); \
+	    run=$$(echo "$$line" | cut -d' ' -f3); \
+	    pattern=$$(echo "$$line" | cut -d' ' -f4-); \
+	    log=$(ECO_FAULT_DIR)/$$fault/$$run.log; \
+	    $(ECO_FAULT_DIR)/$$fault/tb_lehigh_ttd +test=$$run +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	    caught=$$(grep '^BENCH FAIL' $$log | grep -m1 -E "$$pattern"); \
+	    if [ -n "$$caught" ] && ! grep -q '^BENCH PASS' $$log; then \
+	        echo "miss trap fault $$fault: PASS $$run failed: $${caught#*: *: }"; \
+	    else \
+	        echo "miss trap fault $$fault: FAIL $$run did not fail with '$$pattern', see $$log"; fail=1; \
+	    fi; \
+	done; exit $$fail
