@@ -197,12 +197,14 @@ eco-signoff-checks: $(ECO_DESIGNS)
 	echo "eco-signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
-# Every bad input of the own checks on the release 1.6 layout, and the stage
-# on a changed base.
+# Every bad input of the own checks on the release 1.6 layout, the stage on
+# a changed base, and the patched testbench on broken copies of the patched
+# RTL.
 eco-own-checks-faults: $(ECO_DESIGNS)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks-faults $(ECO_OVERRIDES) || status=1; \
 	$(MAKE) --no-print-directory eco-wire-fault || status=1; \
+	$(MAKE) --no-print-directory eco-bench-fault || status=1; \
 	exit $$status
 
 eco-handoff: $(ECO_DESIGNS)
