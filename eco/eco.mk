@@ -276,3 +276,12 @@ readme-eco-pictures: $(ECO_PICTURE) $(ECO_FLOW_DIR)/final.def scripts/layout_pic
 	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
 	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(ECO_FLOW_DIR)/readme_picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_FLOW_DIR)/readme_picture.log; exit 1; }
+
+# SPARE TABLES OF RELEASE 1.6
+# The spares taken, the spares left and release 1.5's sizing case on what is
+# left, from the release 1.6 layout, committed in a folder of their own.
+.PHONY: eco-spare-docs
+
+eco-spare-docs: $(ECO_DESIGNS)
+	@mkdir -p doc/release_1.6
+	$(MAKE) --no-print-directory spare-tables $(ECO_OVERRIDES) SPARE_DOCS=doc/release_1.6
