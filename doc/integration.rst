@@ -779,3 +779,71 @@ Spare cells for the type disable (``doc/spare_sizing.rst``) lays a change the si
 * The spare flops are already on ungated leaves of ``clk`` or ``pclk`` and in the scan chains, so the change needs no new clock tree cell and no restitching, and the chains keep their lengths and order.
 
 A sign-off configuration that freezes release 1.5's placement and clock trees, as release 1.1's did for release 1.0, shows with sign-off's frozen checks that a change kept the base.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with a new register, ``MISS_TRAP`` at 0x028, made on metal and via layers alone on release 1.5's routed database with its spare cells (``doc/plan.rst``, Release 1.6).
+It replaces release 1.5 on the chip, and the chip keeps release 1.5's base masks.
+
+For software:
+
+* A miss of an enabled key type whose bit is set in ``MISS_TRAP`` bits [3:0] gets ``dec_action`` 2 (trap) with ``dec_vrf`` 0, ``dec_tier`` 0 and its own ``dec_tag``, at the usual four cycles; a hit is unchanged, and a lookup of a type disabled in ``TYPE_DISABLE`` gets transit whatever ``MISS_TRAP`` holds (Lehigh-TTD interface, "Miss trap").
+* ``MISS_TRAP`` is cleared by the core reset with ``TYPE_DISABLE`` and kept through an APB reset alone; a write while ``STATUS[8]`` is set ends with ``apb_slverr``; bits [31:4] read 0. 0x028 is no longer an error address.
+* After a write that completes at ``pclk`` edge P, decisions registered at the first ``clk`` edge after P (c1) or earlier use the old value, at c2 or c3 either, and at c4 or later the new value. This holds for ``TYPE_DISABLE`` too from release 1.6, whose crossing is now bounded for 1.2 GHz; software that waits the type disable's guarantee before relying on a change needs nothing new.
+* Software written for release 1.5 that never writes 0x028 sees release 1.5's function, since the register resets to 0; software that wrote 0x028 and expected ``apb_slverr`` must not run on release 1.6.
+
+For the chip:
+
+* Ports, pins, pin order, outline, power grid, clock trees, scan chains and latency are release 1.5's. The release 1.6 LEF is byte for byte release 1.5's (and so that of releases 1.0 to 1.4).
+* Masks: release 1.5's base layers and the power grid's layers (M8, M9, V7, V8) are unchanged; the change adds and removes shapes on M2 to M7 and V1 to V6 only, and no shape falls on a reserved M7 track.
+* The GDS, netlists, SPEF and timing models are new, and the release 1.6 models go with a release 1.6 block. The hand-off SDC of each mode and grade names the spare flops that now carry the synchronisers' first stages in its crossing bounds.
+* The chip must re-run its own DRC and LVS on the new GDS, its extraction and timing of the block's ports with the release 1.6 models, its power and IR with the new figures, and its software tests of the register map; the floorplan, the pin access and the abstract routing need no re-run.
+* Power at the line rate is release 1.5's within 0.01 mW (37.66 and 38.24 mW at SS at 595 keys per microsecond), and with a key in every cycle at 1.2 GHz 69.05 mW with a drop of 1.72% on VDD (run 29). These rest on the abstract SRAM view and are estimates.
+
+The port margins, from the hand-off SDC timed alone, against each grade's sign-off run of release 1.6 (within 0.10 ps of it, run 29), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, ``func``
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.2 GHz, SS
+     - 1.2 GHz, FF
+   * - setup from input ports
+     - +213.1
+     - +373.6
+     - +46.1
+     - +206.6
+   * - setup to output ports
+     - +240.1
+     - +336.9
+     - +73.1
+     - +169.9
+   * - hold from input ports
+     - +43.4
+     - +18.1
+     - +43.4
+     - +18.1
+   * - hold to output ports
+     - +124.2
+     - +58.1
+     - +124.2
+     - +58.1
+   * - worst setup, all paths
+     - +213.1
+     - +330.9
+     - +46.1
+     - +169.9
+   * - worst hold, all paths
+     - +25.1
+     - +8.0
+     - +25.1
+     - +8.0
+
+Every margin is release 1.5's within 2.3 ps; the hold margin from the input ports rises by 2.2 ps at SS and 1.0 ps at FF.
+The release 1.6 timing models were checked against the block's flat timing (no arc kinder by more than 2.0 ps) but have not yet been compared arc by arc with release 1.5's.
+
+The spares that the change took are listed with their nets in Spares taken by the miss trap (``doc/release_1.6/spares_taken.rst``), and the spares left in ``doc/release_1.6/spare_cells.rst``, where the taken ones are marked.
+Release 1.1's sizing case on the spares left (``doc/release_1.6/spare_sizing.rst``) finds two parts short within reach, the gates at ``D`` and the type select, since the miss trap took all eight flops and several gates of ``D``'s clusters; a further change of that size at ``D`` would need cells from farther clusters or new base layers.
