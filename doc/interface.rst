@@ -372,3 +372,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - ``MISS_TRAP`` is cleared at the ``pclk`` edge at which ``STATUS[8]`` is set, together with ``TYPE_DISABLE``, and reads 0 once the reset and the clear are over
    * - a write to ``MISS_TRAP`` during a core reset or the clear (from release 1.6)
      - ``apb_slverr`` and no effect for every write whose setup phase ends at or after the edge at which ``STATUS[8]`` is set; a read completes normally
+   * - a write to ``MISS_TRAP`` whose access phase ends at the edge at which ``STATUS[8]`` is set (from release 1.6)
+     - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge; a read whose access phase ends at that edge returns the value held until then
+   * - an access to ``MISS_TRAP`` in the first cycle after ``presetn`` rises (from release 1.6)
+     - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
+   * - an access to ``MISS_TRAP`` in the first cycle after ``rst_n`` rises (from release 1.6)
+     - queue accesses are still blocked until the clear is done, so a write ends with ``apb_slverr`` and no effect, and a read returns 0

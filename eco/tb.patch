@@ -9,7 +9,16 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
    localparam bit [31:0] FIELDS_MASK = 32'h0FFF_0333;
    localparam bit [31:0] INFO_VALUE = {20'd0, 4'd8, 4'd0, 4'(TIER1_SLOTS)};
  
-@@ -274,6 +275,21 @@
+@@ -23,6 +24,8 @@
+   localparam int ACCESS_NONE = 0;
+   localparam int ACCESS_READ = 1;
+   localparam int ACCESS_WRITE = 2;
++  localparam int ACCESS_TRAP_READ = 3;    // MISS_TRAP in place of TYPE_DISABLE
++  localparam int ACCESS_TRAP_WRITE = 4;
+ 
+   localparam int QUEUE_DEPTH = 8;
+   localparam int CLEAR_CYCLES = 256;
+@@ -274,6 +277,21 @@
    int          disabled_checked = 0;
    int          last_key_cycle = 0;
  
@@ -31,7 +40,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
    function automatic void add_to_pool(int tier, key_t key);
      if (tier == 1)
        pool1.push_back(key);
-@@ -585,6 +601,7 @@
+@@ -585,6 +603,7 @@
      bit        exempt;
      bit        may_miss;
      bit [1:0]  disable_bit;
@@ -39,7 +48,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
      string     expectation;
  
      if ($isunknown({dec_valid, dec_tag, dec_action, dec_vrf, dec_tier})) begin
-@@ -593,6 +610,7 @@
+@@ -593,6 +612,7 @@
        return;
      end
      types.settle(cycle);
@@ -47,7 +56,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
  
      // the first decision sets the latency, and is then checked like every other
      if (latency == 0 && expected.size() > 0) begin
-@@ -623,12 +641,16 @@
+@@ -623,12 +643,16 @@
        seen.vrf = dec_vrf;
        seen.tier = dec_tier;
  
@@ -66,7 +75,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
            allowed = 1'b1;
          if (entry.options[i] == '0)
            may_miss = 1'b1;
-@@ -637,6 +659,10 @@
+@@ -637,6 +661,10 @@
          allowed = 1'b1;
        if (!allowed) begin
          expectation = show_options(entry);
@@ -77,7 +86,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
          if (disable_bit == 2'b10)
            expectation = " a miss, its type being disabled";
          else if (disable_bit == 2'b11)
-@@ -646,6 +672,22 @@
+@@ -646,6 +674,22 @@
        end
        if (disable_bit == 2'b10)
          disabled_checked++;
@@ -100,7 +109,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
  
        // a decision that can only hit shows which value of its type's bit it used
        if (!may_miss && allowed) begin
-@@ -921,6 +963,8 @@
+@@ -921,6 +965,8 @@
        @(posedge pclk);
        if (request.write && request.address == TYPE_DISABLE && apb_result_error[apb_completed % 16] === 1'b0)
          type_written(request.data[3:0], apb_result_edge[apb_completed % 16]);
@@ -109,7 +118,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
        apb_completed++;
      end
    end
-@@ -939,6 +983,16 @@
+@@ -939,6 +985,16 @@
        type_register = value;
    endfunction
  
@@ -126,7 +135,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
    // An access prepared at pclk edge prepared saw the core reset's clear if it came at
    // prepared - 1 or earlier. Every such sighting must fit those before it.
    function automatic void clear_seen(int prepared, bit cleared, string source);
-@@ -953,28 +1007,38 @@
+@@ -953,28 +1009,38 @@
                       source, prepared - clear_base, cleared ? "done" : "not yet done"));
    endfunction
  
@@ -176,7 +185,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
        return 2'b00;
      return shown_set[tunnel][edge_count % 16] == window_after[tunnel] ? 2'b10 : 2'b01;
    endfunction
-@@ -1076,6 +1140,10 @@
+@@ -1076,6 +1142,10 @@
          fail($sformatf("write of %h to TYPE_DISABLE accepted while queue accesses are blocked", data));
        if (address == TYPE_DISABLE && clear_fresh && error !== 1'bx)
          clear_seen(apb_prepared, error, "TYPE_DISABLE write");
@@ -187,7 +196,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
        if (error === 1'b0 && address <= CMD_FIELDS && address[1:0] == 2'b00)
          shadow[address[3:2]] = address == CMD_FIELDS ? data & FIELDS_MASK : data;
        if (error === 1'b0 && address == IRQ_STATUS)
-@@ -1105,7 +1173,9 @@
+@@ -1105,7 +1175,9 @@
            if (data !== INFO_VALUE)
              fail($sformatf("INFO reads %h, expected %h", data, INFO_VALUE));
          TYPE_DISABLE:
@@ -198,7 +207,7 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
          STATUS: begin
            if (data[31:9] !== '0)
              fail($sformatf("STATUS reads %h with unused bits set", data));
-@@ -1515,11 +1585,14 @@
+@@ -1515,11 +1587,14 @@
      block = BLOCK_MAYBE;
      type_held = type_register;
      type_register = 4'd0;
@@ -213,7 +222,26 @@ diff -ruN a/tb/tb_lehigh_ttd.sv b/tb/tb_lehigh_ttd.sv
          if (presetn === 1'b1) begin
            irq_must[1] = 1'b1;
            irq_settle = 2;
-@@ -1744,8 +1817,13 @@
+@@ -1556,6 +1631,18 @@
+       read_register(TYPE_DISABLE, data);
+       if (data !== 32'd0)
+         fail($sformatf("TYPE_DISABLE reads %h in the first pclk cycle after rst_n rose, expected 0", data));
++    end else if (type_access == ACCESS_TRAP_WRITE) begin
++      // MISS_TRAP in the first pclk cycle after the reset ends: still blocked by the clear
++      write_register(MISS_TRAP, 32'h0000_000F, EXPECT_ERROR);
++      if (!apb_refused)
++        fail("MISS_TRAP write accepted in the first pclk cycle after rst_n rose");
++      read_register(MISS_TRAP, data);
++      if (data !== 32'd0)
++        fail($sformatf("MISS_TRAP reads %h after a write in the first pclk cycle after rst_n rose, expected 0", data));
++    end else if (type_access == ACCESS_TRAP_READ) begin
++      read_register(MISS_TRAP, data);
++      if (data !== 32'd0)
++        fail($sformatf("MISS_TRAP reads %h in the first pclk cycle after rst_n rose, expected 0", data));
+     end
+     if (access_after) begin
+       // register access and a queue access in the first pclk cycle after the reset ends
+@@ -1744,8 +1831,13 @@
      moving_keys = new();
      source = new();
      types = new();
@@ -550,12 +578,13 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
    // COLLIDING KEYS
    // Keys sharing both buckets of a tier: the walk runs out of eligible slots.
    task automatic collide(int tier, int count, int extra = 0);
-@@ -923,6 +1109,136 @@
+@@ -923,6 +1109,203 @@
      write_refused = later[8] && !written;
    endtask
  
 +  // MISS_TRAP is cleared at S with TYPE_DISABLE: a read prepared at S returns the value
-+  // held, one prepared at S + 1 returns 0, and a write whose access phase ends at S is lost.
++  // held, one prepared at S + 1 returns 0, a read whose access phase ends at S returns the
++  // value held, and a write whose access phase ends at S ends without apb_slverr and is lost.
 +  // S is found again from STATUS, as reset_edge finds it.
 +  task automatic trap_reset_edge();
 +    bit [11:0] addresses [$];
@@ -590,7 +619,33 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
 +    addresses = '{MISS_TRAP, TYPE_DISABLE};
 +    reset_at_edge(edge_offset + 1, addresses);
 +
-+    // a write whose access phase ends at S
++    // a read whose access phase ends at S returns the value held
++    write_traps(4'b1010);
++    next_first = edge_offset;
++    next_last = edge_offset;
++    base = pclk_edges;
++    wait (pclk_edges > base);
++    base = pclk_edges + 1;
++    fork
++      begin
++        wait (pclk_edges >= base + edge_offset - 2);
++        read_register(MISS_TRAP, data);
++        if (apb_prepared != base + edge_offset - 1)
++          fail($sformatf("MISS_TRAP read ended at pclk edge %0d after the fall of rst_n, planned at %0d",
++                         apb_prepared + 1 - base, edge_offset));
++        else if (data !== 32'h0000_000A)
++          fail($sformatf("MISS_TRAP reads %h in a read that ended as STATUS[8] was set, expected 0000000a", data));
++        read_register(STATUS, data);
++      end
++      core_reset_pulse(40.3, 1'b0, ACCESS_NONE, 2.0);
++    join
++    await_core_run();
++    read_register(MISS_TRAP, data);
++    write_register(IRQ_STATUS, 32'h2);
++    pclk_wait(3);
++    expect_irq_status(2'b00);
++
++    // a write whose access phase ends at S ends without apb_slverr and has no effect
 +    write_traps(4'b0011);
 +    next_first = edge_offset;
 +    next_last = edge_offset;
@@ -618,6 +673,46 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
 +    pclk_wait(3);
 +    expect_irq_status(2'b00);
 +    $display("MISS_TRAP cleared at pclk edge %0d after the fall of rst_n, with TYPE_DISABLE", edge_offset);
++  endtask
++
++  // An access to MISS_TRAP in the first pclk cycle after rst_n rises: queue accesses are
++  // still blocked by the clear, so a read returns 0 whatever the register held before the
++  // reset, and a write ends in apb_slverr with no effect, so misses stay in transit.
++  task automatic trap_reset_rise();
++    key_t      missing [$];
++    bit [31:0] data;
++
++    drain();
++    miss_keys(missing);
++    write_traps(4'b1011);
++    clk_wait(8);
++    sweep_keys(missing);
++    core_reset_pulse(40.3, 1'b0, ACCESS_TRAP_READ);
++    await_core_run();
++    read_register(MISS_TRAP, data);
++    expect_irq_status(2'b10);
++    write_register(IRQ_STATUS, 32'h2);
++    pclk_wait(3);
++    expect_irq_status(2'b00);
++    clk_wait(8);
++    sweep_keys(missing);
++
++    write_traps(4'b0110);
++    clk_wait(8);
++    sweep_keys(missing);
++    core_reset_pulse(40.3, 1'b0, ACCESS_TRAP_WRITE);
++    await_core_run();
++    read_register(MISS_TRAP, data);
++    if (data !== 32'd0)
++      fail($sformatf("MISS_TRAP reads %h after the clear that followed a write in its first pclk cycle, expected 0", data));
++    expect_irq_status(2'b10);
++    write_register(IRQ_STATUS, 32'h2);
++    pclk_wait(3);
++    expect_irq_status(2'b00);
++    clk_wait(8);
++    sweep_keys(missing);
++    if (trapped[1] + trapped[2] == 0)
++      fail("no miss of type 1 or 2 trapped before the core resets");
 +  endtask
 +
 +  // MISS_TRAP writes during a core reset, and in the clear while STATUS shows queue
@@ -687,17 +782,18 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
    task automatic run_core_reset();
      region_t   region;
      command_t  command;
-@@ -1017,6 +1333,9 @@
+@@ -1017,6 +1400,10 @@
      populate(8);
      drain();
      sweep_pools();
 +
++    trap_reset_rise();
 +    trap_reset_edge();
 +    trap_in_reset();
    endtask
  
    // APB RESET
-@@ -1095,6 +1414,49 @@
+@@ -1095,6 +1482,58 @@
      sweep_pools();
      write_types(4'd0);
      sweep_pools();
@@ -706,7 +802,8 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
 +  endtask
 +
 +  // MISS_TRAP keeps its value through an APB reset, and misses of a trapped type are trapped
-+  // while presetn is low. A read and a write in the first cycle after presetn rises complete.
++  // while presetn is low. A read in the first cycle after presetn rises returns the value
++  // held, and a write there takes effect.
 +  task automatic trap_apb_reset();
 +    key_t      missing [$];
 +    bit [31:0] data;
@@ -730,14 +827,22 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
 +          fail("no miss of a trapped type seen trapped during the APB reset");
 +      end
 +    join
++    // a read in the first cycle after presetn rises returns the value held through the reset
 +    read_register(MISS_TRAP, data);
++    if (data !== 32'h0000_000B)
++      fail($sformatf("MISS_TRAP reads %h in the first pclk cycle after presetn rose, expected 0000000b", data));
 +    read_register(TYPE_DISABLE, data);
 +    focus_percent = 0;
 +    sweep_keys(missing);
 +
++    // a write in the first cycle after presetn rises takes effect
 +    apb_reset_pulse(last_seq, 30.3);
 +    write_traps(4'b0100);
++    if (apb_refused)
++      fail("MISS_TRAP write in the first pclk cycle after presetn rose ended in apb_slverr");
 +    read_register(MISS_TRAP, data);
++    if (data !== 32'h0000_0004)
++      fail($sformatf("MISS_TRAP reads %h after a write in the first pclk cycle after presetn rose, expected 00000004", data));
 +    clk_wait(8);
 +    sweep_keys(missing);
 +    write_traps(4'd0);
@@ -747,7 +852,7 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
    endtask
  
    // APB ERRORS
-@@ -1124,15 +1486,20 @@
+@@ -1124,15 +1563,20 @@
      write_register(TYPE_DISABLE, 32'h5A5A_5A50);
      read_register(TYPE_DISABLE, data);
      write_register(TYPE_DISABLE, 32'h8000_0009);
@@ -770,7 +875,7 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
      foreach (unmapped[i]) begin
        read_register(unmapped[i], data, EXPECT_ERROR);
        write_register(unmapped[i], {20'd0, 8'h5A, 4'h1} | software_random(), EXPECT_ERROR);
-@@ -1144,6 +1511,7 @@
+@@ -1144,6 +1588,7 @@
      for (bit [11:0] address = CMD_DST; address <= TYPE_DISABLE; address += 4)
        if (address != RESULT)
          read_register(address, data);
@@ -778,7 +883,7 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
      pclk_wait(4);
      expect_status(0, 0);
  
-@@ -1199,6 +1567,8 @@
+@@ -1199,6 +1644,8 @@
      sweep_pools();
      write_register(TYPE_DISABLE, 32'h0);
      sweep_pools();
@@ -787,7 +892,7 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
    endtask
  
    // QUEUE LEVELS
-@@ -1373,8 +1743,9 @@
+@@ -1373,8 +1820,9 @@
      write_types(4'd0);
      sweep_pools();
  
@@ -798,7 +903,7 @@ diff -ruN a/tb/tb_lehigh_ttd_tests.svh b/tb/tb_lehigh_ttd_tests.svh
      drain();
      fork
        apb_reset_pulse(last_seq, 200.3);
-@@ -1387,6 +1758,9 @@
+@@ -1387,6 +1835,9 @@
      read_register(TYPE_DISABLE, data);
      if (data !== 32'd0)
        fail($sformatf("TYPE_DISABLE reads %h after a core reset inside an APB reset, expected 0", data));
