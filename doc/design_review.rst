@@ -316,7 +316,7 @@ No netlist or routed database was read.
      - Tier 1's ``R`` to ``D`` has +61.4 ps at 1.2 GHz, a spare is an x1 cell that cannot be resized, and a miss term of tied-low cells adds levels, so 20 ps a gate was too kind.
      - m
      - About 30 ps a spare level, and the resolved action passes one spare level: a spare ``NAND2`` takes over the inverter ahead of ``dec_action[1]``. The miss, from ``dec_tier``'s data inputs, arrives about 65 ps earlier and passes three levels, since no net of the netlist holds the miss.
-     - the tier slack check before and after at both grades, and sign-off's setup check at both grades, in run 29 (release 1.6's record run is still to be made)
+     - the tier slack check before and after at both grades, and sign-off's setup check at both grades, in runs 29 and 30 (run 30 is release 1.6's record)
    * - E4
      - The ``pclk`` spare flops are clocked about 80 ps ahead of ``D``'s at FF, so a ``clk`` edge just before the write can take the new bit, and at 1.2 GHz the 1 ns bound lets the bit miss c2, so a decision at c4 could still see the old value.
      - m

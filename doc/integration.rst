@@ -799,9 +799,9 @@ For the chip:
 * Masks: release 1.5's base layers and the power grid's layers (M8, M9, V7, V8) are unchanged; the change adds and removes shapes on M2 to M7 and V1 to V6 only, and no shape falls on a reserved M7 track.
 * The GDS, netlists, SPEF and timing models are new, and the release 1.6 models go with a release 1.6 block. The hand-off SDC of each mode and grade names the spare flops that now carry the synchronisers' first stages in its crossing bounds.
 * The chip must re-run its own DRC and LVS on the new GDS, its extraction and timing of the block's ports with the release 1.6 models, its power and IR with the new figures, and its software tests of the register map; the floorplan, the pin access and the abstract routing need no re-run.
-* Power at the line rate is release 1.5's within 0.01 mW (37.66 and 38.24 mW at SS at 595 keys per microsecond), and with a key in every cycle at 1.2 GHz 69.05 mW with a drop of 1.72% on VDD (run 29). These rest on the abstract SRAM view and are estimates.
+* Power at the line rate is release 1.5's within 0.01 mW (37.66 and 38.24 mW at SS at 595 keys per microsecond), and with a key in every cycle at 1.2 GHz 69.05 mW with a drop of 1.72% on VDD (run 30, release 1.6's record, as run 29). These rest on the abstract SRAM view and are estimates.
 
-The port margins, from the hand-off SDC timed alone, against each grade's sign-off run of release 1.6 (within 0.10 ps of it, run 29), in ps:
+The port margins, from the hand-off SDC timed alone, against each grade's sign-off run of release 1.6 (within 0.10 ps of it, run 30), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +843,61 @@ The port margins, from the hand-off SDC timed alone, against each grade's sign-o
      - +8.0
 
 Every margin is release 1.5's within 2.3 ps; the hold margin from the input ports rises by 2.2 ps at SS and 1.0 ps at FF.
-The release 1.6 timing models were checked against the block's flat timing (no arc kinder by more than 2.0 ps) but have not yet been compared arc by arc with release 1.5's.
+The release 1.6 timing models were checked against the block's flat timing (no arc kinder by more than 2.0 ps), and ``make model-changes MODELS_BEFORE=5994973 HANDOFF_DIR=build/eco2/handoff`` compares them with release 1.5's (run 30), each arc at 20 ps slews and 10 fF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, ``func``
+     - SS, 1.5 -> 1.6
+     - TT, 1.5 -> 1.6
+     - FF, 1.5 -> 1.6
+   * - key setup requirement, largest
+     - 62.8 -> 62.8
+     - 36.0 -> 36.0
+     - 23.8 -> 23.8
+   * - key hold requirement, largest
+     - 200.4 -> 200.4
+     - 148.2 -> 148.2
+     - 120.9 -> 120.9
+   * - decision clock-to-output, latest
+     - 514.0 -> 514.0
+     - 379.9 -> 379.9
+     - 303.5 -> 303.5
+   * - APB setup requirement, largest
+     - 795.8 -> 799.7
+     - 524.1 -> 526.5
+     - 375.8 -> 377.3
+   * - APB clock-to-output, latest
+     - 451.8 -> 452.9
+     - 313.2 -> 314.1
+     - 236.9 -> 237.5
+   * - ``clk`` clock tree arcs
+     - 254.3-288.0 -> 254.3-288.0
+     - 190.8-217.7 -> 190.8-217.8
+     - 154.3-179.1 -> 154.3-179.1
+   * - ``pclk`` clock tree arcs
+     - 139.2-163.8 -> 139.2-164.1
+     - 101.2-117.4 -> 101.2-117.5
+     - 79.6-91.9 -> 79.6-92.0
+   * - ``clk`` minimum period
+     - 782.6 -> 786.6
+     - 549.0 -> 555.6
+     - 423.5 -> 426.8
+   * - ``pclk`` minimum period
+     - 1151.3 -> 1157.2
+     - 779.4 -> 783.0
+     - 583.5 -> 585.9
+   * - largest change of one port arc
+     - +46.0, ``apb_write`` setup
+     - +32.0, ``apb_write`` setup
+     - +22.7, ``apb_write`` setup
+
+The key and decision arcs and the ``clk`` tree arcs are release 1.5's, so the chip's ``clk`` port budgets need nothing new.
+Every APB input's setup requirement grows, ``apb_write``'s by 46.0 ps and each address bit's by 25.1 ps at SS, because the read value and its error now pass the spare gates that decode 0x028 and select ``MISS_TRAP``; the hand-off port timing ends those paths at the read-data register in both releases.
+Against the 10 ns ``pclk`` the largest requirement is 8% of the cycle, and under the hand-off SDC at SS the APB inputs keep 3,990 ps of slack or more (release 1.5: 3,997 ps).
+The ``clk`` minimum period grows by 4.0 ps to 786.6 ps at SS, each grade's period less tier 1's ``R`` to ``D`` slack, which now sets it (833 ps at 1.2 GHz).
+The chip should re-time its APB ports with the release 1.6 models; its ``clk`` port arcs are unchanged.
 
 The spares that the change took are listed with their nets in Spares taken by the miss trap (``doc/release_1.6/spares_taken.rst``), and the spares left in ``doc/release_1.6/spare_cells.rst``, where the taken ones are marked.
 Release 1.1's sizing case on the spares left (``doc/release_1.6/spare_sizing.rst``) finds two parts short within reach, the gates at ``D`` and the type select, since the miss trap took all eight flops and several gates of ``D``'s clusters; a further change of that size at ``D`` would need cells from farther clusters or new base layers.

@@ -1217,8 +1217,8 @@ Release 1.6 budgets
 Release 1.6 results
 ~~~~~~~~~~~~~~~~~~~
 
-Run 29 wired the change on release 1.5's routed database and signed the result off under both release 1.6 configurations on a development build; both runs failed only the record, whose figures are release 1.5's (``runs/29_miss_trap_on_spares.rst``).
-The release's own run from a fresh clone with ``--record`` has not yet been made.
+Run 29 wired the change on release 1.5's routed database and checked the result under both release 1.6 configurations on a development build, where both runs failed only the record, whose figures were release 1.5's (``runs/29_miss_trap_on_spares.rst``).
+Run 30 signed release 1.6 off at both grades from a fresh clone with ``--record``, with run 29's layouts to the byte and its figures, which the items below give; its record compares releases 1.5 and 1.6 (``runs/30_release_1_6.rst``).
 
 * Size: 53 spares taken, 12 flops and 41 gates from 12 clusters, as budgeted; 155 spare pins connected and 102 cut from their tie nets; no cell added, removed, moved or resized.
 * ``R`` to ``D``: tier 1 fell from +61.4 to +46.4 ps at SS at 1.2 GHz, the ``NAND2`` in place of the inverter costing 15.0 ps against the 30 ps budget; tiers 2 and 3 have +64.3 and +98.4 ps. The type select has +329.8 ps and the new second stages +570.7 ps.
@@ -1226,3 +1226,4 @@ The release's own run from a fresh clone with ``--record`` has not yet been made
 * Clock: skew, insertion delay and the SRAM lead window read the same to 0.1 ps as release 1.5's (52.6 / 29.8 ps, 289.6 ps, 13.8 to 28.9 ps).
 * Power at 595 keys per microsecond is 37.66 and 38.24 mW, the full rate 69.05 mW with a 1.72% drop, release 1.5's within 0.01 mW (estimates).
 * Routing: 90 nets rerouted, all touched by the change, on M2 to M7 and V1 to V6; the grid's layers and the reserved M7 tracks unchanged.
+* Read data and error paths: every APB input's setup requirement in the timing models grows, by up to 46.0 ps at SS, and the APB inputs keep 3,990 ps of slack or more at SS, within the 9 ns planned.
