@@ -58,6 +58,7 @@ include scripts/checks.mk
 include tb/bench.mk
 include tools/sim.mk
 include eco/eco.mk
+include eco/release_1.7.mk
 
 # FUNCTION
 bench:
