@@ -146,3 +146,128 @@ $(ECO3_FLOW_DIR)/final.gds: $(ECO3_FLOW_DIR)/final.odb scripts/merge_gds.py
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram_.*' \
 	    --out $@ > $(ECO3_FLOW_DIR)/final_gds.log 2>&1 || { tail -n 20 $(ECO3_FLOW_DIR)/final_gds.log; exit 1; }
 endif
+
+# RELEASE 1.7 SIGN-OFF
+# The rules of release 1.5 run on the release 1.7 layout with these files in
+# place of its own: the patched constraints and RTL, the table of every spare
+# taken since release 1.5, and release 1.5's scan chains, which both changes
+# keep.
+ECO3_EXTRACTION_OUT := $(BUILD)/signoff/eco3_extraction
+ECO3_CHECK_DIR      := $(BUILD)/checks_eco3
+ECO3_OVERRIDES       = FLOW_DIR=$(ECO3_FLOW_DIR) CONFIG=signoff/$(TOP)_eco3.toml CHECK_DIR=$(ECO3_CHECK_DIR) \
+                       GRADES="$(ECO3_GRADES)" CHECK_CONSTRAINTS=$(ECO3_SRC)/constraints HANDOFF_CONSTRAINTS=$(ECO3_SRC)/constraints \
+                       HANDOFF_DIR=$(ECO3_DIR)/handoff SPARES_TAKEN=$(ECO3_TAKEN) CHECK_CHAINS=$(FLOW_DIR)/reports/5_scan_stitch.chains.rpt \
+                       CHECK_SCAN_DEF=$(FLOW_DIR)/2_scan_swap.def PLACED_DEF=$(PLACED_DEF) RTL_FILES="$(ECO3_RTL_FILES)"
+
+.PHONY: eco3-signoff eco3-signoff-checks eco3-handoff eco3-route-changes eco3-route-changes-fault eco3-wire-fault eco3-own-checks-faults
+
+eco3-signoff: eco3-synth eco3-layout
+	$(MAKE) --no-print-directory eco3-signoff-checks
+
+eco3-signoff-checks: $(ECO3_DESIGNS)
+	@$(call need_file,$(ECO3_FLOW_DIR)/final.gds,eco3_signoff)
+	signoff run signoff/$(TOP)_eco3_1g2.toml -j $(THREADS) --only parasitics --out $(ECO3_EXTRACTION_OUT)
+	$(MAKE) --no-print-directory handoff-views $(ECO3_OVERRIDES) SIGNOFF_OUT=$(ECO3_EXTRACTION_OUT)
+	@status=0; \
+	for grade in $(ECO3_GRADES); do \
+	    echo "=== sign-off of $$grade"; \
+	    signoff run signoff/$$grade.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks $(ECO3_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks-faults || status=1; \
+	$(MAKE) --no-print-directory eco3-route-changes || status=1; \
+	$(MAKE) --no-print-directory eco3-route-changes-fault || status=1; \
+	$(MAKE) --no-print-directory handoff-checks $(ECO3_OVERRIDES) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco3 || status=1; \
+	$(MAKE) --no-print-directory power-full-rate $(ECO3_OVERRIDES) FULL_RATE_CONFIG=signoff/$(TOP)_eco3_1g2.toml \
+	    FULL_RATE_RUN=$(BUILD)/signoff/eco3_power_full_rate || status=1; \
+	for grade in $(ECO3_GRADES); do \
+	    python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	        $$grade $(BUILD)/signoff/$$grade/report.json || echo "$$grade: no sign-off report"; \
+	done; \
+	echo "eco3-signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Every bad input of the own checks on the release 1.7 layout, the stage on
+# a changed base, and the patched testbench on broken copies of the patched
+# RTL.
+eco3-own-checks-faults: $(ECO3_DESIGNS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-faults $(ECO3_OVERRIDES) || status=1; \
+	$(MAKE) --no-print-directory eco3-wire-fault || status=1; \
+	$(MAKE) --no-print-directory eco3-bench-fault || status=1; \
+	exit $$status
+
+eco3-handoff: $(ECO3_DESIGNS)
+	$(MAKE) --no-print-directory handoff $(ECO3_OVERRIDES) SIGNOFF_OUT=$(ECO3_EXTRACTION_OUT)
+
+# ROUTING OF THE CHANGE
+# Shapes added and removed on each metal and via layer against release 1.6,
+# and the nets rerouted. The bad input leaves the new net out of the stage's
+# list.
+ECO3_ROUTE_DIR := $(ECO3_CHECK_DIR)/routing
+
+eco3-route-changes:
+	@$(call need_file,$(ECO3_FLOW_DIR)/reports/nets_changed.txt,route_changes)
+	@mkdir -p $(ECO3_ROUTE_DIR)
+	@python3 scripts/route_changes.py $(ECO_FLOW_DIR)/final.def $(ECO3_FLOW_DIR)/final.def \
+	    --touched $(ECO3_FLOW_DIR)/reports/nets_changed.txt > $(ECO3_ROUTE_DIR)/changes.log 2>&1; \
+	status=$$?; grep -v '^route_changes:' $(ECO3_ROUTE_DIR)/changes.log; (exit $$status); \
+	$(call check_result,route_changes,$(ECO3_ROUTE_DIR)/changes.log)
+
+eco3-route-changes-fault:
+	@$(call need_file,$(ECO3_ROUTE_DIR)/changes.log,route_changes)
+	@mkdir -p $(ECO3_CHECK_DIR)/faults
+	@grep -v '^queue_full_masked_n$$' $(ECO3_FLOW_DIR)/reports/nets_changed.txt > $(ECO3_CHECK_DIR)/faults/nets_changed.txt
+	@python3 scripts/route_changes.py $(ECO_FLOW_DIR)/final.def $(ECO3_FLOW_DIR)/final.def \
+	    --touched $(ECO3_CHECK_DIR)/faults/nets_changed.txt > $(ECO3_CHECK_DIR)/faults/route_changes.log 2>&1; \
+	$(call expect_failure,route_changes,$(ECO3_CHECK_DIR)/faults/route_changes.log)
+
+# STAGE ON A CHANGED BASE
+# The stage on release 1.6's database with the flag's inverse renamed must
+# stop before it wires anything.
+ECO3_FAULT_DIR := $(ECO3_CHECK_DIR)/faults
+
+eco3-wire-fault:
+	@mkdir -p $(ECO3_FAULT_DIR)/reports
+	@FAULT_IN=$(ECO_FLOW_DIR)/final.odb FAULT_NET=_10154_ FAULT_OUT=$(ECO3_FAULT_DIR)/changed_base.odb \
+	    $(PNR) tests/cases/rename_tap_net.tcl > $(ECO3_FAULT_DIR)/changed_base.log 2>&1 \
+	    || { echo "queue_full: FAIL the changed base could not be made, see $(ECO3_FAULT_DIR)/changed_base.log"; exit 1; }
+	@PLATFORM=$(PLATFORM) TOP=$(TOP) FLOW_SDC=$(ECO3_FLOW_SDC) FLOW_REPORTS=$(ECO3_FAULT_DIR)/reports FLOW_TAKEN=$(ECO_TAKEN) \
+	    FLOW_IN=$(ECO3_FAULT_DIR)/changed_base.odb FLOW_OUT=$(ECO3_FAULT_DIR)/queue_full.odb \
+	    $(PNR) flow/queue_full.tcl > $(ECO3_FAULT_DIR)/queue_full.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'has no net _10154_' $(ECO3_FAULT_DIR)/queue_full.log && [ ! -f $(ECO3_FAULT_DIR)/queue_full.odb ]; then \
+	    echo "queue_full: fault seen, the stage stopped on the changed base: $$(grep -o 'the layout has no net [^ ]*' $(ECO3_FAULT_DIR)/queue_full.log)"; \
+	else \
+	    echo "queue_full: FAIL the stage did not stop on the changed base, see $(ECO3_FAULT_DIR)/queue_full.log"; exit 1; \
+	fi
+
+# PICTURES
+# The spare taken and the nets that the change touched, drawn as release
+# 1.6's picture is; the README's layout picture is release 1.7's.
+ECO3_PICTURE := $(ECO3_FLOW_DIR)/queue_full.png
+
+.PHONY: eco3-picture readme-eco3-pictures
+
+eco3-picture: $(ECO3_PICTURE)
+
+$(ECO3_PICTURE): $(ECO3_FLOW_DIR)/final.def $(ECO3_TAKEN) scripts/eco_picture.tcl scripts/layout_lefs.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(ECO3_FLOW_DIR)/final.def PICTURE_TAKEN=$(ECO3_FLOW_DIR)/reports/spares_taken_1.7.tsv \
+	    PICTURE_NETS=$(ECO3_FLOW_DIR)/reports/nets_changed.txt PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/eco_picture.tcl > $(ECO3_FLOW_DIR)/queue_full_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO3_FLOW_DIR)/queue_full_picture.log; exit 1; }
+	@grep -E '^colour ' $(ECO3_FLOW_DIR)/queue_full_picture.log
+
+readme-eco3-pictures: $(ECO3_PICTURE) $(ECO3_FLOW_DIR)/final.def scripts/layout_picture.tcl
+	cp $(ECO3_PICTURE) doc/queue_full.png
+	QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) PICTURE_DEF=$(ECO3_FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl > $(ECO3_FLOW_DIR)/readme_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO3_FLOW_DIR)/readme_picture.log; exit 1; }
+
+# SPARE TABLES OF RELEASE 1.7
+# Every spare taken since release 1.5, the spares left and release 1.5's
+# sizing case on what is left, from the release 1.7 layout.
+.PHONY: eco3-spare-docs
+
+eco3-spare-docs: $(ECO3_DESIGNS)
+	@mkdir -p doc/release_1.7
+	$(MAKE) --no-print-directory spare-tables $(ECO3_OVERRIDES) SPARE_DOCS=doc/release_1.7

@@ -1,5 +1,5 @@
-# Release 1.5's routed database with one net that the miss trap taps under
-# another name, as a base changed since the stage was written would have it.
+# A routed database with one net that a change on spares taps under another
+# name, as a base changed since the stage was written would have it.
 read_db $::env(FAULT_IN)
 set net [[[[ord::get_db] getChip] getBlock] findNet $::env(FAULT_NET)]
 if {$net eq "NULL"} {
