@@ -21,11 +21,14 @@
 # make spare-taken-fault   the floorplan check on a layout wired as a table of spares taken records, with a taken
 #                   spare off its net and an untaken spare wired, each of which must fail its own rule
 # make ci           what CI runs
-# make signoff      every stage to GDS, then make signoff-checks, then release 1.6 (make eco-signoff)
+# make signoff      every stage to GDS, releases 1.6 and 1.7 wired on it, then release 1.7's sign-off
+#                   (make eco3-signoff)
 # make eco-sources, eco-synth, eco-wire, eco-layout   release 1.6: the patched copy, its netlist for the
 #                   equivalence proof, and the change wired on release 1.5's routed database
 # make eco-signoff-checks   on the release 1.6 layout: extraction, views, sign-off at both grades, own
 #                   checks, routing changes, views' checks and the full-rate run
+# make eco3-sources, eco3-synth, eco3-wire, eco3-layout, eco3-signoff-checks   the same for release 1.7,
+#                   wired on release 1.6's routed database
 # make signoff-checks   on the layout in build/flow: sign-off's extraction, the hand-off views, the whole
 #                   sign-off run at 1.0 GHz and at 1.2 GHz, the own checks, the views' checks and the
 #                   full-rate power and IR run, with the bad input of each check
@@ -168,7 +171,7 @@ ci-early: $(PLACED_DEF)
 	exit $$status
 
 CI_STEPS := ci-function ci-function-1g2 speed-grade speed-grade-faults sim-periods sim-rates sim-rate-faults sim-enable-fault sim-assertion-faults \
-            sim-faults-1g2 eco-bench place equivalence ci-early check_floorplan check-floorplan-fault
+            sim-faults-1g2 eco3-bench eco3-bench-fault place equivalence ci-early check_floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -226,13 +229,13 @@ EXTRACTION_OUT := $(BUILD)/signoff/extraction
 
 .PHONY: signoff-checks
 
-# Release 1.5 first, then release 1.6 wired on its routed database. A miss at
-# either grade of either release fails the target, after both have run.
-signoff: layout
+# Release 1.5's layout, release 1.6 wired on it and release 1.7 wired on
+# that, then the sign-off of release 1.7. make signoff-checks and make
+# eco-signoff-checks sign off the two earlier layouts on the same build.
+signoff: layout eco-layout
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "signoff: releases 1.5 and 1.6 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
+	echo "signoff: release 1.7 $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 signoff-checks:
