@@ -44,8 +44,8 @@ The last column names the test or run that covers the case.
    * - E2
      - An APB reset could not flush the queues cleanly. A stale record was credited to a reused id, and a 3 ns pulse left the pointers 15 apart.
      - S
-     - Either reset resets both sides of each queue, neither side leaves reset before the other has been seen in reset, resets last 3 ``pclk`` cycles, and the command in flight finishes its writes and drops its record.
-     - testbench run ``apb_reset`` with an 8-move insertion in flight
+     - Either reset resets both sides of each queue, neither side leaves reset before the other has been seen in reset, resets last 3 ``pclk`` cycles, and the command in flight finishes its writes and drops its record. From release 1.7 a queue is never full while its write side is in reset.
+     - testbench run ``apb_reset`` with an 8-move insertion in flight; from release 1.7 its ``push_across_apb_reset``, a push waiting through a 31.7 ns APB reset with 8 commands passed since the last flush and one in the first cycle after it with 12, each ending OKAY with its record
    * - E3
      - A core reset emptied the table and the queues without telling software, and result reads during the clear returned OKAY.
      - S

@@ -901,3 +901,24 @@ The chip should re-time its APB ports with the release 1.6 models; its ``clk`` p
 
 The spares that the change took are listed with their nets in Spares taken by the miss trap (``doc/release_1.6/spares_taken.rst``), and the spares left in ``doc/release_1.6/spare_cells.rst``, where the taken ones are marked.
 Release 1.1's sizing case on the spares left (``doc/release_1.6/spare_sizing.rst``) finds two parts short within reach, the gates at ``D`` and the type select, since the miss trap took all eight flops and several gates of ``D``'s clusters; a further change of that size at ``D`` would need cells from farther clusters or new base layers.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the insertion queue's full flag held low while its write side is in reset, made on metal and via layers alone on release 1.6's routed database with one spare cell (``doc/plan.rst``, Release 1.7).
+It replaces release 1.6 on the chip, and the chip keeps release 1.5's base masks.
+
+For software:
+
+* A push to ``CMD_PUSH`` that waits through an APB reset, or comes in the first ``pclk`` cycle after one, completes with OKAY and is queued. Release 1.6 ended such a push with ``apb_slverr`` when 8 to 15 commands (mod 16) had passed the queue since its last flush and the reset was short.
+* Every other response, register and decision is release 1.6's.
+
+For the chip:
+
+* Ports, pins, pin order, outline, power grid, clock trees, scan chains and latency are release 1.6's, and the release 1.7 LEF is byte for byte release 1.6's.
+* Masks: the base layers and the power grid's layers are unchanged; the change adds and removes shapes on M2 to M5 and V1 to V4 only.
+* The GDS, netlists, SPEF and timing models are new, and the release 1.7 models go with a release 1.7 block. The hand-off SDC carries release 1.6's constraints, since the change adds none.
+* The chip must re-run its DRC and LVS on the new GDS; its port timing, power and IR figures are release 1.6's (below), and the floorplan, pin access and abstract routing need no re-run.
+
+The port margins from the hand-off SDC timed alone are release 1.6's within 0.2 ps at every mode, corner and grade (run 32), and the models were checked against the block's flat timing (no arc kinder by more than 2.0 ps).
+``make model-changes MODELS_BEFORE=772ee82 MODELS_BEFORE_PATH=views/release_1.6 HANDOFF_DIR=build/eco3/handoff`` compares them with release 1.6's: no port arc moves by more than 0.1 ps at SS, TT or FF, and the ``pclk`` minimum period grows from 1,157.2 to 1,242.1 ps at SS (783.0 to 837.2 ps at TT, 585.9 to 623.8 ps at FF), on the path through the new gate to ``slverr_q``, against the 10 ns ``pclk``.

@@ -1227,3 +1227,45 @@ Run 30 signed release 1.6 off at both grades from a fresh clone with ``--record`
 * Power at 595 keys per microsecond is 37.66 and 38.24 mW, the full rate 69.05 mW with a 1.72% drop, release 1.5's within 0.01 mW (estimates).
 * Routing: 90 nets rerouted, all touched by the change, on M2 to M7 and V1 to V6; the grid's layers and the reserved M7 tracks unchanged.
 * Read data and error paths: every APB input's setup requirement in the timing models grows, by up to 46.0 ps at SS, and the APB inputs keep 3,990 ps of slack or more at SS, within the 9 ns planned.
+
+Release 1.7: insertion queue full in reset
+------------------------------------------
+
+Release 1.7 holds each queue's full flag low while the queue's write side is in reset.
+The flag is the top bit of the fill, the write pointer less the synchronised copy of the read pointer.
+In an APB reset the ``clk`` side clears the read pointer first, and the ``pclk`` side sees that copy at the same edge as ``core_queue_seen``, one edge before ``command_write_reset`` clears the write pointer.
+In that cycle the fill reads the number of commands since the last flush, mod 16, and a short reset ends at the next edge, so the response of an access waiting through it is prepared in that cycle.
+With the mask, a push that waits through an APB reset, or comes in the first cycle after one, is judged against the flushed queue (Lehigh-TTD interface, "Errors").
+
+Both queues use ``ttd_async_fifo``, and the mask is in the module.
+In the result queue the engine's ``record_push`` and ``record_done`` already hold the flag off while ``core_queue_reset`` is high, so that instance's netlist keeps its function, and sign-off's equivalence proof shows it.
+
+The chip keeps release 1.5's base masks, so release 1.7 is wired on release 1.6's routed database with its spare cells, as release 1.6 was on release 1.5's.
+The patches in ``eco/release_1.7/`` apply to a copy of release 1.6's patched sources in ``build/eco3/src``: the module's full flag, a directed test in the testbench, and the constraint files pointed at the copy.
+
+Parts of the change
+~~~~~~~~~~~~~~~~~~~
+
+The insertion queue's error term is an ``AO331`` whose output is high for a ``CMD_PUSH`` write that meets neither a full queue nor blocked accesses, and it takes the inverse of the flag.
+``flow/queue_full.tcl`` taps three nets of release 1.6's netlist: the flag at the adder's sum output, its inverse, and the ``OR2`` that is high while the write side is out of reset.
+It checks each against its driver, the adder against the read pointer's top synchroniser flop and the ``OR2`` against ``core_queue_seen``, and stops when one differs.
+The nearest untaken ``NAND2`` takes the flag and the ``OR2``, and the error gate takes its output in place of the flag's inverse.
+The table of spares taken (``doc/release_1.7/spares_taken.rst``) is release 1.6's with this row added.
+
+Release 1.7 budgets
+~~~~~~~~~~~~~~~~~~~
+
+* Size: one spare ``NAND2``, within the 30 um reach of the error gate; no cell added, removed, moved or resized.
+* Timing: the path runs on ``pclk`` from the read pointer's synchroniser to ``slverr_q``, with about 9 ns to spare; no ``clk`` path and no port arc passes the new gate.
+* Clock, power and static drop: no sink is added and the gate switches only with the queue's fill.
+
+Release 1.7 results
+~~~~~~~~~~~~~~~~~~~
+
+Run 31 wired the change on release 1.6's routed database and checked it under both release 1.7 configurations on a development build, where both runs failed only the record (``runs/31_queue_full_on_spares.rst``).
+Run 32 signed release 1.7 off at both grades from a fresh clone with ``--record``; its record compares releases 1.6 and 1.7 (``runs/32_release_1_7.rst``).
+
+* Size: ``spare08_nand_0`` of the APB logic's clusters, 7.8 um from the error gate; 54 spares taken since release 1.5.
+* Routing: 5 nets rerouted, all touched by the change, on M2 to M5 and V1 to V4.
+* Timing: setup at SS +46.3 and +213.3 ps, hold at FF +8.0 ps, tier 1's ``R`` to ``D`` +46.4 ps at 1.2 GHz; the ``pclk`` minimum period of the SS model grows from 1,157.2 to 1,242.1 ps, and no port arc moves by more than 0.1 ps.
+* Power at 595 keys per microsecond is 37.66 and 38.24 mW, and the full rate 69.05 mW with a 1.72% drop (estimates), release 1.6's.

@@ -31,3 +31,5 @@ run,commit,stage,tier1_slots,wns_setup_ps,tns_setup_ns,wns_hold_ps,overflow,drc,
 28,f499cd5 (record 5994973),release 1.5: fresh clone make signoff --record under both configurations; release runs under both,5,+46.1,0,+8.0,0,0,3445,19973,SIGNOFF PASS at 1.0 GHz (setup +213.1 ps) and 1.2 GHz (+46.1 ps) with 29 checks each; release runs PASS 30 each; every own check with the spare tables and every view check; 61 spare clusters; power 37.65 / 38.24 mW at 595; full rate 69.05 mW at 1200 with drop 1.72%; LEF byte-equal to release 1.4,28_release_1_5.rst
 29,7b65f54 (code of f818dab),release 1.6 ECO on release 1.5's routed database; make eco-signoff-checks under both release 1.6 configurations,5,+46.1,0,+8.0,0,0,3445,19973,53 spares taken (12 flops 41 gates) and 90 nets rerouted with no cell added removed moved or resized; both runs failed only record (release 1.5's figures); setup +213.1 / +46.1 ps; tier 1 R to D +46.4 ps at 1.2 GHz; power 37.66 / 38.24 mW at 595; full rate 69.05 mW drop 1.72%; every own check and view check passed; not yet recorded,29_miss_trap_on_spares.rst
 30,51b5aae (record 772ee82),release 1.6: fresh clone make signoff --record (release 1.5 then 1.6) under four configurations; release runs under all four,5,+46.1,0,+8.0,0,0,3445,19973,SIGNOFF PASS of release 1.5 (29 checks each) and release 1.6 (30 each) at 1.0 and 1.2 GHz; release runs PASS under all four; layouts run 29's to the byte; setup +213.1 / +46.1 ps; tier 1 R to D +46.4 ps at 1.2 GHz; power 37.66 / 38.24 mW at 595; full rate 69.05 mW drop 1.72%; APB setup arcs of the models up to +46.0 ps; eleven broken RTL copies fail the patched bench,30_release_1_6.rst
+31,59450c5 (code; views d069272),release 1.7 ECO on release 1.6's routed database; make eco3-signoff-checks under both release 1.7 configurations,5,+46.3,0,+8.0,0,0,3445,19973,one spare NAND2 taken and 5 nets rerouted with no cell added removed moved or resized; a first form on the wrong polarity failed equiv on slverr_q; both runs failed only record (no row yet); setup +213.3 / +46.3 ps; tier 1 R to D +46.4 ps at 1.2 GHz; power 37.66 / 38.24 mW at 595; full rate 69.05 mW; every own check and view check passed; the unmended flag fails the new test at four periods,31_queue_full_on_spares.rst
+32,59450c5 (record 7a049bc),release 1.7: fresh clone make signoff --record (release 1.5 and 1.6 built as the base; release 1.7 signed off) under both release 1.7 configurations; release runs under both,5,+46.3,0,+8.0,0,0,3445,19973,SIGNOFF PASS of release 1.7 at 1.0 and 1.2 GHz (30 checks each); release runs PASS under both; layouts run 31's and run 30's to the byte; setup +213.3 / +46.3 ps; tier 1 R to D +46.4 ps at 1.2 GHz; power 37.66 / 38.24 mW at 595; full rate 69.05 mW drop 1.72%; one spare NAND2 on the insertion queue's error term; the unmended flag fails the new test,32_release_1_7.rst
