@@ -161,15 +161,15 @@ Ports
      - ``clk``, ``pclk``
      - chain outputs, low in the RTL
 
-The key port follows valid/ready rules: a key is transferred at a ``clk`` edge where ``key_valid`` and ``key_ready`` are both high, and the parser may offer a key whatever ``key_ready`` is.
+The key port follows valid/ready rules: a key is transferred at a ``clk`` edge where ``key_valid`` and ``key_ready`` are both high, and the parser may offer a key whatever ``key_ready`` is, and may change or withdraw a key that was not taken.
 A decision is presented four cycles after its key's transfer: for a key taken at edge t, ``dec_valid`` and the decision fields are high from edge t+4 to edge t+5.
 The decision fields are 0 whenever ``dec_valid`` is low after reset has acted.
 
 APB registers
 -------------
 
-Every transfer completes in its access phase with ``apb_ready`` high, once the ``pclk`` side is out of reset.
-Registers are 32 bits at word addresses, and unused bits read 0.
+Every transfer completes in its first access cycle, with no wait state, once the ``pclk`` side is out of reset.
+Registers are 32 bits at word addresses. Unused bits read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +259,11 @@ A write while queue accesses are blocked (``STATUS[8]``, from a core reset until
 Each bit reaches the ``clk`` side through its own two-flop synchroniser.
 Let P be the ``pclk`` rising edge at which a write to ``TYPE_DISABLE`` completes, and c1, c2, c3 and c4 the first four ``clk`` rising edges after P.
 From release 1.6, a decision registered at c1 or earlier uses the old value of its type's bit, one registered at c2 or c3 may use either, and every decision registered at c4 or later uses the new value.
+Once a decision has used the new value of a bit, every later decision of that type uses it.
 The register is clocked up to about 80 ps ahead of the first synchroniser stage at the fast corner, so a ``clk`` edge that comes a few tens of picoseconds before P can already take the new value, and a decision at c2 then uses it.
 The crossing is bounded so that the first stage takes the new value by c2 at the latest at either speed grade (Lehigh-TTD design plan, section "Release 1.6: miss trap per key type").
 c4 comes at most 4 ns after P.
 Software can therefore rely on this: every decision registered after the end of the next APB access that follows the write uses the new setting, because an APB access lasts at least two ``pclk`` cycles (20 ns).
-Decisions of keys in flight at the write may use either setting.
 The bits cross independently, so after a write that changes several bits, decisions of different types can change over in different cycles of the window.
 
 Releases 1.1 to 1.5 state the window as old at c2 or earlier and new at c4 or later.
@@ -296,7 +296,7 @@ An access completes with ``apb_slverr`` high, ``apb_rdata`` 0 and no effect on a
 
 * the address is not one of the above, or is not a multiple of 4 (in release 1.0, 0x024 is one of these, and in releases 1.0 to 1.5, 0x028);
 * it is a write to ``RESULT``, ``STATUS`` or ``INFO``;
-* it is a write to ``CMD_PUSH`` while the insertion queue is full;
+* it is a write to ``CMD_PUSH`` while the insertion queue is full as ``STATUS[3:0]`` shows it (8);
 * it is a read of ``RESULT`` while the result queue is empty;
 * it is a write to ``CMD_PUSH`` or a read of ``RESULT`` while queue accesses are blocked (``STATUS[8]``);
 * it is a write to ``TYPE_DISABLE`` while queue accesses are blocked (from release 1.1);
@@ -324,6 +324,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - ``apb_slverr``, ``apb_rdata`` 0, nothing changes
    * - a full result queue
      - the engine takes the next command, runs it, and waits with its record until there is space; it never drops a record. With 8 records waiting, one command in the engine and 8 queued, the 18th push fails with ``apb_slverr``
+   * - a write of 1 to ``IRQ_STATUS.full`` in the ``pclk`` cycle in which a record with the outcome full reaches the ``pclk`` side
+     - the bit stays set
    * - a key offered while the engine has waited 7 cycles
      - ``key_ready`` is low for one cycle and the engine takes the slot
    * - a key offered during a core reset or the clear
@@ -353,7 +355,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - a write to ``TYPE_DISABLE`` during a core reset or the clear (from release 1.1)
      - ``apb_slverr`` and no effect for every write whose setup phase ends at or after the edge at which ``STATUS[8]`` is set; a read completes normally
    * - a write to ``TYPE_DISABLE`` whose access phase ends at the edge at which ``STATUS[8]`` is set (from release 1.1)
-     - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge
+     - it ends without ``apb_slverr``, because the error was decided in its setup phase, and has no effect, because the core reset clears the register at that edge; a read whose access phase ends at that edge returns the value held until then
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``presetn`` rises (from release 1.1)
      - waits with ``apb_ready`` low until the ``pclk`` side leaves reset, then completes normally: a write takes effect and a read returns the value held through the reset
    * - an access to ``TYPE_DISABLE`` in the first cycle after ``rst_n`` rises (from release 1.1)

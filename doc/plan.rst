@@ -87,7 +87,7 @@ A cleared slot is all zeros.
    * - 2
      - trap
    * - 3
-     - reserved, refused by the engine as a bad command
+     - reserved; an INSERT with it is a bad command, and a DELETE ignores the action
 
 Hash functions
 ~~~~~~~~~~~~~~
